@@ -1,0 +1,420 @@
+.. ==========================================================================
+.. specification.rst : function, timing and floorplan of bowhead_pcr
+.. ==========================================================================
+
+==========================================
+bowhead_pcr photon-conversion recombiner
+==========================================
+
+1 Design
+========
+
+bowhead_pcr finds photon conversions in one phi region of the Level-1
+track-calorimeter correlator. It pairs every positive track of an event with
+every negative track, keeps the pairs whose opening angle and vertex radius
+fall inside programmable windows, matches each surviving pair to a
+calorimeter cluster, and sends one 64-bit photon word for each accepted pair
+to the downstream sorter. Six instances sit on the correlator ASIC, one per
+phi region.
+
+The block is hardened flat in ASAP7 as the level ``bowhead_pcr``. The core
+clock ``clk`` runs at 943 ps (1.06 GHz) and is signed off at SS, 0.63 V,
+100 C. The register port runs on ``axi_clk`` at half that rate.
+
+The size parameter N is the number of negative tracks read per cycle. The
+block is built at N = 4, which gives 16 pair units and 4 + N = 8 track banks
+of 128 x 64 bits. The derived sizes below are given for general N and
+evaluated at N = 4.
+
+The following table lists the derived sizes.
+
+======================  =============================  ===========
+Quantity                Formula                        N = 4
+======================  =============================  ===========
+Pair units              4 N                            16
+Track banks             4 + N                          8
+Event interval I        8 x ceil(32 / N) cycles        64
+Latency bound           I + 16 cycles                  80
+Negative slot           pow2(ceil(32 / N)) words       8
+Event slots per ring    min(16, 128 / negative slot)   16
+======================  =============================  ===========
+
+2 Normal operation
+==================
+
+2.1 Event flow
+--------------
+
+Three valid-only input streams carry one event at a time each. An event is
+the positive tracks, the negative tracks and the clusters of one bunch
+crossing. ``eoe`` closes an event on its stream. It is asserted with the
+last word, or alone in a cycle without a word for an event that has no words
+on that stream. Every stream carries every event, in the same order.
+
+Each input event gives exactly one output event, in input order. An output
+event is its photon words, with ``photon_eoe`` asserted on the last one. An
+event without photon words is closed by ``photon_eoe`` alone, with
+``photon_valid`` low. A lone ``photon_eoe`` never follows a photon word of the
+same event.
+
+2.2 Processing order
+--------------------
+
+Positive track i of an event (counted from 0 in arrival order) is written to
+positive bank i mod 4, and negative track j to negative bank j mod N. Tracks
+past the 32nd of an event on one stream are discarded and counted. Clusters
+past the 16th are discarded and counted.
+
+Once an event has been closed on all three streams, the pair sequencer reads
+it in passes. With P positive and M negative tracks stored, the event has
+ceil(P / 4) positive groups and ceil(M / N) negative reads. Group g holds
+positive tracks 4g to 4g + 3. Read r holds negative tracks Nr to Nr + N - 1.
+The sequencer visits the groups in increasing order, and for each group all
+negative reads in increasing order, one cycle each. An event in which P or M
+is zero takes one cycle with no pair.
+
+In each cycle, positive lane p (0 to 3) meets negative lane n (0 to N - 1).
+The pair (p, n) has the matrix index 4n + p. Lanes beyond the event's track
+counts are masked and never pass.
+
+2.3 Pair selection
+------------------
+
+Section 3 defines when a pair passes. Of the pairs that pass in one cycle,
+the one with the lowest matrix index becomes the cycle's candidate. The other
+passing pairs of that cycle are discarded and added to the truncated count.
+
+2.4 Cluster match and acceptance
+--------------------------------
+
+Candidates reach the accept loop in the order of their cycles. The loop
+keeps, for the current event, a used flag for each positive and each negative
+track and a claimed flag for each cluster. All flags are clear at the
+event's first cycle.
+
+A cluster matches a candidate when it is one of the event's stored clusters
+and passes the position and ET windows of section 3.4. A candidate is
+accepted when neither of its legs is used and at least one matching cluster
+is unclaimed. On acceptance both legs are marked used, and the unclaimed
+matching cluster with the lowest index is claimed. Clusters arrive sorted by
+decreasing ET, so this is the highest-ET such cluster. Each accepted
+candidate gives one photon word (section 4.4).
+
+2.5 Configuration per event
+---------------------------
+
+Every event is processed with one configuration, the register values in
+force at the clock edge that issues its first read (section 6). A register
+write that lands on that edge or later applies to later events only.
+
+3 Arithmetic
+============
+
+3.1 Conventions
+---------------
+
+All fields are integers on the word's LSBs. Differences are positive leg
+minus negative leg. Right shifts of signed values are arithmetic, so they
+round toward minus infinity. Products are exact and are truncated only by
+the shifts stated. The reference model in ``model/pcr_model_pkg.sv`` is the
+bit-exact definition, and the RTL takes its reciprocal table from it.
+
+3.2 Pair unit
+-------------
+
+For a positive track (pT+, phi+, cot+, c+) and a negative track
+(pT-, phi-, cot-, c-), the pair unit forms the following quantities.
+
+==========  =========================================  ===================
+Name        Definition                                 Range
+==========  =========================================  ===================
+dphi        phi+ - phi-                                signed, 13 bits
+dcot        cot+ - cot-                                signed, 13 bits
+dc          c+ - c-                                    signed, 15 bits
+sum_pt      pT+ + pT-                                  unsigned, 15 bits
+mean_phi    (phi+ + phi-) >> 1                         unsigned, 12 bits
+mean_cot    (cot+ + cot-) >>> 1                        signed, 12 bits
+==========  =========================================  ===================
+
+The pair passes when all of the following hold.
+
+- Both lanes hold stored tracks of the event.
+- abs(dphi) <= DPHI_MAX and abs(dcot) <= DCOT_MAX.
+- dc > 0.
+- The vertex radius rho of section 3.3 satisfies rho >= 0,
+  rho >= RADIUS_MIN and rho <= RADIUS_MAX.
+
+3.3 Vertex radius
+-----------------
+
+For dc > 0, let e be the bit position of the leading one of dc (0 to 13).
+The 6-bit mantissa m holds the six bits below that leading one:
+m = (dc >> (e - 6)) mod 64 for e >= 6, and m = (dc << (6 - e)) mod 64
+otherwise. The reciprocal table holds R[m] = floor(8192 / (64 + m)), from 128
+at m = 0 down to 64 at m = 63.
+
+  rho = (2 x dphi x R[m]) >>> e
+
+rho is signed with 22 bits, so the radius window also rejects every radius
+above 4095. A passing pair carries rho[11:0]. The signed dphi is used, so two
+pairs that mirror each other in phi get radii of opposite sign, and the
+negative one fails.
+
+3.4 Cluster windows
+-------------------
+
+For a candidate with sum_pt S, mean_phi and mean_cot, and a stored cluster
+with ET, phi and cot theta, the cluster matches when all of the following
+hold.
+
+- abs(phi - mean_phi) <= MATCH_PHI.
+- abs(cot - mean_cot) <= MATCH_COT.
+- et_lo <= ET <= et_hi, where et_lo = (ET_FRAC_LO x S) >> 7 and
+  et_hi = (ET_FRAC_HI x S) >> 7.
+
+The fractions are in units of 1/128, so 128 stands for the legs' pT sum.
+
+4 Data words
+============
+
+4.1 Track word
+--------------
+
+The track word has the following fields.
+
+=========  =======  ===================================
+Field      Bits     Format
+=========  =======  ===================================
+pT         63:50    unsigned, 14 bits
+phi0       49:38    unsigned, 12 bits, local to the region
+cot theta  37:26    signed, 12 bits
+curvature  25:12    signed, 14 bits
+z0         11:4     signed, 8 bits, stored and not used
+quality    3:0      4 bits, stored and not used
+=========  =======  ===================================
+
+The region's phi is local, so phi0 never wraps.
+
+4.2 Cluster word
+----------------
+
+The cluster word has the following fields.
+
+==========  =======  ==================================
+Field       Bits     Format
+==========  =======  ==================================
+ET          63:50    unsigned, 14 bits
+phi         49:38    unsigned, 12 bits, track units
+cot theta   37:26    signed, 12 bits, track units
+shape       25:0     not used
+==========  =======  ==================================
+
+4.3 Indices
+-----------
+
+A leg index is the track's position in its stream within the event, from 0,
+so the positive index is 4g + p and the negative index is Nr + n.
+
+4.4 Photon word
+---------------
+
+The photon word has the following fields.
+
+===============  =======  ===================================
+Field            Bits     Source
+===============  =======  ===================================
+Cluster ET       63:50    the claimed cluster
+Cluster phi      49:38    the claimed cluster
+Cluster cot      37:26    the claimed cluster
+Vertex radius    25:14    rho[11:0] of the accepted pair
+Positive leg     13:9     positive index
+Negative leg     8:4      negative index
+Reserved         3:0      zero
+===============  =======  ===================================
+
+5 Pipeline
+==========
+
+5.1 Cycle budget
+----------------
+
+Edges are counted from the clock edge that samples an event's last input
+word at the port (edge 0). The sequencer issues the first read on edge 2
+when it is free. The following table gives the edge on which each stage
+registers the result of one sequencer cycle issued on edge 2.
+
+=====  ==========================================================
+Edge   Stage
+=====  ==========================================================
+0      input registers at the north and south edges
+1      bank write of the last track word, stream closed
+2      read address sampled by the banks
+3      read data registered beside each bank
+4      lane registers in each lane group
+5-8    pair unit, four stages
+9      local select in each lane group
+10     global select, candidate register
+11     ET fraction products, candidate sent to the compare units
+12     16 compares, match vector registered
+13     accept loop, claimed cluster's fields registered
+14     output hold register
+15     photon output register at the east edge
+=====  ==========================================================
+
+An event of C sequencer cycles issues its last read on edge C + 1. Its last
+candidate passes the loop on edge C + 12. The output holds each accepted
+word until the next accepted word or the event's end is known, so the last
+photon word is launched on edge C + 14 at the latest.
+
+5.2 Latency and interval
+------------------------
+
+Latency is counted in cycles from the cycle that carries an event's last
+input word on any input port to the cycle that carries its last photon word
+(or its lone ``photon_eoe``) on the output port. A full event at N = 4 takes
+C = 64 cycles and is launched on edge 78, so it is seen on the port in cycle
+79, within the bound of 80. An event with fewer pairs is faster. A new event
+can be taken every I cycles.
+
+5.3 Event overlap and configuration copies
+------------------------------------------
+
+Two events can be in the pipeline at once. The configuration is copied into a
+snapshot on the edge of an event's first read. Each stage that applies a
+window keeps its own copy and loads it from the snapshot when that event's
+first cycle reaches it. The last such stage is the compare stage on edge 12.
+To keep the snapshot steady until then, the sequencer starts an event no
+sooner than 12 cycles after the previous start. In full, the first read of
+an event is issued on the edge S = max(T + 2, S' + C', S' + 12), where T is
+the edge that samples the event's last input word, and S' and C' are the
+previous event's first-read edge and cycle count. Its last read is issued on
+edge S + C - 1 and its last cycle passes the accept loop on edge S + C + 10. Events that keep to the input
+contract start at least I cycles apart, so this never delays them.
+
+6 Input contract
+================
+
+6.1 Rules
+---------
+
+The latency bound holds for every event, full, sparse or empty, while the
+sources keep to the following rules.
+
+1. An event's last input word, over all three streams, comes at least I
+   cycles after the previous event's.
+2. An event's first cluster word, or its ``cluster_eoe`` when it has no
+   clusters, comes no earlier than I - 12 cycles before the event's last
+   input word (52 cycles at N = 4).
+3. An event's first track word on either stream comes no earlier than 14 x I
+   cycles before the event's last input word.
+4. After ``rst_n`` rises, no stream sends a word or ``eoe`` in the first 4
+   cycles, and all three streams start with the same event.
+
+6.2 Derivation
+--------------
+
+Rule 2 follows from the cluster buffer. Event k stores its clusters in half
+k mod 2, which event k - 2 holds until its last candidate passes the loop.
+Under rule 1 every event starts on edge 2 after its last input word, so event
+k - 2 releases the half on edge T(k-2) + C + 12 <= T(k-2) + I + 12, where T
+is the edge of the last input word. Event k ends at T(k) >= T(k-2) + 2I, so a
+first cluster word at T(k) - (I - 12) or later finds the half free.
+
+Rule 3 follows from the track rings in the same way. Event k writes slot
+k mod 16, which event k - 16 holds until its last read on edge
+T(k-16) + C + 1.
+
+6.3 Outside the contract
+------------------------
+
+An event is dropped on all three streams when its first cluster word finds
+its half still held, or its first track word on either stream finds its slot
+still held. For a stream on which the event has no words, its ``eoe`` takes
+the place of the first word in this test.
+
+The test is exact to the edge. A slot is free for a first track word sampled
+on or after the edge that issues the holding event's last read. A half is
+free for a first cluster word sampled on or after the edge on which the
+holding event's last cycle passes the accept loop (edge 13 of that cycle in
+the table of section 5.1). Its
+remaining words are discarded, the dropped-event count is incremented, and
+it is closed at the output by a lone ``photon_eoe`` in its place in the event
+order. An event that only breaks rule 1 is processed correctly, later.
+
+The block tracks events with 5-bit numbers. If any stream gets 32 or more
+events ahead of the event being read, the numbers alias. The block then sets
+the sticky OVERRUN status bit, and its output is undefined until the next
+core reset.
+
+7 Clocks, resets and test
+=========================
+
+7.1 Clocks
+----------
+
+``axi_clk`` is ``clk`` divided by two outside the block. Both clocks rise
+together at the pins, so all paths between them are timed as synchronous.
+The register file runs on ``axi_clk``. The configuration snapshot, the
+counters and the status bits run on ``clk``.
+
+7.2 Resets
+----------
+
+Both resets are active low and may be asserted at any time. Each is taken
+through a two-stage synchronizer in its own domain, whose output drives
+synchronous resets. The synchronized reset is ORed into the enable of every
+clock gate in its domain, so that gated registers are reset too.
+
+``rst_n`` is the region's reset, shared with the track sorter, the cluster
+source and the photon sorter. It discards every event in flight, clears the
+counters and the status, and holds ``photon_valid`` and ``photon_eoe`` low
+from its assertion until the first event after it. While it is asserted the
+input streams are ignored. The register port stays up, keeps the
+configuration, and answers every access to a core-domain address with
+SLVERR.
+
+``axi_rst_n`` returns the configuration registers to their defaults and
+clears any transfer in flight on the register port. While it is asserted the
+port asserts no ready and no valid. The core keeps running and takes the
+defaults at its next event's first read.
+
+The following table gives each reset's minimum length, which covers the
+two-stage synchronizer and one cycle of synchronous reset.
+
+============  ==================  =============================
+Reset         Minimum low time    Clears
+============  ==================  =============================
+rst_n         4 clk cycles        core pipeline, banks' state,
+                                  cluster buffer, counters
+axi_rst_n     4 axi_clk cycles    configuration, AXI handshakes
+============  ==================  =============================
+
+7.3 Test
+--------
+
+Clock gates are ICG cells behind the wrapper ``clock_gate``, with
+``scan_en`` as their test enable. Scan replaces every register except the
+synchronizers' first stages. In scan shift, ``scan_en`` and ``test_mode`` are
+1, both clocks come from the tester at 10 ns, and ``test_mode`` takes both
+resets straight from their pins.
+
+8 Floorplan
+===========
+
+The die is a strip with an aspect ratio of 5:1, long east to west, sized at
+52% utilization and fixed at RTL freeze. The units are placed along the strip
+in data-flow order. The negative lane groups 0 and 1 sit west of the centre
+and groups 2 and 3 east of it, each below its own negative bank on the north
+edge. The four positive banks sit together at the centre of the north edge,
+with the sequencer, the global select, the cluster buffer, the compare units
+and the accept loop below them. The register file is at the west end and the
+photon output register at the east end.
+
+The pins are grouped by interface. The track streams are on the north edge,
+the clusters on the south edge, the photons on the east edge, and the clocks,
+resets, register port and test pins on the west edge. Signals route on M1 to
+M7. M8 and M9 carry power and form the supply pins.
+
+The core clock enters on the west edge and runs on a common trunk to the
+centre of the strip, where a balanced tree with matched east and west arms
+reaches the registers and the banks' clock pins.
