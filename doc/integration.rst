@@ -1,0 +1,94 @@
+.. ==========================================================================
+.. integration.rst : notes for the chip integrator of bowhead_pcr
+.. ==========================================================================
+
+=============================
+bowhead_pcr integration notes
+=============================
+
+1 Placement in the region
+=========================
+
+The block is a strip with an aspect ratio of 5:1 between the track sorter to
+the north and the calorimeter clustering block to the south. The track
+streams leave on the north edge, the cluster stream on the south edge, the
+photon stream on the east edge toward the global sorter, and the clocks,
+resets, register port and test pins on the west edge. The outline is given
+in the specification, section 8, and is fixed at RTL freeze.
+
+2 Clocks
+========
+
+``clk`` and ``axi_clk`` come from one source, with ``axi_clk`` divided by
+two outside the block. Both must rise together at the pins. The constraints
+allow a phase offset of 20 ps between the two clock pins, at every corner,
+and add it to the uncertainty of every path between the clocks. A larger
+offset must be agreed before the top-level clock tree is built, because it is
+taken from the hold margin of the register port's reads of the core counters.
+
+The block's own tree starts at the ``clk`` pin on the west edge. The top level
+balances to the block's insertion delay as reported in its timing views.
+
+3 Resets
+========
+
+``rst_n`` is the region's reset. It must also reset the track sorter, the
+calorimeter clustering block that drives the cluster stream, and the photon
+sorter, so that all of them restart at the same event. After ``rst_n``
+rises, no source may send a word or an end-of-event marker on any stream for
+4 cycles, and all three streams must begin with the same event. The streams
+carry no event number, so a source that restarts out of step with the others
+pairs the tracks of one event with the clusters of another until the next
+reset, and the block cannot flag it.
+
+``axi_rst_n`` belongs to the register bus. It may be asserted alone, and the
+core then takes the default configuration from its next event. The minimum
+low times are 4 cycles of the respective clock.
+
+4 Input contract
+================
+
+The sources must keep to the input contract of the specification, section 6.
+At N = 4 it asks for events at least 64 cycles apart, counted between their
+last input words, cluster streams that begin an event no earlier than 52
+cycles before its last input word, and track streams that lead by no more
+than 14 intervals. An event that finds no free storage is dropped, counted
+and closed at the output by a lone ``photon_eoe``, so the output stays aligned
+with the input events.
+
+5 Timing at the boundary
+========================
+
+The following table gives the budgets that the block's constraints assume
+outside the block, measured from the mean clock arrival at the block's
+registers.
+
+===================  ==========  ================================
+Ports                Budget      Clock
+===================  ==========  ================================
+track_*              330 ps      clk, input delay
+cluster_*            380 ps      clk, input delay
+photon_*             470 ps      clk, output delay
+s_axi_*              850 ps      axi_clk, input and output delay
+scan and test pins   30%         period of the clock in force
+===================  ==========  ================================
+
+Every input drives one buffer near its pin, and every output is driven from a
+register through a buffer. The block is characterized with a BUFx2 driver on
+each input and 5 fF on each output.
+
+6 Power
+=======
+
+The supply pins are the M8 and M9 straps of VDD and VSS. The top level must
+connect to every strap. The static IR drop limit of 3% per rail applies to
+the block on its own, fed at its M9 straps, and the top level's drop comes on
+top of it. Each SRAM bank is budgeted at 3 mW in that analysis.
+
+7 Hand-off views
+================
+
+``make handoff`` writes the GDS, the LEF abstract, the Liberty timing views
+at the slow and fast corners, the final netlist, the SPEF and the SDC of each
+mode into ``build/handoff``. Each Liberty view is written in a session with
+only its own corner loaded.
