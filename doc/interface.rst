@@ -142,8 +142,10 @@ Address   Name              Bits   Reset       Function
 0x11C     CORE_STATUS       1:0    0           bit 0 OVERRUN (sticky), bit 1 BUSY
 ========  ================  =====  ==========  ===========================================
 
-CONTROL reads as zero. Counters wrap at 2^32. The words of dropped events are
-not counted as overflow. BUSY is high while any event has been started on an
+CONTROL reads as zero. Counters wrap at 2^32. Track and cluster words past
+the limits are counted as they arrive, also in an event that is dropped
+later. DROPPED_COUNT is incremented when the dropped event's place in the
+event order is reached. BUSY is high while any event has been started on an
 input stream and not yet closed at the output.
 
 3 Requests that meet
@@ -156,7 +158,8 @@ register or resource.
 Requests                                           Outcome
 =================================================  ============================================
 Read and write of one register on one edge         the read returns the value before the write
-Counter clear and an increment on one clk edge     the clear wins, and the increment is lost
+Counter clear and an increment on one clk edge     the clear wins, and the increments counted
+                                                   on the edge before the clear are lost
 Register write and an event's first read, one      the event takes the value before the write;
 edge                                               later events take the new value
 Register write while an event is in the pipeline   no effect on that event
@@ -177,10 +180,11 @@ made after that edge.
 =====================
 
 While ``rst_n`` is low, and for 4 cycles after it rises, the stream inputs
-are ignored and ``photon_valid`` and ``photon_eoe`` are low. A word or
+are ignored. ``photon_valid`` and ``photon_eoe`` are low from the third edge
+after ``rst_n`` is sampled low until the first event after the reset. A word or
 ``eoe`` in the fifth cycle after ``rst_n`` rises is taken.
 
-While ``axi_rst_n`` is low, every ready and valid output of the register port
-is low. An access whose valid is raised in the first cycle after
+From the third ``axi_clk`` edge after ``axi_rst_n`` is sampled low until it
+rises, every ready and valid output of the register port is low. An access whose valid is raised in the first cycle after
 ``axi_rst_n`` rises is held by the master until ready, and completes
 normally.

@@ -263,8 +263,10 @@ Edge   Stage
 
 An event of C sequencer cycles issues its last read on edge C + 1. Its last
 candidate passes the loop on edge C + 12. The output holds each accepted
-word until the next accepted word or the event's end is known, so the last
-photon word is launched on edge C + 14 at the latest.
+word until the next accepted word or the event's end is known, and the
+event's last photon word, or its lone ``photon_eoe``, is launched on edge
+C + 14 exactly. Every other photon word leaves on the edge after the next
+accepted word reaches the hold register.
 
 5.2 Latency and interval
 ------------------------
@@ -305,8 +307,9 @@ sources keep to the following rules.
 2. An event's first cluster word, or its ``cluster_eoe`` when it has no
    clusters, comes no earlier than I - 12 cycles before the event's last
    input word (52 cycles at N = 4).
-3. An event's first track word on either stream comes no earlier than 14 x I
-   cycles before the event's last input word.
+3. An event's first track word on either stream comes no earlier than
+   (R - 2) x I cycles before the event's last input word, where R is the
+   number of event slots per ring (14 x I at N = 4).
 4. After ``rst_n`` rises, no stream sends a word or ``eoe`` in the first 4
    cycles, and all three streams start with the same event.
 
@@ -331,6 +334,13 @@ An event is dropped on all three streams when its first cluster word finds
 its half still held, or its first track word on either stream finds its slot
 still held. For a stream on which the event has no words, its ``eoe`` takes
 the place of the first word in this test.
+
+A slot or a half is held only by an event whose first word, or lone
+``eoe``, took it. A stream that finds its resource held takes nothing for
+that event, and neither does a stream whose first word comes after the event
+was dropped. A held resource is freed at the holding event's last read (a
+slot) or when its last cycle passes the accept loop (a half), or on the edge
+after the event is dropped.
 
 The test is exact to the edge. A slot is free for a first track word sampled
 on or after the edge that issues the holding event's last read. A half is
@@ -368,14 +378,17 @@ clock gate in its domain, so that gated registers are reset too.
 ``rst_n`` is the region's reset, shared with the track sorter, the cluster
 source and the photon sorter. It discards every event in flight, clears the
 counters and the status, and holds ``photon_valid`` and ``photon_eoe`` low
-from its assertion until the first event after it. While it is asserted the
-input streams are ignored. The register port stays up, keeps the
+from the third edge after its assertion until the first event after it.
+The first two edges pass through the synchronizer, so an output word can
+still leave on them. While it is asserted, and until the fifth cycle after it
+rises, the input streams are ignored. The register port stays up, keeps the
 configuration, and answers every access to a core-domain address with
 SLVERR.
 
 ``axi_rst_n`` returns the configuration registers to their defaults and
-clears any transfer in flight on the register port. While it is asserted the
-port asserts no ready and no valid. The core keeps running and takes the
+clears any transfer in flight on the register port. From the third
+``axi_clk`` edge after its assertion until it is released, the port asserts
+no ready and no valid. The core keeps running and takes the
 defaults at its next event's first read.
 
 The following table gives each reset's minimum length, which covers the

@@ -155,6 +155,9 @@ module bowhead_pcr #(
   // Track ingest
   // ==========================================================================
   logic [4:0]           read_event;
+  logic                 read_done;
+  logic [2:0]           drop_fail;
+  logic [2:0][4:0]      drop_event;
   logic                 pos_dropped;
   logic                 neg_dropped;
   logic [4:0]           pos_event;
@@ -188,7 +191,10 @@ module bowhead_pcr #(
     .track_eoe     (track_pos_eoe),
     .track_data    (track_pos_data),
     .read_event    (read_event),
+    .read_done     (read_done),
     .dropped       (pos_dropped),
+    .drop_fail     (drop_fail),
+    .drop_event    (drop_event),
     .event_number  (pos_event),
     .event_open    (pos_open),
     .closing       (pos_closing),
@@ -212,7 +218,10 @@ module bowhead_pcr #(
     .track_eoe     (track_neg_eoe),
     .track_data    (track_neg_data),
     .read_event    (read_event),
+    .read_done     (read_done),
     .dropped       (neg_dropped),
+    .drop_fail     (drop_fail),
+    .drop_event    (drop_event),
     .event_number  (neg_event),
     .event_open    (neg_open),
     .closing       (neg_closing),
@@ -248,6 +257,8 @@ module bowhead_pcr #(
     .cluster_eoe   (cluster_eoe),
     .cluster_data  (cluster_data),
     .dropped       (cluster_dropped),
+    .drop_fail     (drop_fail),
+    .drop_event    (drop_event),
     .release_half  (release_half),
     .event_number  (cluster_event),
     .event_open    (cluster_open),
@@ -259,6 +270,10 @@ module bowhead_pcr #(
     .entry_cot     (entry_cot),
     .overflow      (cluster_overflow)
   );
+
+  // A failing first item frees whatever its event already holds
+  assign drop_fail  = {cluster_fail, neg_fail, pos_fail};
+  assign drop_event = {cluster_event, neg_event, pos_event};
 
   // ==========================================================================
   // Pair sequencer
@@ -300,6 +315,7 @@ module bowhead_pcr #(
     .pos_count        (pos_count),
     .neg_count        (neg_count),
     .read_event       (read_event),
+    .read_done        (read_done),
     .pos_dropped      (pos_dropped),
     .neg_dropped      (neg_dropped),
     .cluster_dropped  (cluster_dropped),

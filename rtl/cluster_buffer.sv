@@ -14,6 +14,8 @@ module cluster_buffer (
   input  logic [63:0]            cluster_data,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                   dropped,
+  input  logic [2:0]             drop_fail,
+  input  logic [2:0][4:0]        drop_event,
   input  logic                   release_half,
   output logic [4:0]             event_number,
   output logic                   event_open,
@@ -47,17 +49,48 @@ module cluster_buffer (
     input_fields <= cluster_data[63:26];
   end
 
-  // Half test against the events that have left the accept loop
-  logic [4:0] released_event;
-  logic [4:0] events_ahead;
-  logic       first_word;
-  logic       half;
+  // A half is held from its event's first item until that event's last
+  // cycle has passed the accept loop, or until the event is dropped
+  logic [4:0]      loop_event;
+  logic            first_word;
+  logic            half;
+  logic [1:0]      half_held;
+  logic [1:0][4:0] half_holder;
+  logic [1:0]      half_release;
 
-  assign first_word   = (input_valid || input_eoe) && !event_open;
-  assign events_ahead = event_number - released_event;
-  assign half_fail    = first_word && (events_ahead >= 5'd2);
-  assign half         = event_number[0];
-  assign closing      = input_eoe;
+  assign first_word = (input_valid || input_eoe) && !event_open;
+  assign half       = event_number[0];
+  assign half_fail  = first_word && half_held[half];
+  assign closing    = input_eoe;
+
+  always_comb begin
+    for (int side = 0; side < 2; side++) begin
+      half_release[side] = release_half && (half_holder[side] == loop_event);
+      for (int stream = 0; stream < 3; stream++)
+        if (drop_fail[stream] && (half_holder[side] == drop_event[stream]))
+          half_release[side] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      half_held  <= '0;
+      loop_event <= '0;
+    end else begin
+      for (int side = 0; side < 2; side++)
+        if (first_word && !dropped && (half == 1'(side)))
+          half_held[side] <= 1'b1;
+        else if (half_release[side])
+          half_held[side] <= 1'b0;
+      if (release_half)
+        loop_event <= loop_event + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_word && !dropped)
+      half_holder[half] <= event_number;
+  end
 
   // Entry position
   logic [4:0] count_now;
@@ -69,10 +102,9 @@ module cluster_buffer (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      event_number   <= '0;
-      event_open     <= 1'b0;
-      released_event <= '0;
-      half_count     <= '0;
+      event_number <= '0;
+      event_open   <= 1'b0;
+      half_count   <= '0;
     end else begin
       if (input_valid || input_eoe) begin
         event_open <= !input_eoe;
@@ -81,8 +113,6 @@ module cluster_buffer (
         if (!dropped)
           half_count[half] <= count_now + 5'(store);
       end
-      if (release_half)
-        released_event <= released_event + 5'd1;
     end
   end
 

@@ -51,7 +51,8 @@ module core_status (
   assign clear = clear_request && (axi_phase == phase_sample);
 
   // Increments are registered once, so that no counter carry chain hangs on
-  // the logic that raises them
+  // the logic that raises them. The clear leaves this register alone, so
+  // that a clear loses the increments of exactly one edge.
   logic       event_closed_step;
   logic       word_sent_step;
   logic       candidate_step;
@@ -62,7 +63,7 @@ module core_status (
   logic       overrun_step;
 
   always_ff @(posedge clk) begin
-    if (reset || clear) begin
+    if (reset) begin
       event_closed_step     <= 1'b0;
       word_sent_step        <= 1'b0;
       candidate_step        <= 1'b0;

@@ -23,6 +23,7 @@ module pair_sequencer #(
   input  logic [5:0]           pos_count,
   input  logic [5:0]           neg_count,
   output logic [4:0]           read_event,
+  output logic                 read_done,
   output logic                 pos_dropped,
   output logic                 neg_dropped,
   output logic                 cluster_dropped,
@@ -242,6 +243,7 @@ module pair_sequencer #(
   logic cluster_alias;
 
   assign bank_pos_load = issued_pos_load;
+  assign read_done     = issue && issue_last;
   assign dropped_start = start && drop_table[read_event];
   assign pos_alias     = pos_closing && (pos_event + 5'd1 == read_event);
   assign neg_alias     = neg_closing && (neg_event + 5'd1 == read_event);

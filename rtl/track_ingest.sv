@@ -14,7 +14,10 @@ module track_ingest #(
   input  logic             track_eoe,
   input  logic [63:0]      track_data,
   input  logic [4:0]       read_event,
+  input  logic             read_done,
   input  logic             dropped,
+  input  logic [2:0]       drop_fail,
+  input  logic [2:0][4:0]  drop_event,
   output logic [4:0]       event_number,
   output logic             event_open,
   output logic             closing,
@@ -52,14 +55,43 @@ module track_ingest #(
 
   // Slot test on the first word or eoe of an event
   logic                 first_word;
-  logic [4:0]           events_ahead;
   logic [SLOT_BITS-1:0] slot;
+  logic [SLOTS-1:0]     slot_held;
+  logic [SLOTS-1:0]     slot_release;
+  logic [4:0]           slot_holder [SLOTS];
 
-  assign first_word   = (input_valid || input_eoe) && !event_open;
-  assign events_ahead = event_number - read_event;
-  assign slot_fail    = first_word && (events_ahead >= 5'(SLOTS));
-  assign slot         = event_number[SLOT_BITS-1:0];
-  assign closing      = input_eoe;
+  assign first_word = (input_valid || input_eoe) && !event_open;
+  assign slot       = event_number[SLOT_BITS-1:0];
+  assign slot_fail  = first_word && slot_held[slot];
+  assign closing    = input_eoe;
+
+  // A slot is held from its event's first item until that event's last read,
+  // or until the event is dropped
+  always_comb begin
+    for (int index = 0; index < SLOTS; index++) begin
+      slot_release[index] = read_done && (slot_holder[index] == read_event);
+      for (int stream = 0; stream < 3; stream++)
+        if (drop_fail[stream] && (slot_holder[index] == drop_event[stream]))
+          slot_release[index] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_held <= '0;
+    end else begin
+      for (int index = 0; index < SLOTS; index++)
+        if (first_word && !dropped && (slot == SLOT_BITS'(index)))
+          slot_held[index] <= 1'b1;
+        else if (slot_release[index])
+          slot_held[index] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_word && !dropped)
+      slot_holder[slot] <= event_number;
+  end
 
   // Word position
   logic [5:0]           count;
