@@ -2,50 +2,63 @@
 // cluster_compare.sv : position and ET windows of one cluster
 // ==========================================================================
 
-module cluster_compare (
-  input  logic        clk,
-  input  logic        entry_valid,
-  input  logic [13:0] entry_et,
-  input  logic [11:0] entry_phi,
-  input  logic [11:0] entry_cot,
-  input  logic [11:0] mean_phi,
-  input  logic [11:0] mean_cot,
-  input  logic [15:0] et_low,
-  input  logic [15:0] et_high,
-  input  logic [11:0] match_phi,
-  input  logic [11:0] match_cot,
-  output logic        match
+module cluster_compare #(
+  parameter int INDEX = 0
+) (
+  input  logic                  clk,
+  input  logic                  half,
+  input  logic [1:0][4:0]       half_count,
+  input  logic [1:0][13:0]      entry_et,
+  input  logic [1:0][11:0]      entry_phi,
+  input  logic [1:0][11:0]      entry_cot,
+  input  logic [13:0]           phi_low,
+  input  logic [13:0]           phi_high,
+  input  logic [13:0]           cot_low,
+  input  logic [13:0]           cot_high,
+  input  logic [15:0]           et_low,
+  input  logic [15:0]           et_high,
+  output logic                  match
 );
 
-  // Own copy of the candidate, so the broadcast has a stage to itself
-  (* keep *) logic [11:0] local_mean_phi;
-  (* keep *) logic [11:0] local_mean_cot;
+  // Own copy of the candidate's windows and half, so that the broadcast has a
+  // stage to itself and the half select drives only this unit's muxes
+  (* keep *) logic        local_half;
+  (* keep *) logic [13:0] local_phi_low;
+  (* keep *) logic [13:0] local_phi_high;
+  (* keep *) logic [13:0] local_cot_low;
+  (* keep *) logic [13:0] local_cot_high;
   (* keep *) logic [15:0] local_et_low;
   (* keep *) logic [15:0] local_et_high;
 
   (* keep *)
   always_ff @(posedge clk) begin
-    local_mean_phi <= mean_phi;
-    local_mean_cot <= mean_cot;
+    local_half     <= half;
+    local_phi_low  <= phi_low;
+    local_phi_high <= phi_high;
+    local_cot_low  <= cot_low;
+    local_cot_high <= cot_high;
     local_et_low   <= et_low;
     local_et_high  <= et_high;
   end
 
-  // Windows
-  logic [12:0] phi_difference;
-  logic [12:0] cot_difference;
-  logic [12:0] phi_distance;
-  logic [12:0] cot_distance;
+  // Entry of the candidate's half
+  logic        entry_valid;
+  logic [13:0] et;
+  logic [13:0] phi;
+  logic [13:0] cot;
 
-  assign phi_difference = {1'b0, entry_phi} - {1'b0, local_mean_phi};
-  assign cot_difference = {entry_cot[11], entry_cot} - {local_mean_cot[11], local_mean_cot};
-  assign phi_distance   = phi_difference[12] ? -phi_difference : phi_difference;
-  assign cot_distance   = cot_difference[12] ? -cot_difference : cot_difference;
+  assign entry_valid = 5'(INDEX) < half_count[local_half];
+  assign et          = entry_et[local_half];
+  assign phi         = {2'b00, entry_phi[local_half]};
+  assign cot         = {{2{entry_cot[local_half][11]}}, entry_cot[local_half]};
 
+  // Windows as bounds, with no subtraction on this path
   assign match = entry_valid
-                 && (phi_distance <= {1'b0, match_phi})
-                 && (cot_distance <= {1'b0, match_cot})
-                 && ({2'b00, entry_et} >= local_et_low)
-                 && ({2'b00, entry_et} <= local_et_high);
+                 && ($signed(phi) >= $signed(local_phi_low))
+                 && ($signed(phi) <= $signed(local_phi_high))
+                 && ($signed(cot) >= $signed(local_cot_low))
+                 && ($signed(cot) <= $signed(local_cot_high))
+                 && ({2'b00, et} >= local_et_low)
+                 && ({2'b00, et} <= local_et_high);
 
 endmodule

@@ -131,37 +131,46 @@ module cluster_match (
   );
 
   // ------------------------------------------------------------------------
+  // Position window bounds
+  // ------------------------------------------------------------------------
+  // The first cycle of an event takes the windows from the snapshot, because
+  // the copies above load on that same edge.
+  logic [11:0] window_phi_now;
+  logic [11:0] window_cot_now;
+  logic [13:0] phi_low;
+  logic [13:0] phi_high;
+  logic [13:0] cot_low;
+  logic [13:0] cot_high;
+
+  assign window_phi_now = (cycle_valid && cycle_first) ? match_phi : window_phi;
+  assign window_cot_now = (cycle_valid && cycle_first) ? match_cot : window_cot;
+  assign phi_low        = {2'b00, candidate_mean_phi} - {2'b00, window_phi_now};
+  assign phi_high       = {2'b00, candidate_mean_phi} + {2'b00, window_phi_now};
+  assign cot_low        = {{2{candidate_mean_cot[11]}}, candidate_mean_cot} - {2'b00, window_cot_now};
+  assign cot_high       = {{2{candidate_mean_cot[11]}}, candidate_mean_cot} + {2'b00, window_cot_now};
+
+  // ------------------------------------------------------------------------
   // Compares
   // ------------------------------------------------------------------------
   logic [ENTRIES-1:0] match;
-  logic [4:0]         count;
-
-  assign count = half_count[product_half];
 
   for (genvar index = 0; index < ENTRIES; index++) begin : g_compare
-    logic        entry_valid;
-    logic [13:0] et;
-    logic [11:0] phi;
-    logic [11:0] cot;
-
-    assign entry_valid = 5'(index) < count;
-    assign et          = product_half ? entry_et[1][index] : entry_et[0][index];
-    assign phi         = product_half ? entry_phi[1][index] : entry_phi[0][index];
-    assign cot         = product_half ? entry_cot[1][index] : entry_cot[0][index];
-
-    cluster_compare u_cluster_compare (
-      .clk         (candidate_clock),
-      .entry_valid (entry_valid),
-      .entry_et    (et),
-      .entry_phi   (phi),
-      .entry_cot   (cot),
-      .mean_phi    (candidate_mean_phi),
-      .mean_cot    (candidate_mean_cot),
-      .et_low      (16'(low_product >> 7)),
-      .et_high     (16'(high_product >> 7)),
-      .match_phi   (window_phi),
-      .match_cot   (window_cot),
-      .match       (match[index])
+    cluster_compare #(
+      .INDEX (index)
+    ) u_cluster_compare (
+      .clk        (candidate_clock),
+      .half       (cycle_half),
+      .half_count (half_count),
+      .entry_et   ({entry_et[1][index], entry_et[0][index]}),
+      .entry_phi  ({entry_phi[1][index], entry_phi[0][index]}),
+      .entry_cot  ({entry_cot[1][index], entry_cot[0][index]}),
+      .phi_low    (phi_low),
+      .phi_high   (phi_high),
+      .cot_low    (cot_low),
+      .cot_high   (cot_high),
+      .et_low     (16'(low_product >> 7)),
+      .et_high    (16'(high_product >> 7)),
+      .match      (match[index])
     );
   end
 
