@@ -44,7 +44,15 @@ package pcr_model_pkg;
     int          candidates;
     int          truncated;
     logic [63:0] photons[$];
+    int          photon_cycles[$];
   } result_t;
+
+  // Sequencer cycles of an event with the stored track counts
+  function automatic int event_cycles(int positives, int negatives, int neg_lanes);
+    if (positives == 0 || negatives == 0)
+      return 1;
+    return ((positives + POS_LANES - 1) / POS_LANES) * ((negatives + neg_lanes - 1) / neg_lanes);
+  endfunction
 
   // Register defaults
   function automatic config_t default_config();
@@ -170,7 +178,8 @@ package pcr_model_pkg;
   endfunction
 
   // One event, in sequencer order. Tracks and clusters past the limits must
-  // already be removed by the caller.
+  // already be removed by the caller. Each photon also records the sequencer
+  // cycle of its candidate, counted from the event's first read.
   function automatic result_t process_event(logic [63:0] pos_words[$], logic [63:0] neg_words[$],
                                             logic [63:0] cluster_words[$], config_t cfg,
                                             int neg_lanes);
@@ -238,6 +247,7 @@ package pcr_model_pkg;
           used_pos[chosen_pos] = 1;
           used_neg[chosen_neg] = 1;
           result.photons.push_back(photon_word(cluster, chosen.rho, chosen_pos, chosen_neg));
+          result.photon_cycles.push_back(group * reads + read);
           break;
         end
       end
