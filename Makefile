@@ -1,0 +1,133 @@
+# ==========================================================================
+# Makefile : bowhead_pcr flow stages, checks and views
+# ==========================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+
+export TMPDIR = /tmp
+
+WORK_HOME := $(CURDIR)/build/flow
+RESULTS   := $(WORK_HOME)/results/asap7/bowhead_pcr/base
+LOGS      := $(WORK_HOME)/logs/asap7/bowhead_pcr/base
+
+# The platform bars scan flops and ICGs from synthesis. Flops without a scan
+# twin (DFFHQx4 and DFFLQx4 have Q, DFFASRHQNx1 has an asynchronous set and
+# reset) are barred as well, so that every flop can take its twin.
+DONT_USE_PLATFORM := *x1p*_ASAP7* *xp*_ASAP7* ICG*
+DONT_USE_NO_TWIN  := DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
+DONT_USE_SYNTH    := $(DONT_USE_PLATFORM) $(DONT_USE_NO_TWIN) SDF*
+DONT_USE_LAYOUT   := $(DONT_USE_PLATFORM) $(DONT_USE_NO_TWIN)
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK_HOME) \
+	NUM_CORES=$(NUM_CORES)
+
+ORFS_SYNTH  = $(ORFS) DONT_USE_CELLS="$(DONT_USE_SYNTH)"
+ORFS_LAYOUT = $(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)"
+
+OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+RTL_SOURCES   := $(wildcard rtl/*.sv)
+SDC_SOURCES   := $(wildcard constraints/*.sdc)
+FLOW_SOURCES  := flow/config.mk flow/flow.sdc flow/clock_gate_cell.sv
+FLOORPLAN_TCL := $(wildcard flow/floorplan_*.tcl) flow/scan_replace.tcl flow/scan_twins.tcl \
+                 flow/macro_place.tcl flow/pdn.tcl
+PLACE_TCL     := flow/place_guides.tcl flow/place_guides_clear.tcl flow/pin_edges.tcl \
+                 flow/place_repair.tcl
+
+.PHONY: synth floorplan place cts route final ci-place check-floorplan \
+        check-floorplan-negative image timing-place clean-flow
+
+# ==========================================================================
+# Stages
+# ==========================================================================
+
+synth: $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.odb
+
+$(RESULTS)/1_synth.odb: $(RTL_SOURCES) $(SDC_SOURCES) $(FLOW_SOURCES)
+	$(ORFS_SYNTH) clean_synth
+	$(ORFS_SYNTH) synth
+
+# Each later stage is forced, since its inputs are tracked here
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_TCL)
+	$(ORFS_LAYOUT) do-floorplan
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_TCL)
+	$(ORFS_LAYOUT) do-place
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/post_cts.tcl
+	$(ORFS_LAYOUT) do-cts
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+	$(ORFS_LAYOUT) do-route
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	$(ORFS_LAYOUT) do-finish
+
+# ==========================================================================
+# Checks
+# ==========================================================================
+
+# Through global placement, then the constraint, macro and supply gate
+ci-place: $(RESULTS)/2_floorplan.odb
+	$(ORFS_LAYOUT) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/scripts/place_gate.tcl RUN_LOG_NAME_STEM=ci_place
+
+# The checks and reports read whatever database is there, and build one only
+# when none exists
+check-floorplan: | $(RESULTS)/3_place.odb
+	RESULTS_DIR=$(RESULTS) $(OPENROAD) scripts/check_floorplan.tcl
+
+# A top routing layer of M8 must be refused
+check-floorplan-negative: | $(RESULTS)/3_place.odb
+	@if RESULTS_DIR=$(RESULTS) MAX_ROUTING_LAYER=M8 $(OPENROAD) scripts/check_floorplan.tcl; then \
+	  echo "check_floorplan.tcl passed a wrong setting"; exit 1; \
+	else \
+	  echo "check_floorplan.tcl refused MAX_ROUTING_LAYER=M8 as it should"; \
+	fi
+
+timing-place: | $(RESULTS)/3_place.odb
+	$(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/scripts/report_place_timing.tcl RUN_LOG_NAME_STEM=timing_place
+
+image: | $(RESULTS)/3_place.odb
+	RESULTS_DIR=$(RESULTS) BOXES=$(WORK_HOME)/place_boxes.txt $(OPENROAD) scripts/save_layout.tcl
+	klayout -zz -rd boxes_file=$(WORK_HOME)/place_boxes.txt \
+	  -rd image_file=$(WORK_HOME)/bowhead_pcr_place.png -r scripts/save_layout.py
+
+clean-flow:
+	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects
+
+# ==========================================================================
+# Continuous integration
+# ==========================================================================
+
+SIGNOFF_CONFIG := signoff/bowhead_pcr.toml
+GP_ODB         := $(RESULTS)/3_3_place_gp.odb
+
+.PHONY: ci ci-function ci-early ci-floorplan
+
+ci: ci-function ci-place ci-early ci-floorplan
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
+	  --out build/signoff/ci-function
+
+ci-early: ci-place
+	signoff run $(SIGNOFF_CONFIG) --early $(GP_ODB) -j $(NUM_CORES) --out build/signoff/ci-early
+
+# The own check on the globally placed database, and once on a wrong setting
+ci-floorplan: ci-place
+	RESULTS_DIR=$(RESULTS) PLACED_ODB=$(GP_ODB) $(OPENROAD) scripts/check_floorplan.tcl
+	@if RESULTS_DIR=$(RESULTS) PLACED_ODB=$(GP_ODB) MAX_ROUTING_LAYER=M8 \
+	    $(OPENROAD) scripts/check_floorplan.tcl >/dev/null; then \
+	  echo "check_floorplan.tcl passed a wrong setting"; exit 1; \
+	else \
+	  echo "check_floorplan.tcl refused MAX_ROUTING_LAYER=M8 as it should"; \
+	fi

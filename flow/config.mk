@@ -1,0 +1,99 @@
+# ==========================================================================
+# config.mk : ORFS settings of bowhead_pcr by flow stage
+# ==========================================================================
+
+FLOW_DIR    := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME     = bowhead_pcr
+export DESIGN_NICKNAME = bowhead_pcr
+export PLATFORM        = asap7
+
+# ==========================================================================
+# Design
+# ==========================================================================
+
+# The RTL's clock_gate is a behavioural model, replaced here by the ICG cell
+export RTL_FILES     ?= $(filter-out %/clock_gate.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export VERILOG_FILES  = $(RTL_FILES) $(FLOW_DIR)/clock_gate_cell.sv
+
+export BOWHEAD_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export SDC_FILE    = $(FLOW_DIR)/flow.sdc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# LVT is the main flavour and gives the flops, clock gates and clock buffers
+export ASAP7_USE_VT ?= LVT
+
+# ==========================================================================
+# Corners
+# ==========================================================================
+
+# Synthesis maps at the slow corner, later stages time slow and fast together
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ==========================================================================
+# Synthesis
+# ==========================================================================
+
+export SYNTH_HDL_FRONTEND      = slang
+export VERILOG_DEFINES         = -D CLOCK_GATE_CELL=ICGx1_ASAP7_75t_$(PRIMARY_VT_TAG)
+export ABC_CLOCK_PERIOD_IN_PS  = 943
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS             ?= -noabc
+
+# Units stay as modules, so every cell carries its unit in its name and the
+# lane groups' local copies cannot be merged across groups
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# ==========================================================================
+# Floorplan
+# ==========================================================================
+
+export CORE_TARGET_UTILIZATION = 52
+export CORE_ASPECT             = 5
+export PRE_FLOORPLAN_TCL       = $(FLOW_DIR)/floorplan_size.tcl
+export POST_FLOORPLAN_TCL      = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL     = $(FLOW_DIR)/macro_place.tcl
+export BANK_KEEPOUT            = 1.08
+export BANK_CHANNEL            = 4.32
+export MACRO_ROWS_HALO_X       = $(BANK_KEEPOUT)
+export MACRO_ROWS_HALO_Y       = $(BANK_KEEPOUT)
+export PDN_TCL                 = $(FLOW_DIR)/pdn.tcl
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ==========================================================================
+# Placement
+# ==========================================================================
+
+export PLACE_DENSITY                ?= 0.62
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/place_guides.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/place_guides_clear.tcl
+export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pin_edges.tcl
+export PRE_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/place_guides.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/place_guides_clear.tcl
+
+# place_guides.tcl buffers the ports itself, to put the buffers in regions.
+# Buffers that timing-driven placement would keep join no region, so its
+# repair stays virtual and the resize step does the real one.
+export DONT_BUFFER_PORTS = 1
+export GPL_KEEP_OVERFLOW = 0
+
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+
+# ==========================================================================
+# Clock tree
+# ==========================================================================
+
+# Port budgets follow the built tree, so the constraints are read again after
+# it, ahead of the repair that the stock step would have done
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN     ?= 10

@@ -1,0 +1,51 @@
+# ==========================================================================
+# pdn.tcl : rails, straps to M9 and the track bank grid
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Supply nets
+# --------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# --------------------------------------------------------------------------
+# Core grid
+# --------------------------------------------------------------------------
+
+# M8 and M9 carry only power and form the block's supply pins
+define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 16.2 -offset 4.0 -extend_to_core_ring
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 21.6 -offset 5.0
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M7 M8}
+
+# The stock via arrays between these straps break the deck's cut spacing
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# --------------------------------------------------------------------------
+# Track banks
+# --------------------------------------------------------------------------
+
+# The banks' supply pins are M4 bars across their width. M5 straps over each
+# bank pick them up and meet the core grid's M6.
+define_pdn_grid -name banks -macro -cells fakeregfile_128x64 -voltage_domains CORE \
+  -halo {0.5 0.5 0.5 0.5}
+
+add_pdn_stripe -grid banks -layer M5 -width 0.120 -spacing 0.072 -pitch 2.7 -offset 0.6
+
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}

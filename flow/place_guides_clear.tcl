@@ -1,0 +1,24 @@
+# ==========================================================================
+# place_guides_clear.tcl : drop the unit regions after global placement
+# ==========================================================================
+
+# The regions only guide global placement. Repair, clock and hold buffers
+# join no group, so legalisation would push them out of every region.
+set block [ord::get_db_block]
+
+foreach guide [$block getGroups] {
+  if {[string match guide_* [$guide getName]]} { odb::dbGroup_destroy $guide }
+}
+foreach region [$block getRegions] {
+  if {[string match guide_* [$region getName]]} { odb::dbRegion_destroy $region }
+}
+
+# The port buffers were kept from the flow's buffer removal, and are now free
+# for repair like any other cell
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    [$iterm getInst] setDoNotTouch 0
+  }
+}

@@ -1,0 +1,3 @@
+# bowhead-pcr
+
+Test: `make ci`
