@@ -37,7 +37,7 @@ FLOORPLAN_TCL := $(wildcard flow/floorplan_*.tcl) flow/scan_replace.tcl flow/sca
 PLACE_TCL     := flow/place_guides.tcl flow/place_guides_clear.tcl flow/pin_edges.tcl \
                  flow/place_repair.tcl
 
-.PHONY: synth floorplan place cts route final ci-place check-floorplan \
+.PHONY: synth floorplan place cts route final ci-place placed-database check-floorplan \
         check-floorplan-negative image timing-place clean-flow
 
 # ==========================================================================
@@ -80,23 +80,26 @@ ci-place: $(RESULTS)/2_floorplan.odb
 	$(ORFS_LAYOUT) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/scripts/place_gate.tcl RUN_LOG_NAME_STEM=ci_place
 
-# The checks and reports read whatever database is there, and build one only
-# when none exists
-check-floorplan: | $(RESULTS)/3_place.odb
+# The checks and reports read the database that is there and never rebuild
+# it, so that they can run while the RTL moves
+placed-database:
+	@test -f $(RESULTS)/3_place.odb || { echo "no placed database, run make place"; exit 1; }
+
+check-floorplan: placed-database
 	RESULTS_DIR=$(RESULTS) $(OPENROAD) scripts/check_floorplan.tcl
 
 # A top routing layer of M8 must be refused
-check-floorplan-negative: | $(RESULTS)/3_place.odb
+check-floorplan-negative: placed-database
 	@if RESULTS_DIR=$(RESULTS) MAX_ROUTING_LAYER=M8 $(OPENROAD) scripts/check_floorplan.tcl; then \
 	  echo "check_floorplan.tcl passed a wrong setting"; exit 1; \
 	else \
 	  echo "check_floorplan.tcl refused MAX_ROUTING_LAYER=M8 as it should"; \
 	fi
 
-timing-place: | $(RESULTS)/3_place.odb
+timing-place: placed-database
 	$(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/scripts/report_place_timing.tcl RUN_LOG_NAME_STEM=timing_place
 
-image: | $(RESULTS)/3_place.odb
+image: placed-database
 	RESULTS_DIR=$(RESULTS) BOXES=$(WORK_HOME)/place_boxes.txt $(OPENROAD) scripts/save_layout.tcl
 	klayout -zz -rd boxes_file=$(WORK_HOME)/place_boxes.txt \
 	  -rd image_file=$(WORK_HOME)/bowhead_pcr_place.png -r scripts/save_layout.py
@@ -131,3 +134,15 @@ ci-floorplan: ci-place
 	else \
 	  echo "check_floorplan.tcl refused MAX_ROUTING_LAYER=M8 as it should"; \
 	fi
+
+# ==========================================================================
+# Generated RTL
+# ==========================================================================
+
+.PHONY: rom
+
+# The reciprocal table comes from the reference model
+rom:
+	mkdir -p build/rom
+	verilator --binary -Wno-fatal --Mdir build/rom/obj -o generate model/pcr_model_pkg.sv model/recip_rom_gen.sv
+	build/rom/obj/generate | grep -v '^- ' > rtl/recip_rom.sv

@@ -39,9 +39,8 @@ source $constraints_dir/test_ports.sdc
 # Resets
 # --------------------------------------------------------------------------
 
-set reset_budget [expr {0.30 * $clk_period}]
-
-set_input_delay {*}$outside     -max $reset_budget [get_ports rst_n]
-set_input_delay {*}$outside     -min 0             [get_ports rst_n]
-set_input_delay {*}$outside_axi -max $reset_budget [get_ports axi_rst_n]
-set_input_delay {*}$outside_axi -min 0             [get_ports axi_rst_n]
+# The tester drives both resets as ordinary inputs in its own clocks
+set_input_delay {*}$outside     -max [expr {0.30 * $clk_period}] [get_ports rst_n]
+set_input_delay {*}$outside     -min 0                           [get_ports rst_n]
+set_input_delay {*}$outside_axi -max [expr {0.30 * $axi_period}] [get_ports axi_rst_n]
+set_input_delay {*}$outside_axi -min 0                           [get_ports axi_rst_n]

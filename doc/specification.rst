@@ -431,3 +431,24 @@ M7. M8 and M9 carry power and form the supply pins.
 The core clock enters on the west edge and runs on a common trunk to the
 centre of the strip, where a balanced tree with matched east and west arms
 reaches the registers and the banks' clock pins.
+
+8.1 Outline
+-----------
+
+The outline is sized by the floorplan script from the synthesized cell and
+macro area at 52% utilization, as a strip five times as long as it is high.
+The first full netlist (10,336 um2 of cells and macros) gives the following
+outline. It is not yet frozen, because the RTL is not frozen.
+
+=================  ==================
+Quantity           Value
+=================  ==================
+Die                345.6 x 69.12 um
+Die area           23,888 um2
+Core               341.3 x 64.8 um
+Utilization        52.8% at floorplan
+=================  ==================
+
+Each track bank is 8.36 x 33.6 um with its pins on the west edge, so the
+banks take about half the strip's height along the north edge and leave the
+lower half for the pair units below them.

@@ -22,3 +22,8 @@ foreach bterm [$block getBTerms] {
     [$iterm getInst] setDoNotTouch 0
   }
 }
+
+# Supplies of the port buffers
+# Global placement buffers the ports after the grid was connected, so the new
+# buffers' supply pins are joined here.
+global_connect

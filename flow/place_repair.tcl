@@ -13,3 +13,6 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
+
+# Buffers and clones from the resize step and from this repair join the grid
+global_connect

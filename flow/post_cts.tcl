@@ -15,5 +15,8 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+# Clock and repair buffers join the grid
+global_connect
+
 report_tns
 report_wns

@@ -126,9 +126,22 @@ set pos_middle   [expr {($pos_low + $pos_high) / 2}]
 item [expr {abs($pos_middle - $strip_middle) < 0.1 * [um [$core dx]]}] \
   [format "positive group centre %.1f um, strip centre %.1f um" $pos_middle $strip_middle]
 
-# Keep-outs: no row and no standard cell within the keep-out of any bank
-set rows {}
-foreach row [$block getRows] { lappend rows [$row getBBox] }
+# Keep-outs: no row within the keep-out of any bank, and no standard cell
+# once the cells are legalised. Before that the rows alone are judged.
+set rows   {}
+set row_ys {}
+foreach row [$block getRows] {
+  lappend rows [$row getBBox]
+  dict set row_ys [[$row getBBox] yMin] 1
+}
+set legal 1
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE" && ![dict exists $row_ys [[$inst getBBox] yMin]]} {
+    set legal 0
+    break
+  }
+}
+if {!$legal} { puts "      cells are not legalised yet, so the keep-outs are judged on the rows only" }
 foreach key [lsort [array names bank]] {
   set box [$bank($key) getBBox]
   set pad [expr {round($keepout * 1000) - 1}]
@@ -140,12 +153,13 @@ foreach key [lsort [array names bank]] {
   foreach row $rows {
     if {[$row xMin] < $x1 && [$row xMax] > $x0 && [$row yMin] < $y1 && [$row yMax] > $y0} { incr intruders }
   }
-  foreach inst [$block getInsts] {
+  foreach inst [expr {$legal ? [$block getInsts] : {}}] {
     if {[[$inst getMaster] isBlock]} continue
     set cell [$inst getBBox]
     if {[$cell xMin] < $x1 && [$cell xMax] > $x0 && [$cell yMin] < $y1 && [$cell yMax] > $y0} { incr intruders }
   }
-  item [expr {$intruders == 0}] "[$bank($key) getName] keep-out of $keepout um holds no row or cell ($intruders)"
+  item [expr {$intruders == 0}] \
+    "[$bank($key) getName] keep-out of $keepout um holds no row[expr {$legal ? " or cell" : ""}] ($intruders)"
 }
 
 # Channel in front of each pin edge: rows there, and no other bank

@@ -1,0 +1,24 @@
+.. ==========================================================================
+.. runs.rst : table of the flow and bench runs of bowhead_pcr
+.. ==========================================================================
+
+==================
+bowhead_pcr runs
+==================
+
+The following table lists the runs that decided something. Slack is setup at
+the slow corner (SS, 0.63 V, 100 C) with scan flops, clock gates, 5% derates
+and 28 ps of uncertainty, from estimated placement parasitics. Hold is at the
+fast corner. Area is the standard-cell and macro area reported by the flow.
+
+====  ============  ============================  ===========  ===========  =========  ========  =====  ============
+Run   Commit        Stage reached                 WNS (ps)     TNS (ns)     Hold (ps)  Overflow  DRC    Area (um2)
+====  ============  ============================  ===========  ===========  =========  ========  =====  ============
+001   8eeb320       synthesis, N = 4              n/a          n/a          n/a        n/a       n/a    10,336
+002   1b56337       placement (3_4 resize)        -549.8       -37.9        -3.2       not run   n/a    11,458
+003   8eeb320       placement (3_5 detailed)      -330.4       -91.6        n/a        not run   n/a    11,403
+====  ============  ============================  ===========  ===========  =========  ========  =====  ============
+
+No run has reached clock tree synthesis or routing yet, so overflow and DRC
+counts do not exist. Hold at placement is with ideal clocks and is not a
+sign-off figure.
