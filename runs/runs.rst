@@ -17,6 +17,7 @@ Run   Commit        Stage reached                 WNS (ps)     TNS (ns)     Hold
 001   8eeb320       synthesis, N = 4              n/a          n/a          n/a        n/a       n/a    10,336
 002   1b56337       placement (3_4 resize)        -549.8       -37.9        -3.2       not run   n/a    11,458
 003   8eeb320       placement (3_5 detailed)      -330.4       -91.6        n/a        not run   n/a    11,403
+005   078e952       placement with repair         -1.4         -0.007       -5.8       not run   n/a    11,403
 ====  ============  ============================  ===========  ===========  =========  ========  =====  ============
 
 No run has reached clock tree synthesis or routing yet, so overflow and DRC

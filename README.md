@@ -8,9 +8,9 @@ sends one 64-bit photon word for each accepted pair. It is hardened flat in
 ASAP7 at a 943 ps core clock, with 16 pair units and 8 track banks of
 128 x 64 bits (N = 4).
 
-![Placed layout, run 003](doc/images/bowhead_pcr_place.png)
+![Placed layout, run 005](doc/images/bowhead_pcr_place.png)
 
-The picture shows the placed strip of run 003 (345.6 x 69.1 um): the
+The picture shows the placed strip of run 005 (345.6 x 69.1 um): the
 register file at the west end, lane groups 0 and 1, the centre with the
 positive banks, sequencer, cluster buffer, compares and accept loop, lane
 groups 2 and 3, and the photon output at the east end. It is made by
@@ -20,7 +20,8 @@ groups 2 and 3, and the photon output at the east end. It is made by
 
 The design is not signed off. The flow stops at placement, and no whole
 `signoff run` has been made. The figures below come from commit 3a9246b
-(bench, coverage, mutants) and commit 8eeb320 (synthesis and placement).
+(bench, coverage, mutants), commit 8eeb320 (RTL of synthesis and placement)
+and commit 078e952 (flow of run 005).
 
 The following table compares the targets with the measured results.
 
@@ -28,9 +29,9 @@ The following table compares the targets with the measured results.
 |---|---|---|---|
 | Event interval | 64 cycles | 64 | run 004, bench workload |
 | Latency | 80 cycles | 79 | run 004, bench workload |
-| Setup and hold, SS and FF, both modes | met | placed WNS -330 ps at SS, no routed timing | run 003 |
+| Setup and hold, SS and FF, both modes | met | placed WNS -1.4 ps, TNS -6.8 ps at SS, no routed timing | run 005 |
 | Core clock skew | 80 ps | not measured, no clock tree yet | |
-| SLVT share | 28% at most | 0% at placement (LVT only) | run 003 |
+| SLVT share | 28% at most | 0% at placement (LVT only) | run 005 |
 | Static IR drop | 3% per rail | not measured | |
 | Port budgets | 330, 380, 470, 850 ps | in the SDC, judged only at sign-off | |
 | Cells | about 50,000 | 62,052 at synthesis | run 001 |
