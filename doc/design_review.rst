@@ -17,6 +17,11 @@ section 3. Every finding is fixed in the specification, and each serious one
 is covered by a bench run, an assertion or a flow run that fails if the fault
 comes back.
 
+The failing cases are quoted at the N that showed them. The block is built at
+N = 3, within the plan's range, and each case was worked again at that size:
+the fixes are stated for general N, and the bench runs use N = 3's interval,
+cluster lead and slot count.
+
 2 Findings on the plan
 ======================
 

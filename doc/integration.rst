@@ -49,10 +49,10 @@ low times are 4 cycles of the respective clock.
 ================
 
 The sources must keep to the input contract of the specification, section 6.
-At N = 4 it asks for events at least 64 cycles apart, counted between their
-last input words, cluster streams that begin an event no earlier than 52
+At N = 3 it asks for events at least 88 cycles apart, counted between their
+last input words, cluster streams that begin an event no earlier than 76
 cycles before its last input word, and track streams that lead by no more
-than 14 intervals. An event that finds no free storage is dropped, counted
+than 6 intervals. An event that finds no free storage is dropped, counted
 and closed at the output by a lone ``photon_eoe``, so the output stays aligned
 with the input events.
 

@@ -122,7 +122,7 @@ values through a core reset. The counters and the core status live in the
 ========  ================  =====  ==========  ===========================================
 Address   Name              Bits   Reset       Function
 ========  ================  =====  ==========  ===========================================
-0x000     ID                31:0   0x50435204  block code, N in bits 7:0, read only
+0x000     ID                31:0   0x50435203  block code, N in bits 7:0, read only
 0x004     CONTROL           0      0           CLEAR: write 1 to clear counters and OVERRUN
 0x010     DPHI_MAX          11:0   64          opening cut on abs(dphi)
 0x014     DCOT_MAX          11:0   64          opening cut on abs(dcot)

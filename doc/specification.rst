@@ -21,22 +21,24 @@ The block is hardened flat in ASAP7 as the level ``bowhead_pcr``. The core
 clock ``clk`` runs at 943 ps (1.06 GHz) and is signed off at SS, 0.63 V,
 100 C. The register port runs on ``axi_clk`` at half that rate.
 
-The size parameter N is the number of negative tracks read per cycle. The
-block is built at N = 4, which gives 16 pair units and 4 + N = 8 track banks
-of 128 x 64 bits. The derived sizes below are given for general N and
-evaluated at N = 4.
+The size parameter N is the number of negative tracks read per cycle, and
+the plan allows 3, 4 or 5. The block is built at N = 3, which gives 12 pair
+units and 4 + N = 7 track banks of 128 x 64 bits. N = 3 was chosen because
+it comes nearest the planned 50,000 cells: the first synthesis gave 62,052
+cells at N = 4 and 51,074 at N = 3. The derived sizes below are given for
+general N and evaluated at N = 3.
 
 The following table lists the derived sizes.
 
 ======================  =============================  ===========
-Quantity                Formula                        N = 4
+Quantity                Formula                        N = 3
 ======================  =============================  ===========
-Pair units              4 N                            16
-Track banks             4 + N                          8
-Event interval I        8 x ceil(32 / N) cycles        64
-Latency bound           I + 16 cycles                  80
-Negative slot           pow2(ceil(32 / N)) words       8
-Event slots per ring    min(16, 128 / negative slot)   16
+Pair units              4 N                            12
+Track banks             4 + N                          7
+Event interval I        8 x ceil(32 / N) cycles        88
+Latency bound           I + 16 cycles                  104
+Negative slot           pow2(ceil(32 / N)) words       16
+Event slots per ring    min(16, 128 / negative slot)   8
 ======================  =============================  ===========
 
 2 Normal operation
@@ -273,9 +275,9 @@ accepted word reaches the hold register.
 
 Latency is counted in cycles from the cycle that carries an event's last
 input word on any input port to the cycle that carries its last photon word
-(or its lone ``photon_eoe``) on the output port. A full event at N = 4 takes
-C = 64 cycles and is launched on edge 78, so it is seen on the port in cycle
-79, within the bound of 80. An event with fewer pairs is faster. A new event
+(or its lone ``photon_eoe``) on the output port. A full event at N = 3 takes
+C = 88 cycles and is launched on edge 102, so it is seen on the port in cycle
+103, within the bound of 104. An event with fewer pairs is faster. A new event
 can be taken every I cycles.
 
 5.3 Event overlap and configuration copies
@@ -306,10 +308,10 @@ sources keep to the following rules.
    cycles after the previous event's.
 2. An event's first cluster word, or its ``cluster_eoe`` when it has no
    clusters, comes no earlier than I - 12 cycles before the event's last
-   input word (52 cycles at N = 4).
+   input word (76 cycles at N = 3).
 3. An event's first track word on either stream comes no earlier than
    (R - 2) x I cycles before the event's last input word, where R is the
-   number of event slots per ring (14 x I at N = 4).
+   number of event slots per ring (6 x I = 528 cycles at N = 3).
 4. After ``rst_n`` rises, no stream sends a word or ``eoe`` in the first 4
    cycles, and all three streams start with the same event.
 
@@ -324,8 +326,8 @@ is the edge of the last input word. Event k ends at T(k) >= T(k-2) + 2I, so a
 first cluster word at T(k) - (I - 12) or later finds the half free.
 
 Rule 3 follows from the track rings in the same way. Event k writes slot
-k mod 16, which event k - 16 holds until its last read on edge
-T(k-16) + C + 1.
+k mod R, which event k - R holds until its last read on edge
+T(k-R) + C + 1.
 
 6.3 Outside the contract
 ------------------------
@@ -417,8 +419,9 @@ resets straight from their pins.
 The die is a strip with an aspect ratio of 5:1, long east to west, sized at
 52% utilization and fixed at RTL freeze. The units are placed along the strip
 in data-flow order. The negative lane groups 0 and 1 sit west of the centre
-and groups 2 and 3 east of it, each below its own negative bank on the north
-edge. The four positive banks sit together at the centre of the north edge,
+and group 2 east of it, each below its own negative bank on the north edge.
+The larger half of the lane groups goes west, where the register file adds
+little. The four positive banks sit together at the centre of the north edge,
 with the sequencer, the global select, the cluster buffer, the compare units
 and the accept loop below them. The register file is at the west end and the
 photon output register at the east end.

@@ -3,17 +3,26 @@
 # ==========================================================================
 
 # Units are found by the instance names that hierarchical synthesis keeps.
-# The centre column also takes every cell that no pattern claims. Patterns
-# with backslashes are braced twice to survive list parsing.
-set ::strip_units {
-  register_file {u_register_file}
-  lane0         {{g_lane\\?\[0\\?\]\.u_lane_group}}
-  lane1         {{g_lane\\?\[1\\?\]\.u_lane_group}}
-  centre        {u_pair_sequencer u_global_select u_cluster_buffer u_cluster_match u_accept_loop}
-  lane2         {{g_lane\\?\[2\\?\]\.u_lane_group}}
-  lane3         {{g_lane\\?\[3\\?\]\.u_lane_group}}
-  photon_output {u_photon_output}
+# The centre column also takes every cell that no pattern claims. The lane
+# groups follow the negative banks in the netlist, and the larger half of
+# them sits west of the centre.
+set lane_total 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {g_neg_bank} [$inst getName]]} { incr lane_total }
 }
+set lanes_west [expr {($lane_total + 1) / 2}]
+
+set ::strip_units [dict create register_file {u_register_file}]
+for {set index 0} {$index < $lane_total} {incr index} {
+  if {$index == $lanes_west} {
+    dict set ::strip_units centre \
+      {u_pair_sequencer u_global_select u_cluster_buffer u_cluster_match u_accept_loop}
+  }
+  dict set ::strip_units lane$index [list [format {g_lane\\?\[%d\\?\]\.u_lane_group} $index]]
+}
+dict set ::strip_units photon_output {u_photon_output}
+set ::lane_total $lane_total
+set ::lanes_west $lanes_west
 
 proc strip_unit {name} {
   upvar #0 strip_units strip_units

@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
     error "macro_place: $name is no track bank"
   }
 }
-if {[dict size $pos_banks] != 4 || [dict size $neg_banks] != 4} {
+if {[dict size $pos_banks] != 4 || [dict size $neg_banks] != $::lane_total || $::lane_total < 3} {
   error "macro_place: found [dict size $pos_banks] positive and [dict size $neg_banks] negative banks"
 }
 
@@ -45,8 +45,9 @@ set gap     [expr {2 * $halo + $channel}]
 set pos_width [expr {4 * $bank_width + 2 * $gap}]
 set neg_width [expr {$bank_width + 2 * $halo + $channel}]
 
-set columns [strip_columns $::env(PLACE_DENSITY) [dict create \
-  lane0 $neg_width lane1 $neg_width centre $pos_width lane2 $neg_width lane3 $neg_width]]
+set macro_widths [dict create centre $pos_width]
+dict for {index inst} $neg_banks { dict set macro_widths lane$index $neg_width }
+set columns [strip_columns $::env(PLACE_DENSITY) $macro_widths]
 
 # --------------------------------------------------------------------------
 # Placement
@@ -74,7 +75,8 @@ foreach index {0 1 2 3} orientation {R0 R0 MY MY} {
 
 # Each negative bank sits at the middle of its lane group's column with its
 # pins toward the strip centre, where its write and read buses come from.
-foreach index {0 1 2 3} orientation {MY MY R0 R0} {
+dict for {index inst} $neg_banks {
+  set orientation [expr {$index < $::lanes_west ? "MY" : "R0"}]
   lassign [dict get $columns lane$index] low high
   set x [on_grid [expr {($low + $high - $bank_width) / 2}]]
   place_bank [dict get $neg_banks $index] $x $top_y $orientation

@@ -30,7 +30,8 @@ dict set columns register_file [list $core_low \
 dict set columns photon_output [list \
   [expr {min([lindex [dict get $columns photon_output] 0], $core_high - $end_width)}] $core_high]
 dict set columns lane0 [list [lindex [dict get $columns register_file] 1] [lindex [dict get $columns lane0] 1]]
-dict set columns lane3 [list [lindex [dict get $columns lane3] 0] [lindex [dict get $columns photon_output] 0]]
+set last_lane lane[expr {$::lane_total - 1}]
+dict set columns $last_lane [list [lindex [dict get $columns $last_lane] 0] [lindex [dict get $columns photon_output] 0]]
 
 # --------------------------------------------------------------------------
 # Holes

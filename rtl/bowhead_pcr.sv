@@ -3,7 +3,7 @@
 // ==========================================================================
 
 module bowhead_pcr #(
-  parameter int NEG_LANES = 4
+  parameter int NEG_LANES = 3
 ) (
   input  logic        track_pos_valid,
   input  logic        track_pos_eoe,

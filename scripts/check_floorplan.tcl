@@ -4,7 +4,6 @@
 
 set project_dir [file normalize [file dirname [info script]]/..]
 source $project_dir/flow/scan_twins.tcl
-source $project_dir/flow/floorplan_columns.tcl
 
 # --------------------------------------------------------------------------
 # Settings and reporting
@@ -66,6 +65,7 @@ if {[info exists ::env(PLACED_ODB)]} {
   read_db $::env(RESULTS_DIR)/3_place.odb
 }
 set block [ord::get_db_block]
+source $project_dir/flow/floorplan_columns.tcl
 set tech  [[ord::get_db] getTech]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
@@ -94,9 +94,23 @@ foreach inst [$block getInsts] {
     set bank($sign,$index) $inst
   }
 }
-item [expr {[array size bank] == 8}] "[array size bank] track banks found, 8 expected"
+# N comes from the RTL, and the larger half of the lane groups lies west
+set top_rtl [open $::project_dir/rtl/bowhead_pcr.sv]
+if {![regexp {parameter\s+int\s+NEG_LANES\s*=\s*(\d+)} [read $top_rtl] -> lanes]} {
+  error "check_floorplan: NEG_LANES not found in rtl/bowhead_pcr.sv"
+}
+close $top_rtl
+set lanes_west [expr {($lanes + 1) / 2}]
+item [expr {[array size bank] == 4 + $lanes}] \
+  "[array size bank] track banks found, [expr {4 + $lanes}] expected at N = $lanes"
 
-set planned {pos,0 R0 pos,1 R0 pos,2 MY pos,3 MY neg,0 MY neg,1 MY neg,2 R0 neg,3 R0}
+set planned {pos,0 R0 pos,1 R0 pos,2 MY pos,3 MY}
+set order   {}
+for {set index 0} {$index < $lanes} {incr index} {
+  dict set planned neg,$index [expr {$index < $lanes_west ? "MY" : "R0"}]
+  if {$index == $lanes_west} { lappend order pos,0 pos,1 pos,2 pos,3 }
+  lappend order neg,$index
+}
 dict for {key orientation} $planned {
   if {![info exists bank($key)]} continue
   set inst $bank($key)
@@ -108,16 +122,16 @@ dict for {key orientation} $planned {
        [$inst getName] [um [$box yMax]] $core_top]
 }
 
-# West to east: negative 0 and 1, the positive group, negative 2 and 3
-set order {neg,0 neg,1 pos,0 pos,1 pos,2 pos,3 neg,2 neg,3}
+# West to east: the western negative banks, the positive group, the rest
 set previous -1e9
 set ordered 1
 foreach key $order {
+  if {![info exists bank($key)]} { set ordered 0 ; continue }
   set x [um [[$bank($key) getBBox] xMin]]
   if {$x <= $previous} { set ordered 0 }
   set previous $x
 }
-item $ordered "banks lie west to east as negative 0, 1, positive 0 to 3, negative 2, 3"
+item $ordered "banks lie west to east as [join $order {, }]"
 
 set pos_low  [um [[$bank(pos,0) getBBox] xMin]]
 set pos_high [um [[$bank(pos,3) getBBox] xMax]]
@@ -195,7 +209,7 @@ proc median {values} {
   return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 
-foreach index {0 1 2 3} {
+foreach index [lsort -integer [lmap key [array names bank neg,*] {lindex [split $key ,] 1}]] {
   set bank_x [expr {([um [[$bank(neg,$index) getBBox] xMin]] + [um [[$bank(neg,$index) getBBox] xMax]]) / 2}]
   set sorted [lsort -real $unit_x(lane$index)]
   set count  [llength $sorted]

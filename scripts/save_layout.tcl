@@ -2,9 +2,8 @@
 # save_layout.tcl : cell boxes by unit for the layout picture
 # ==========================================================================
 
-source [file dirname [info script]]/../flow/floorplan_columns.tcl
-
 read_db $::env(RESULTS_DIR)/3_place.odb
+source [file dirname [info script]]/../flow/floorplan_columns.tcl
 set block [ord::get_db_block]
 set out   [open $::env(BOXES) w]
 
