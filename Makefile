@@ -34,7 +34,7 @@ SDC_SOURCES   := $(wildcard constraints/*.sdc)
 FLOW_SOURCES  := flow/config.mk flow/flow.sdc flow/clock_gate_cell.sv
 FLOORPLAN_TCL := $(wildcard flow/floorplan_*.tcl) flow/scan_replace.tcl flow/scan_twins.tcl \
                  flow/macro_place.tcl flow/pdn.tcl
-PLACE_TCL     := flow/place_guides.tcl flow/place_guides_clear.tcl flow/pin_edges.tcl \
+PLACE_TCL     := flow/place_guides.tcl flow/place_guides_clear.tcl flow/scan_stitch.tcl flow/pin_edges.tcl \
                  flow/place_repair.tcl
 
 .PHONY: synth floorplan place cts route final ci-place placed-database check-floorplan \
@@ -106,6 +106,23 @@ image: placed-database
 
 clean-flow:
 	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects
+
+# ==========================================================================
+# Own checks on netlists
+# ==========================================================================
+
+.PHONY: scan-shift x-after-reset x-after-reset-rtl
+
+# Shift through every chain of the final netlist
+scan-shift:
+	scripts/scan_shift.sh $(RESULTS)/6_final.v
+
+# Four-state start, both resets at their minimum length
+x-after-reset:
+	scripts/x_after_reset.sh netlist $(RESULTS)/1_2_yosys.v
+
+x-after-reset-rtl:
+	scripts/x_after_reset.sh rtl rtl
 
 # ==========================================================================
 # Continuous integration

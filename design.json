@@ -60,6 +60,7 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
+      "+test=random +seed=3",
       "+test=contract",
       "+test=drop",
       "+test=windows",

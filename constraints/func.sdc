@@ -13,8 +13,12 @@ source $constraints_dir/clocks.sdc
 # Mode
 # --------------------------------------------------------------------------
 
-# Scan shift is off in functional operation
-set_case_analysis 0 [get_ports scan_en]
+# Scan shift is off in functional operation. The flow sets
+# BOWHEAD_SCAN_EN_FREE and leaves scan_en free, so that the enable net is
+# buffered and the scan paths get hold repair.
+if {![info exists ::env(BOWHEAD_SCAN_EN_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 # The resets come through their synchronizers, not straight from the pins
 set_case_analysis 0 [get_ports test_mode]
 

@@ -144,8 +144,9 @@ Address   Name              Bits   Reset       Function
 
 CONTROL reads as zero. Counters wrap at 2^32. Track and cluster words past
 the limits are counted as they arrive, also in an event that is dropped
-later. DROPPED_COUNT is incremented when the dropped event's place in the
-event order is reached. BUSY is high while any event has been started on an
+later. DROPPED_COUNT is incremented on the edge that issues the dropped
+event's one empty sequencer cycle. A write to CONTROL with WSTRB[0] low
+returns OKAY and clears nothing. BUSY is high while any event has been started on an
 input stream and not yet closed at the output.
 
 3 Requests that meet
@@ -163,10 +164,15 @@ Counter clear and an increment on one clk edge     the clear wins, and the incre
 Register write and an event's first read, one      the event takes the value before the write;
 edge                                               later events take the new value
 Register write while an event is in the pipeline   no effect on that event
-Core reset during a counter read                   SLVERR if the reset is asserted at the read
-                                                   handshake, else the value sampled there
+Core reset during a counter read                   SLVERR if the handshake falls from the third
+                                                   clk edge that samples ``rst_n`` low to the
+                                                   second edge that samples it high, else the
+                                                   value sampled at the handshake
 Core reset during a register write                 the write completes with OKAY
-AXI reset during a transfer                        the transfer is abandoned with no response
+AXI reset during a transfer                        a response due on the first two ``axi_clk``
+                                                   edges after ``axi_rst_n`` is sampled low can
+                                                   still complete; from the third edge the
+                                                   transfer is abandoned with no response
 AXI reset while events are in the pipeline         events already started keep their
                                                    configuration; the next one takes the defaults
 Core reset during an event                         the event is discarded with no output
@@ -184,7 +190,8 @@ are ignored. ``photon_valid`` and ``photon_eoe`` are low from the third edge
 after ``rst_n`` is sampled low until the first event after the reset. A word or
 ``eoe`` in the fifth cycle after ``rst_n`` rises is taken.
 
-From the third ``axi_clk`` edge after ``axi_rst_n`` is sampled low until it
-rises, every ready and valid output of the register port is low. An access whose valid is raised in the first cycle after
+From the third ``axi_clk`` edge after ``axi_rst_n`` is sampled low until the
+third edge that samples it high, every ready and valid output of the register
+port is low. An access whose valid is raised in the first cycle after
 ``axi_rst_n`` rises is held by the master until ready, and completes
 normally.

@@ -351,7 +351,10 @@ holding event's last cycle passes the accept loop (edge 13 of that cycle in
 the table of section 5.1). Its
 remaining words are discarded, the dropped-event count is incremented, and
 it is closed at the output by a lone ``photon_eoe`` in its place in the event
-order. An event that only breaks rule 1 is processed correctly, later.
+order. A dropped event still takes one empty sequencer cycle, which carries
+its end marker, and counts for the 12-cycle start spacing of section 5.3, so
+it can delay the next event. An event that only breaks rule 1 is processed
+correctly, later.
 
 The block tracks events with 5-bit numbers. If any stream gets 32 or more
 events ahead of the event being read, the numbers alias. The block then sets
@@ -388,10 +391,11 @@ configuration, and answers every access to a core-domain address with
 SLVERR.
 
 ``axi_rst_n`` returns the configuration registers to their defaults and
-clears any transfer in flight on the register port. From the third
-``axi_clk`` edge after its assertion until it is released, the port asserts
-no ready and no valid. The core keeps running and takes the
-defaults at its next event's first read.
+clears any transfer in flight on the register port. The defaults are loaded
+on the third ``axi_clk`` edge after ``axi_rst_n`` is sampled low. From that
+edge until the third edge that samples it high, the port asserts no ready
+and no valid. The core keeps running and takes the defaults at its next
+event's first read.
 
 The following table gives each reset's minimum length, which covers the
 two-stage synchronizer and one cycle of synchronous reset.
@@ -412,6 +416,12 @@ Clock gates are ICG cells behind the wrapper ``clock_gate``, with
 synchronizers' first stages. In scan shift, ``scan_en`` and ``test_mode`` are
 1, both clocks come from the tester at 10 ns, and ``test_mode`` takes both
 resets straight from their pins.
+
+With ``test_mode`` high the synchronizers are bypassed. Each domain is in
+reset from the first edge that samples its reset pin low, and leaves reset
+on the first edge that samples it high. The input streams are then taken
+from the third cycle after ``rst_n`` rises, and the register port answers
+from the first ``axi_clk`` edge after ``axi_rst_n`` rises.
 
 8 Floorplan
 ===========

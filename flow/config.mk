@@ -18,6 +18,7 @@ export RTL_FILES     ?= $(filter-out %/clock_gate.sv,$(sort $(wildcard $(PROJECT
 export VERILOG_FILES  = $(RTL_FILES) $(FLOW_DIR)/clock_gate_cell.sv
 
 export BOWHEAD_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export BOWHEAD_SCAN_EN_FREE = 1
 export SDC_FILE    = $(FLOW_DIR)/flow.sdc
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef

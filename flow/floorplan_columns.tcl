@@ -12,7 +12,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set lanes_west [expr {($lane_total + 1) / 2}]
 
-set ::strip_units [dict create register_file {u_register_file}]
+set ::strip_units [dict create register_file {u_register_file u_axi_reset_sync}]
 for {set index 0} {$index < $lane_total} {incr index} {
   if {$index == $lanes_west} {
     dict set ::strip_units centre \

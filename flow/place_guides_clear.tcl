@@ -27,3 +27,6 @@ foreach bterm [$block getBTerms] {
 # Global placement buffers the ports after the grid was connected, so the new
 # buffers' supply pins are joined here.
 global_connect
+
+# Scan chains from the new positions
+source [file dirname [info script]]/scan_stitch.tcl

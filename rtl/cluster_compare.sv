@@ -50,7 +50,7 @@ module cluster_compare #(
   assign entry_valid = 5'(INDEX) < half_count[local_half];
   assign et          = entry_et[local_half];
   assign phi         = {2'b00, entry_phi[local_half]};
-  assign cot         = {{2{entry_cot[local_half][11]}}, entry_cot[local_half]};
+  assign cot         = 14'($signed(entry_cot[local_half]));
 
   // Windows as bounds, with no subtraction on this path
   assign match = entry_valid

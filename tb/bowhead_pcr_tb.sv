@@ -71,6 +71,8 @@ module bowhead_pcr_tb;
   logic        s_axi_rready    = 1'b0;
   logic [31:0] s_axi_rdata;
   logic [1:0]  s_axi_rresp;
+  logic        scan_en         = 1'b0;
+  logic        test_mode       = 1'b0;
   logic [7:0]  scan_out;
 
   bowhead_pcr dut (
@@ -107,8 +109,8 @@ module bowhead_pcr_tb;
     .s_axi_rready    (s_axi_rready),
     .s_axi_rdata     (s_axi_rdata),
     .s_axi_rresp     (s_axi_rresp),
-    .scan_en         (1'b0),
-    .test_mode       (1'b0),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
     .scan_in         (8'h00),
     .scan_out        (scan_out)
   );
@@ -299,9 +301,11 @@ module bowhead_pcr_tb;
   logic [63:0] seen_words [$];
   int          seen_edges [$];
   int          core_reset_edge   = -1;
+  int          totals_reset_edge = -1;
   int          core_release_edge = -1000;
   bit          core_judging      = 1'b0;
   bit          core_low_history [64] = '{default: 1'b1};
+  bit          test_mode_history [64] = '{default: 1'b0};
   bit          outputs_undefined = 1'b0;
   int          checked_events    = 0;
   int          checked_dropped   = 0;
@@ -383,8 +387,8 @@ module bowhead_pcr_tb;
     expected_totals[COUNT_CLUSTER_OVF] += item.overflow(CLU);
 
     // Cycle budget: a word from sequencer cycle x leaves no sooner than
-    // edge S + x + 13, and the eoe leaves once the last cycle has passed the
-    // loop, on edge S + C + 11 or S + C + 12
+    // edge S + x + 13, and the event's last word or lone eoe leaves on edge
+    // S + C + 12 exactly
     cycles = item.stored_cycles;
     foreach (seen_edges[index]) begin
       lowest = item.start_low + result.photon_cycles[index] + 14;
@@ -392,13 +396,9 @@ module bowhead_pcr_tb;
         fail($sformatf("%s: word %0d from cycle %0d seen on edge %0d, expected no sooner than %0d",
                        name, index, result.photon_cycles[index], seen_edges[index], lowest));
     end
-    if (eoe_edge < item.start_low + cycles + 12 || eoe_edge > item.start_high + cycles + 13)
+    if (eoe_edge < item.start_low + cycles + 13 || eoe_edge > item.start_high + cycles + 13)
       fail($sformatf("%s: eoe seen on edge %0d, expected %0d to %0d (first read %0d, %0d cycles)", name, eoe_edge,
-                     item.start_low + cycles + 12, item.start_high + cycles + 13, item.start_low, cycles));
-    if (result.photons.size() > 0 && result.photon_cycles[$] == cycles - 1 && item.start_low == item.start_high &&
-        eoe_edge != item.start_low + cycles + 13)
-      fail($sformatf("%s: last word from the last cycle seen on edge %0d, expected %0d", name, eoe_edge,
-                     item.start_low + cycles + 13));
+                     item.start_low + cycles + 13, item.start_high + cycles + 13, item.start_low, cycles));
     if (item.in_contract && latency > LATENCY_BOUND)
       fail($sformatf("%s: latency %0d cycles, bound %0d", name, latency, LATENCY_BOUND));
 
@@ -414,30 +414,37 @@ module bowhead_pcr_tb;
     end
   endfunction
 
+  // Edges after the first low sample of a reset pin on which the outputs
+  // may still move: two through the synchronizer, none in test mode
+  function automatic int reset_settle();
+    return (test_mode === 1'b1) ? 1 : 3;
+  endfunction
+
   always @(posedge clk) begin
     pcr_event item;
     core_low_history[edge_count % 64] = !rst_n;
+    test_mode_history[edge_count % 64] = (test_mode === 1'b1);
 
-    // A core reset discards every event in flight. Outputs may still move in
-    // the first three cycles, while the reset passes its synchronizer.
+    // A core reset discards every event in flight
     if (!rst_n && core_reset_edge < 0)
       core_reset_edge = edge_count;
-    if (core_reset_edge >= 0 && edge_count == core_reset_edge + 3) begin
+    if (core_reset_edge >= 0 && edge_count == core_reset_edge + reset_settle()) begin
       expected_events.delete();
       seen_words.delete();
       seen_edges.delete();
       totals_before_reset = expected_totals;
+      totals_reset_edge = edge_count;
       clear_totals();
       expect_overrun = 1'b0;
       outputs_undefined = 1'b0;
       core_judging = 1'b1;
     end
-    if (rst_n && core_reset_edge >= 0 && edge_count > core_reset_edge + 3) begin
+    if (rst_n && core_reset_edge >= 0 && edge_count > core_reset_edge + reset_settle()) begin
       core_reset_edge = -1;
       core_release_edge = edge_count;
     end
 
-    if (core_judging && !outputs_undefined && !(core_reset_edge >= 0 && edge_count < core_reset_edge + 3)) begin
+    if (core_judging && !outputs_undefined && !(core_reset_edge >= 0 && edge_count < core_reset_edge + reset_settle())) begin
       if (photon_valid !== 1'b1 && photon_data !== 64'h0)
         fail($sformatf("photon_data %016h while photon_valid is low", photon_data));
       if (photon_valid === 1'b1) begin
@@ -545,6 +552,14 @@ module bowhead_pcr_tb;
     expected_events.push_back(item);
   endfunction
 
+  // A directed case that only means something if it lands on the intended
+  // side of a slot or half release
+  function automatic void expect_drop(pcr_event item, bit dropped);
+    if (item.dropped != dropped)
+      fail($sformatf("bench: event %s is %0s, the case needs it %0s", item.label, item.dropped ? "dropped" : "kept",
+                     dropped ? "dropped" : "kept"));
+  endfunction
+
   // Raw items outside any event, such as words sent during a reset
   function automatic void schedule_raw(int stream, int at, bit valid, bit eoe);
     stream_item_t entry;
@@ -599,8 +614,10 @@ module bowhead_pcr_tb;
   logic [31:0] held_rdata = '0;
   logic [1:0]  held_rresp = '0;
 
+  // Outside test mode the slave leaves reset a few edges after the pin
+  // rises, and the master's first access may wait for it
   function automatic bit axi_grace();
-    return edge_count <= axi_release_edge + 12;
+    return test_mode !== 1'b1 && edge_count <= axi_release_edge + 12;
   endfunction
 
   always @(posedge axi_clk) begin
@@ -610,7 +627,7 @@ module bowhead_pcr_tb;
         axi_reset_edge = edge_count;
         axi_generation++;
         change.early = edge_count;
-        change.late = edge_count + 8;
+        change.late = (test_mode === 1'b1) ? edge_count : edge_count + 8;
         change.defaults = 1'b1;
         change.word = 0;
         change.data = 0;
@@ -619,7 +636,7 @@ module bowhead_pcr_tb;
       end
       write_state = 0;
       read_state = 0;
-      if (edge_count >= axi_reset_edge + 6) begin
+      if (edge_count >= axi_reset_edge + 2 * reset_settle()) begin
         axi_judging = 1'b1;
         if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_bvalid !== 1'b0 || s_axi_arready !== 1'b0 ||
             s_axi_rvalid !== 1'b0)
@@ -632,6 +649,15 @@ module bowhead_pcr_tb;
         axi_release_edge = edge_count;
       end
       if (axi_judging) begin
+
+        // The synchronized reset still holds the slave on the first two
+        // axi_clk edges that sample the pin high
+        if (test_mode !== 1'b1 && edge_count <= axi_release_edge + 4 &&
+            (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_bvalid !== 1'b0 || s_axi_arready !== 1'b0 ||
+             s_axi_rvalid !== 1'b0))
+          fail($sformatf("register port ready or valid %0d edges after axi_rst_n rose (aw %b w %b b %b ar %b r %b)",
+                         edge_count - axi_release_edge, s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready,
+                         s_axi_rvalid));
 
         // Write channel
         case (write_state)
@@ -725,6 +751,10 @@ module bowhead_pcr_tb;
   // AXI4-Lite master
   // ==========================================================================
 
+  // Processes that wait on a clock edge drive the ports after the falling
+  // edge of clk. In this Verilator a nonblocking assignment from such a
+  // process reaches the design's registers on the same rising edge.
+
   function automatic logic [1:0] write_response(logic [11:0] address);
     case (register_kind(address))
       KIND_CONFIG, KIND_CONTROL : return OKAY;
@@ -808,9 +838,9 @@ module bowhead_pcr_tb;
     end else begin
       s_axi_awvalid <= 1'b0;
       s_axi_wvalid <= 1'b0;
-      s_axi_awaddr <= junk.bits();
+      s_axi_awaddr <= 12'(junk.bits());
       s_axi_wdata <= junk.bits();
-      s_axi_wstrb <= junk.bits();
+      s_axi_wstrb <= 4'(junk.bits());
     end
     s_axi_bready <= (request.response_delay == 0);
 
@@ -874,7 +904,7 @@ module bowhead_pcr_tb;
       read_requests[0].driven = 1'b1;
     end else begin
       s_axi_arvalid <= 1'b0;
-      s_axi_araddr <= junk.bits();
+      s_axi_araddr <= 12'(junk.bits());
     end
     s_axi_rready <= (request.response_delay == 0);
 
@@ -1005,11 +1035,17 @@ module bowhead_pcr_tb;
     handshake = request.handshake;
   endtask
 
-  // 0 running, 1 in reset, 2 too close to an edge of rst_n to tell
+  // 0 running, 1 in reset, 2 too close to an edge of rst_n to tell. In test
+  // mode the pin is the reset, so every edge can tell.
   function automatic int core_state(int at);
     bit low_now;
-    bit high_recent;
+    bit steady_test;
     low_now = core_low_history[at % 64];
+    steady_test = 1'b1;
+    for (int back = 0; back <= 6; back++)
+      steady_test &= test_mode_history[(at + 64 - back) % 64];
+    if (steady_test)
+      return low_now ? 1 : 0;
     if (low_now) begin
       for (int back = 1; back <= 3; back++)
         if (!core_low_history[(at + 64 - back) % 64])
@@ -1071,7 +1107,7 @@ module bowhead_pcr_tb;
         end else if (response !== OKAY) begin
           fail($sformatf("read %03h: response %0d", address, response));
         end else if (core_values_known) begin
-          value = core_word_value(word, 1'b0);
+          value = core_word_value(word, totals_reset_edge > handshake);
           if (state == 2 && data !== value && data !== core_word_value(word, 1'b1) && data !== 32'h0)
             fail($sformatf("read %03h near a core reset: expected %08h, %08h or 0, seen %08h", address, value,
                            core_word_value(word, 1'b1), data));
@@ -1163,6 +1199,7 @@ module bowhead_pcr_tb;
   task automatic core_reset(int cycles, bit junk_inputs = 1'b0);
     int low_edge;
     int release_edge;
+    int quiet;
     @(posedge clk);
     low_edge = edge_count + 1;
     @(negedge clk);
@@ -1171,8 +1208,12 @@ module bowhead_pcr_tb;
     neg_items.delete();
     cluster_items.delete();
     release_edge = low_edge + cycles;
+
+    // Test mode skips the synchronizer, and the streams may then be taken
+    // two cycles sooner, so no junk goes into those two cycles
+    quiet = (test_mode === 1'b1) ? RESET_QUIET - 2 : RESET_QUIET;
     if (junk_inputs)
-      for (int at = low_edge + 1; at < release_edge + RESET_QUIET; at++)
+      for (int at = low_edge + 1; at < release_edge + quiet; at++)
         for (int stream = 0; stream < STREAMS; stream++)
           if (junk.chance(60))
             schedule_raw(stream, at, junk.chance(70), junk.chance(40));
@@ -1218,6 +1259,9 @@ module bowhead_pcr_tb;
   endtask
 
   task automatic start_run();
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          handshake;
     rst_n <= 1'b0;
     axi_rst_n <= 1'b0;
     repeat (8)
@@ -1228,6 +1272,11 @@ module bowhead_pcr_tb;
     axi_rst_n <= 1'b1;
     clear_totals();
     wait_edges(2);
+
+    // Every size in the bench follows from N, so it must match the design's
+    axi_read(12'h000, data, response, handshake);
+    if (response !== OKAY || data[7:0] !== 8'(NEG_LANES))
+      fail($sformatf("bench built for N = %0d, ID register reads %08h", NEG_LANES, data));
   endtask
 
   // ==========================================================================
@@ -1299,7 +1348,7 @@ module bowhead_pcr_tb;
             first_edge = stimulus.chance(85) ? last_edge - lag - stimulus.range(0, CLUSTER_LEAD - 2 * lag)
                                              : last_edge - stimulus.range(CLUSTER_LEAD - 4, CLUSTER_LEAD + 30);
           else
-            first_edge = last_edge - stimulus.range(0, stimulus.chance(90) ? 2 * INTERVAL : 12 * INTERVAL);
+            first_edge = last_edge - stimulus.range(0, stimulus.chance(90) ? 2 * INTERVAL : TRACK_LEAD - 2 * INTERVAL);
           if (first_edge <= stream_last[stream])
             first_edge = stream_last[stream] + 1;
           if (last_edge < first_edge + item.count(stream) - 1)
@@ -1318,22 +1367,19 @@ module bowhead_pcr_tb;
   endtask
 
   // Register traffic beside the streams: config writes, reads and errors
-  task automatic random_registers();
+  task automatic random_registers(random_source source);
     logic [11:0] address;
     logic [31:0] value;
     logic [3:0]  strobe;
-    logic [31:0] data;
-    logic [1:0]  response;
-    int          handshake;
     config_t     cfg;
     while (!traffic_done) begin
-      wait_edges(stimulus.range(20, 200));
+      wait_edges(source.range(20, 200));
       if (traffic_done)
         break;
-      case (stimulus.range(0, 19))
+      case (source.range(0, 19))
         0, 1, 2, 3: begin
-          cfg = random_config(stimulus);
-          case (stimulus.range(0, 7))
+          cfg = random_config(source);
+          case (source.range(0, 7))
             0       : begin address = 12'h010; value = cfg.dphi_max;   end
             1       : begin address = 12'h014; value = cfg.dcot_max;   end
             2       : begin address = 12'h018; value = cfg.radius_min; end
@@ -1343,27 +1389,27 @@ module bowhead_pcr_tb;
             6       : begin address = 12'h028; value = cfg.et_frac_lo; end
             default : begin address = 12'h02C; value = cfg.et_frac_hi; end
           endcase
-          value = value | (stimulus.bits() & 32'hFFFF_F000);
-          strobe = stimulus.chance(80) ? 4'hF : 4'(stimulus.bits());
-          write_check(address | 12'(stimulus.range(0, 3)), value, strobe, stimulus.range(0, 2), stimulus.range(0, 2));
+          value = value | (source.bits() & 32'hFFFF_F000);
+          strobe = source.chance(80) ? 4'hF : 4'(source.bits());
+          write_check(address | 12'(source.range(0, 3)), value, strobe, source.range(0, 2), source.range(0, 2));
         end
         4, 5, 6, 7, 8, 9, 10, 11, 12: begin
-          address = 12'h010 + 12'(4 * stimulus.range(0, 7));
-          read_check(address, 1'b0, stimulus.range(0, 3));
+          address = 12'h010 + 12'(4 * source.range(0, 7));
+          read_check(address, 1'b0, source.range(0, 3));
         end
         13, 14, 15: begin
-          address = 12'h100 + 12'(4 * stimulus.range(0, 7));
-          read_check(address, 1'b0, stimulus.range(0, 2));
+          address = 12'h100 + 12'(4 * source.range(0, 7));
+          read_check(address, 1'b0, source.range(0, 2));
         end
         16, 17: begin
-          address = stimulus.chance(50) ? 12'(stimulus.bits()) : 12'h000;
+          address = source.chance(50) ? 12'(source.bits()) : 12'h000;
           read_check(address, 1'b0);
         end
         default: begin
-          address = stimulus.chance(50) ? 12'(stimulus.bits()) : 12'h104;
+          address = source.chance(50) ? 12'(source.bits()) : 12'h104;
           if (register_kind(address) == KIND_CONFIG || register_kind(address) == KIND_CONTROL)
             address = 12'h0F0;
-          write_check(address, stimulus.bits());
+          write_check(address, source.bits());
         end
       endcase
     end
@@ -1409,15 +1455,17 @@ module bowhead_pcr_tb;
   // ==========================================================================
 
   task automatic run_random();
+    random_source register_stimulus;
     write_config(random_config(stimulus));
+    register_stimulus = new(64'(stimulus.bits()));
     traffic_done = 1'b0;
     fork
       begin
-        random_traffic(36, edge_count + 60);
+        random_traffic(48, edge_count + 60);
         wait_idle(6000);
         traffic_done = 1'b1;
       end
-      random_registers();
+      random_registers(register_stimulus);
     join
     check_registers();
   endtask
@@ -1430,7 +1478,6 @@ module bowhead_pcr_tb;
     pcr_event item;
     config_t  cfg;
     int       close;
-    int       lead;
     int       pattern [$];
     cfg = current_config();
 
@@ -1475,7 +1522,7 @@ module bowhead_pcr_tb;
     wait_idle();
     check_registers();
 
-    // Streams at the limits: the track streams lead by up to exactly 14
+    // Streams at the limits: the track streams lead by exactly (R - 2)
     // intervals, and the clusters start exactly I - 12 cycles before the
     // last word
     close = edge_count + TRACK_LEAD + 80;
@@ -1496,17 +1543,22 @@ module bowhead_pcr_tb;
   // ==========================================================================
 
   task automatic run_drop();
-    pcr_event item;
-    config_t  cfg;
-    int       close;
-    int       first;
-    int       release_edge;
+    pcr_event    item;
+    conversion_t pair;
+    config_t     cfg;
+    int          close;
+    int          first;
+    int          lead;
+    int          release_edge;
     cfg = current_config();
 
     // Clusters exactly at the earliest edge, then one edge earlier
     close = edge_count + 90;
-    for (int number = 0; number < 14; number++) begin
-      item = conversion_event(stimulus, $sformatf("%0d", epoch.size()), cfg, 32, 32, 16, 6);
+    for (int number = 0; number < 20; number++) begin
+      if (number == 16)
+        item = conversion_event(stimulus, $sformatf("%0d", epoch.size()), cfg, 32, 4, 16, 3);
+      else
+        item = conversion_event(stimulus, $sformatf("%0d", epoch.size()), cfg, 32, 32, 16, 6);
       first = close - CLUSTER_LEAD;
       case (number)
         4: begin
@@ -1533,6 +1585,27 @@ module bowhead_pcr_tb;
             item.pos_words.push_back(random_track(stimulus));
           first = first - 1;
         end
+        15: begin
+          item.label = {item.label, " clusters one edge early, beside a held half"};
+          first = first - 1;
+        end
+        16: begin
+          item.label = {item.label, " clusters one edge early, after a drop beside its half"};
+          first = first - 1;
+        end
+        17: begin
+          item.label = {item.label, " negative tracks across the cluster drop of the event before"};
+          pair = conversion(stimulus, cfg);
+          item.pos_words[3] = pair.pos;
+          item.neg_words[24] = pair.neg;
+          item.cluster_words[15] = pair.cluster;
+        end
+        19: begin
+          item.label = {item.label, " dropped on the edge of its 33rd negative track"};
+          repeat (8)
+            item.neg_words.push_back(random_track(stimulus));
+          first = first - 1;
+        end
         default: ;
       endcase
       case (number)
@@ -1540,38 +1613,50 @@ module bowhead_pcr_tb;
         11      : item.place_tail(POS, first + 7, 1);
         default : item.place_tail(POS, close, 2);
       endcase
-      item.place_tail(NEG, close, 2);
+
+      // Negative tracks of events 15 to 19 come early. Those of 17 cross the
+      // edge on which event 16's clusters fail, and 18 makes room for the 40
+      // of event 19.
+      case (number)
+        15, 18  : item.place_tail(NEG, close - 22, 1);
+        16      : item.place_tail(NEG, close - CLUSTER_LEAD - 1 - 16, 1);
+        17      : item.place_tail(NEG, close - INTERVAL - CLUSTER_LEAD - 1 + 16, 1);
+        19      : item.place_tail(NEG, first + 7, 1);
+        default : item.place_tail(NEG, close, 2);
+      endcase
       item.place_tail(CLU, first + ((item.cluster_words.size() > 0) ? item.cluster_words.size() - 1 : 0), 1);
       schedule(item);
+      expect_drop(item, number inside {4, 7, 11, 15, 16, 19});
       close += INTERVAL;
     end
     wait_idle();
     check_registers();
 
-    // Track slots: both track streams lead by 15 intervals, so each first
+    // Track slots: both track streams lead by R - 1 intervals, so each first
     // word lands near the edge that frees its slot
     core_reset(4);
     wait_edges(RESET_QUIET);
-    close = edge_count + 1100;
-    for (int number = 0; number < 20; number++) begin
+    lead = (SLOTS - 1) * INTERVAL - 1;
+    close = edge_count + lead + 140;
+    for (int number = 0; number < SLOTS + 4; number++) begin
       item = conversion_event(stimulus, $sformatf("%0d", number), cfg, 32, 32, 16, 5);
       if (number < SLOTS) begin
-        item.place_tail(POS, close - 959 + 31, 1);
-        item.place_tail(NEG, close - 959 + 32 + 31, 1);
+        item.place_tail(POS, close - lead + 31, 1);
+        item.place_tail(NEG, close - lead + 32 + 31, 1);
       end else begin
         release_edge = epoch[number - SLOTS].start_low + epoch[number - SLOTS].stored_cycles - 1;
-        case (number)
-          16: begin
+        case (number - SLOTS)
+          0: begin
             item.place_tail(POS, release_edge + 31, 1);
             item.place_tail(NEG, release_edge + 1 + 31, 1);
             item.label = {item.label, " tracks on the release edge"};
           end
-          17: begin
+          1: begin
             item.place_tail(POS, release_edge - 1 + 31, 1);
             item.place_tail(NEG, release_edge + 1 + 31, 1);
             item.label = {item.label, " positive track one edge early"};
           end
-          18: begin
+          2: begin
             item.place_tail(POS, release_edge + 4 + 31, 1);
             item.place_tail(NEG, release_edge - 1 + 31, 1);
             item.label = {item.label, " negative track one edge early"};
@@ -1584,7 +1669,40 @@ module bowhead_pcr_tb;
       end
       item.place_tail(CLU, close, 3);
       schedule(item);
+      expect_drop(item, number == SLOTS + 1 || number == SLOTS + 2);
       close += INTERVAL;
+    end
+    wait_idle();
+    check_registers();
+
+    // Track streams R events ahead of a stalled cluster stream: the first
+    // track words of events R and R + 1 find their slots held by events 0
+    // and 1, which have not been read yet, and must not overwrite them. Each
+    // failing first negative word shares its edge with the cluster word of
+    // the event that holds the slot, which must still be stored.
+    core_reset(4);
+    wait_edges(RESET_QUIET);
+    close = edge_count + 20;
+    for (int number = 0; number < SLOTS + 2; number++) begin
+      if (number < 2) begin
+        item = conversion_event(stimulus, $sformatf("%0d waits for its clusters", number), cfg, 8, 8, 0, 0);
+        pair = conversion(stimulus, cfg);
+        item.pos_words[5 - 3 * number] = pair.pos;
+        item.neg_words[6 + number] = pair.neg;
+        item.cluster_words.push_back(pair.cluster);
+      end else begin
+        item = conversion_event(stimulus, $sformatf("%0d", number), cfg, 8, 8, 1, 2);
+      end
+      item.place_tail(POS, close + 10 * number, 1);
+      if (number >= SLOTS) begin
+        item.label = {item.label, " tracks while the slot is unread"};
+        item.place_tail(NEG, close + 200 + 14 * (number - SLOTS) + 7, 1);
+      end else begin
+        item.place_tail(NEG, close + 10 * number + 1, 1);
+      end
+      item.place_tail(CLU, close + 200 + 14 * number, 1);
+      schedule(item);
+      expect_drop(item, number >= SLOTS);
     end
     wait_idle();
     check_registers();
@@ -1652,21 +1770,19 @@ module bowhead_pcr_tb;
     pos = '{track_word(1000, 1063, -1, 40)};
     neg = '{track_word(1001, 1000, -2, 0)};
     fallback = cluster_for(pos[0], neg[0], 100);
-    for (int offset = -34; offset <= 34; offset++) begin
-      if (!(offset inside {-34, -33, -32, -31, 31, 32, 33, 34}))
-        continue;
-      items.push_back(make_event($sformatf("cluster phi %0d", offset), pos, neg,
-                                 '{cluster_for(pos[0], neg[0], 128, offset, 0), fallback}));
-      items.push_back(make_event($sformatf("cluster cot %0d", offset), pos, neg,
-                                 '{cluster_for(pos[0], neg[0], 128, 0, offset), fallback}));
+    targets = '{-34, -33, -32, -31, 31, 32, 33, 34};
+    foreach (targets[index]) begin
+      items.push_back(make_event($sformatf("cluster phi %0d", targets[index]), pos, neg,
+                                 '{cluster_for(pos[0], neg[0], 128, targets[index], 0), fallback}));
+      items.push_back(make_event($sformatf("cluster cot %0d", targets[index]), pos, neg,
+                                 '{cluster_for(pos[0], neg[0], 128, 0, targets[index]), fallback}));
     end
 
     // ET window: pT sum 2001 gives 1500 to 2501 at the default fractions
-    for (int et = 1498; et <= 2503; et++) begin
-      if (!(et inside {1498, 1499, 1500, 1501, 2500, 2501, 2502, 2503}))
-        continue;
-      clusters = '{cluster_word(et, 1031, -2), fallback};
-      items.push_back(make_event($sformatf("cluster et %0d", et), pos, neg, clusters));
+    targets = '{1498, 1499, 1500, 1501, 2500, 2501, 2502, 2503};
+    foreach (targets[index]) begin
+      clusters = '{cluster_word(targets[index], 1031, -2), fallback};
+      items.push_back(make_event($sformatf("cluster et %0d", targets[index]), pos, neg, clusters));
     end
 
     // Lowest index wins among several matches, sorted or not
@@ -1693,6 +1809,60 @@ module bowhead_pcr_tb;
     end
     send_compact(items);
     items.delete();
+
+    // Every lane group's window copies, at bounds whose bits alternate
+    for (int pattern = 0; pattern < 5; pattern++) begin
+      cfg = default_config();
+      case (pattern)
+        0: begin
+          cfg.dphi_max = 12'hAAA;
+          cfg.dcot_max = 12'h555;
+        end
+        1: begin
+          cfg.dphi_max = 12'h555;
+          cfg.dcot_max = 12'hAAA;
+        end
+        2: begin
+          cfg.dphi_max = 4095;
+          cfg.radius_min = 12'h555;
+          cfg.radius_max = 12'hAAA;
+        end
+        3: begin
+          cfg.dphi_max = 4095;
+          cfg.radius_min = 12'hAAA;
+          cfg.radius_max = 12'hD55;
+        end
+        default: begin
+          cfg.dphi_max = 4095;
+          cfg.radius_min = 12'h100;
+          cfg.radius_max = 12'h555;
+        end
+      endcase
+      write_config(cfg);
+      for (int lane = 0; lane < NEG_LANES; lane++) begin
+        if (pattern < 2) begin
+          for (int past = 0; past <= 1; past++) begin
+            dphi = int'(cfg.dphi_max) + past;
+            items.push_back(lane_pair_event(stimulus, $sformatf("lane %0d dphi %0d", lane, dphi), lane, dphi,
+                                            dphi / 3));
+            items.push_back(lane_pair_event(stimulus, $sformatf("lane %0d dcot +%0d", lane, int'(cfg.dcot_max) + past),
+                                            lane, 200, 50, int'(cfg.dcot_max) + past));
+            items.push_back(lane_pair_event(stimulus, $sformatf("lane %0d dcot -%0d", lane, int'(cfg.dcot_max) + past),
+                                            lane, 200, 50, -int'(cfg.dcot_max) - past));
+          end
+        end else begin
+          targets = '{int'(cfg.radius_min) - 1, int'(cfg.radius_min), int'(cfg.radius_max), int'(cfg.radius_max) + 1};
+          foreach (targets[index]) begin
+            if (!find_radius(targets[index], 4095, dphi, dc))
+              fail($sformatf("bench: no pair gives radius %0d", targets[index]));
+            items.push_back(lane_pair_event(stimulus, $sformatf("lane %0d radius %0d", lane, targets[index]), lane,
+                                            dphi, dc));
+          end
+        end
+      end
+      send_compact(items);
+      items.delete();
+    end
 
     // Open windows: every exponent, the 12-bit radius limit, negative radii
     // and field extremes
@@ -1779,7 +1949,7 @@ module bowhead_pcr_tb;
     cfg = current_config();
 
     // Every pair unit alone: only pair (p, n) is near in phi
-    for (int lane = 0; lane < 16; lane++) begin
+    for (int lane = 0; lane < PAIR_UNITS; lane++) begin
       pos.delete();
       neg.delete();
       for (int index = 0; index < 4; index++)
@@ -1801,14 +1971,14 @@ module bowhead_pcr_tb;
       items.push_back(make_event($sformatf("compare unit %0d", index), pos, neg, clusters));
     end
 
-    // All sixteen pairs pass in one cycle
+    // Every pair passes in one cycle
     pos.delete();
     neg.delete();
-    for (int index = 0; index < 4; index++) begin
+    for (int index = 0; index < 4; index++)
       pos.push_back(track_word(800 + index, 1500 + 2 * index, 0, 50 + index));
+    for (int index = 0; index < NEG_LANES; index++)
       neg.push_back(track_word(700 + index, 1480 + index, 1, -20 - index));
-    end
-    items.push_back(make_event("sixteen pass", pos, neg, '{cluster_for(pos[0], neg[0]), cluster_for(pos[1], neg[1])}));
+    items.push_back(make_event("all pairs pass", pos, neg, '{cluster_for(pos[0], neg[0]), cluster_for(pos[1], neg[1])}));
 
     // Contention: one cluster for two pairs with disjoint legs, then legs
     // already used by an accepted pair
@@ -1817,12 +1987,36 @@ module bowhead_pcr_tb;
             track_word(1000, 3900, 0, 0), track_word(1000, 3002, 0, -530)};
     items.push_back(make_event("claimed cluster", pos, neg, '{cluster_word(2000, 3006, 0)}));
     items.push_back(make_event("second cluster", pos, neg, '{cluster_word(2000, 3006, 0), cluster_word(1990, 3007, 1)}));
+    clusters.delete();
+    for (int index = 0; index < MAX_CLUSTERS - 1; index++)
+      clusters.push_back(cluster_word(2000, 3100 + index, 0));
+    clusters.push_back(cluster_word(2000, 3006, 0));
+    items.push_back(make_event("claimed cluster 15", pos, neg, clusters));
     pos = '{track_word(1000, 3010, 0, 30), track_word(1000, 3012, 0, 30), track_word(1000, 500, 0, 30),
             track_word(1000, 600, 0, 30), track_word(1000, 3011, 0, 30)};
     neg = '{track_word(1000, 3000, 0, 0), track_word(1000, 3900, 0, 0), track_word(1000, 3900, 0, 0),
             track_word(1000, 3900, 0, 0), track_word(1000, 3001, 0, 2)};
     items.push_back(make_event("used legs", pos, neg,
                                '{cluster_for(pos[0], neg[0]), cluster_for(pos[0], neg[4]), cluster_word(2000, 3006, 0)}));
+
+    // The highest leg indices, used and then offered again
+    pos.delete();
+    neg.delete();
+    for (int index = 0; index < 31; index++)
+      pos.push_back(track_word(1000, 100 + 20 * index, 0, 30));
+    pos.push_back(track_word(1000, 3010, 0, 30));
+    for (int index = 0; index < 8; index++)
+      neg.push_back(track_word(1000, (index == 0) ? 3000 : (index == 4) ? 3001 : 3900, 0, (index == 4) ? 2 : 0));
+    items.push_back(make_event("positive leg 31 twice", pos, neg,
+                               '{cluster_for(pos[31], neg[0]), cluster_for(pos[31], neg[4])}));
+    pos.delete();
+    neg.delete();
+    for (int index = 0; index < 8; index++)
+      pos.push_back(track_word(1000, (index == 0) ? 3010 : (index == 4) ? 3011 : 100, 0, 30));
+    for (int index = 0; index < 32; index++)
+      neg.push_back(track_word(1000, (index == 31) ? 3000 : 3900, 0, 0));
+    items.push_back(make_event("negative leg 31 twice", pos, neg,
+                               '{cluster_for(pos[0], neg[31]), cluster_for(pos[4], neg[31])}));
 
     // Dense events: many passing pairs and few clusters
     for (int number = 0; number < 24; number++) begin
@@ -1906,8 +2100,6 @@ module bowhead_pcr_tb;
     pcr_event    items [$];
     pcr_event    item;
     config_t     cfg;
-    logic [63:0] first_pos;
-    logic [63:0] first_neg;
     int          close;
     cfg = current_config();
 
@@ -1934,9 +2126,9 @@ module bowhead_pcr_tb;
           end
           item.pos_words[30] = track_word(1000, 3993, 0, -100);
           item.pos_words[31] = track_word(1000, 3995, 0, 30);
-          item.neg_words[27] = track_word(1000, 3982, 0, -130);
+          item.neg_words[31 - NEG_LANES] = track_word(1000, 3982, 0, -130);
           item.neg_words[31] = track_word(1000, 3984, 0, 0);
-          item.cluster_words = '{cluster_for(item.pos_words[30], item.neg_words[27]),
+          item.cluster_words = '{cluster_for(item.pos_words[30], item.neg_words[31 - NEG_LANES]),
                               cluster_for(item.pos_words[31], item.neg_words[31])};
         end
         2: begin
@@ -1978,12 +2170,10 @@ module bowhead_pcr_tb;
     pcr_event    item;
     conversion_t pair;
     config_t     wide;
-    config_t     narrow;
     logic [63:0] pos [$];
     logic [63:0] neg [$];
     logic [63:0] clusters [$];
     int          close;
-    int          shift;
     int          offset;
     int          word;
     int          target;
@@ -2000,7 +2190,6 @@ module bowhead_pcr_tb;
     // Full events every interval, one write per event, its handshake swept
     // from 16 edges before the next event's first read to 12 after it
     close = edge_count + 120;
-    shift = 0;
     for (int number = 0; number < 30; number++) begin
       item = conversion_event(stimulus, $sformatf("%0d", number), wide, 32, 32, 16, 12, 1'b0);
       for (int index = 0; index < 3; index++) begin
@@ -2177,19 +2366,27 @@ module bowhead_pcr_tb;
     clear_counters();
     check_registers();
 
-    // BUSY while an event is open on one stream
-    item = conversion_event(stimulus, "busy", cfg, 8, 8, 4, 2);
-    close = edge_count + 200;
-    item.place_spread(stimulus, POS, close - 150, close);
-    item.place_tail(NEG, close, 1);
-    item.place_tail(CLU, close, 1);
-    schedule(item);
-    while (edge_count < close - 100)
-      @(posedge axi_clk);
-    axi_read(12'h11C, data, response, handshake);
-    if (response !== OKAY || data !== 32'h2)
-      fail($sformatf("CORE_STATUS with an event open: expected OKAY 00000002, seen resp %0d %08h", response, data));
-    wait_idle();
+    // BUSY while an event is open, or closed, on one stream only
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      for (int closed = 0; closed < 2; closed++) begin
+        item = conversion_event(stimulus, $sformatf("busy on stream %0d", stream), cfg, 8, 8, 4, 2);
+        close = edge_count + 200;
+        for (int other = 0; other < STREAMS; other++)
+          item.place_tail(other, close, 1);
+        if (closed == 0)
+          item.place_spread(stimulus, stream, close - 150, close);
+        else
+          item.place_tail(stream, close - 150, 1);
+        schedule(item);
+        while (edge_count < close - 100)
+          @(posedge axi_clk);
+        axi_read(12'h11C, data, response, handshake);
+        if (response !== OKAY || data !== 32'h2)
+          fail($sformatf("CORE_STATUS with an event started on stream %0d only: expected OKAY 00000002, seen resp %0d %08h",
+                         stream, response, data));
+        wait_idle();
+      end
+    end
     check_registers();
 
     // A clear on the edge of an increment: 200 overflow words, one an edge,
@@ -2240,23 +2437,27 @@ module bowhead_pcr_tb;
     wait_edges(12);
     check_registers();
 
-    // Overrun: the positive stream runs 40 events ahead. The output is
-    // undefined until the next core reset.
-    outputs_undefined = 1'b1;
-    close = edge_count + 20;
-    for (int number = 0; number < 40; number++)
-      schedule_raw(POS, close + number, 1'b0, 1'b1);
-    wait_until(close + 22);
-    axi_read(12'h11C, data, response, handshake);
-    if (response !== OKAY || data !== 32'h2)
-      fail($sformatf("CORE_STATUS 22 events ahead: expected OKAY 00000002, seen resp %0d %08h", response, data));
-    wait_until(close + 50);
-    axi_read(12'h11C, data, response, handshake);
-    if (response !== OKAY || data[0] !== 1'b1)
-      fail($sformatf("CORE_STATUS 40 events ahead: expected OVERRUN, seen resp %0d %08h", response, data));
-    core_reset(4);
-    wait_edges(10);
-    check_registers();
+    // Overrun: one stream runs 31, then 33 events ahead of the event being
+    // read. The output is undefined until the next core reset.
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      outputs_undefined = 1'b1;
+      close = edge_count + 20;
+      for (int number = 0; number < 33; number++)
+        schedule_raw(stream, close + number + ((number < 31) ? 0 : 30), 1'b0, 1'b1);
+      wait_until(close + 40);
+      axi_read(12'h11C, data, response, handshake);
+      if (response !== OKAY || data !== 32'h2)
+        fail($sformatf("CORE_STATUS with stream %0d 31 events ahead: expected OKAY 00000002, seen resp %0d %08h",
+                       stream, response, data));
+      wait_until(close + 80);
+      axi_read(12'h11C, data, response, handshake);
+      if (response !== OKAY || data !== 32'h3)
+        fail($sformatf("CORE_STATUS with stream %0d 33 events ahead: expected OKAY 00000003, seen resp %0d %08h",
+                       stream, response, data));
+      core_reset(4);
+      wait_edges(10);
+      check_registers();
+    end
     item = conversion_event(stimulus, "after overrun", cfg, 10, 10, 6, 3);
     send_compact('{item});
     check_registers();
@@ -2275,19 +2476,79 @@ module bowhead_pcr_tb;
     schedule(item);
   endfunction
 
-  task automatic run_reset();
-    logic [11:0] address;
+  // A counter read taken on edge h, with the first low edge of rst_n from
+  // h + first to h + last
+  task automatic core_reset_across_reads(logic [11:0] address, int first, int last);
     pcr_event    item;
-    pcr_event    again;
-    config_t     cfg;
     logic [31:0] data;
     logic [1:0]  response;
     int          handshake;
     int          issue;
+    for (int offset = first; offset <= last; offset++) begin
+      item = conversion_event(stimulus, $sformatf("before reset at %0d", offset), default_config(), 2, 2, 2, 1);
+      send_compact('{item});
+      issue = edge_count + 20;
+      if (issue % 2 != 0)
+        issue++;
+      fork
+        begin
+          axi_read(address, data, response, handshake, 0, issue + 6);
+          check_read(address, data, response, handshake, 1'b1);
+        end
+        begin
+          wait_until(issue + 6 + offset - 2);
+          core_reset(4);
+        end
+      join
+      wait_edges(RESET_QUIET + 4);
+      read_check(12'h100);
+    end
+  endtask
+
+  // The same with axi_rst_n, and every other time with both resets
+  task automatic axi_reset_across_reads(int first, int last);
+    pcr_event    item;
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          handshake;
+    int          issue;
+    for (int offset = first; offset <= last; offset += 2) begin
+      item = conversion_event(stimulus, $sformatf("before axi reset at %0d", offset), default_config(), 2, 2, 2, 1);
+      send_compact('{item});
+      issue = edge_count + 20;
+      if (issue % 2 != 0)
+        issue++;
+      fork
+        begin
+          axi_read(12'h104, data, response, handshake, 2, issue + 6);
+          check_read(12'h104, data, response, handshake, 1'b1);
+        end
+        begin
+          while (edge_count < issue + 6 + offset - 2)
+            @(posedge axi_clk);
+          if (offset % 4 == 0)
+            fork
+              axi_reset(4);
+              core_reset(4);
+            join
+          else
+            axi_reset(4);
+        end
+      join
+      read_check(12'h104, 1'b1, 0);
+      wait_edges(RESET_QUIET + 4);
+      read_check(12'h000);
+    end
+  endtask
+
+  task automatic run_reset();
+    pcr_event    item;
+    pcr_event    again;
+    config_t     cfg;
 
     // Random traffic and registers, then a core reset of minimum length with
-    phase("core reset in traffic");
     // junk on the streams until the first edge allowed
+    phase("core reset in traffic");
     cfg = random_config(stimulus);
     write_config(cfg);
     random_traffic(10, edge_count + 60);
@@ -2299,9 +2560,9 @@ module bowhead_pcr_tb;
     wait_idle();
     check_registers();
 
-    // AXI reset alone in the middle of a write, with events in flight; an
+    // AXI reset alone in the middle of a write, with events in flight, and
+    // an access raised on the first edge after it
     phase("axi reset in a write");
-    // access raised on the first edge after it is taken
     random_traffic(6, edge_count + 60);
     wait_edges(stimulus.range(100, 200));
     fork
@@ -2347,59 +2608,42 @@ module bowhead_pcr_tb;
     wait_idle();
     check_registers();
 
-    // rst_n in each cycle of a counter read: a read taken on edge h, with the
+    // rst_n in each cycle of a counter read, then axi_rst_n, then both
     phase("core reset across a read");
-    // reset's first low edge from h - 8 to h + 7
-    for (int offset = -8; offset <= 7; offset++) begin
-      item = conversion_event(stimulus, $sformatf("before reset at %0d", offset), default_config(), 2, 2, 2, 1);
-      send_compact('{item});
-      issue = edge_count + 20;
-      if (issue % 2 != 0)
-        issue++;
-      fork
-        begin
-          address = (offset % 2 == 0) ? 12'h100 : 12'h11C;
-          axi_read(address, data, response, handshake, 0, issue + 6);
-          check_read(address, data, response, handshake, 1'b1);
-        end
-        begin
-          wait_until(issue + 6 + offset - 2);
-          core_reset(4);
-        end
-      join
-      wait_edges(RESET_QUIET + 4);
-      read_check(12'h100);
-    end
-
-    // axi_rst_n in each cycle of a counter read, then both
+    core_reset_across_reads(12'h100, -8, 7);
+    core_reset_across_reads(12'h11C, -8, 7);
     phase("axi reset across a read");
-    for (int offset = -6; offset <= 8; offset += 2) begin
-      item = conversion_event(stimulus, $sformatf("before axi reset at %0d", offset), default_config(), 2, 2, 2, 1);
-      send_compact('{item});
-      issue = edge_count + 20;
-      if (issue % 2 != 0)
-        issue++;
-      fork
-        begin
-          axi_read(12'h104, data, response, handshake, 2, issue + 6);
-          check_read(12'h104, data, response, handshake, 1'b1);
-        end
-        begin
-          while (edge_count < issue + 6 + offset - 2)
-            @(posedge axi_clk);
-          if (offset % 4 == 0)
-            fork
-              axi_reset(4);
-              core_reset(4);
-            join
-          else
-            axi_reset(4);
-        end
-      join
-      read_check(12'h104, 1'b1, 0);
-      wait_edges(RESET_QUIET + 4);
-      read_check(12'h000);
-    end
+    axi_reset_across_reads(-6, 8);
+    check_registers();
+
+    // Test mode with scan_en low: both resets come straight from their pins,
+    // so each acts on the first edge that samples it low and ends on the
+    // first edge that samples it high
+    phase("test mode");
+    @(negedge clk);
+    test_mode <= 1'b1;
+    wait_edges(8);
+    random_traffic(6, edge_count + 60);
+    wait_edges(stimulus.range(150, 250));
+    core_reset(4, 1'b1);
+    item = conversion_event(stimulus, "first after a test mode core reset", current_config(), 6, 6, 4, 3);
+    schedule_first_allowed(item);
+    wait_idle();
+    check_registers();
+    core_reset_across_reads(12'h100, -3, 2);
+    axi_reset_across_reads(-4, 4);
+    fork
+      write_check(12'h018, 32'd45, 4'hF, 0, 6);
+      begin
+        wait_edges(6);
+        axi_reset(4, 1'b1, 12'h01C, 32'd1700);
+      end
+    join
+    read_check(12'h018);
+    read_check(12'h01C);
+    @(negedge clk);
+    test_mode <= 1'b0;
+    wait_edges(8);
     check_registers();
   endtask
 

@@ -9,13 +9,16 @@ package pcr_bench_pkg;
   // Sizes and names
   // ==========================================================================
 
-  localparam int NEG_LANES     = 4;
-  localparam int INTERVAL      = 8 * ((MAX_TRACKS + NEG_LANES - 1) / NEG_LANES);
+  localparam int NEG_LANES     = 3;
+  localparam int NEG_READS     = (MAX_TRACKS + NEG_LANES - 1) / NEG_LANES;
+  localparam int INTERVAL      = 8 * NEG_READS;
   localparam int LATENCY_BOUND = INTERVAL + 16;
-  localparam int SLOTS         = 16;
+  localparam int NEG_SLOT      = 1 << $clog2(NEG_READS);
+  localparam int SLOTS         = (128 / NEG_SLOT < 16) ? 128 / NEG_SLOT : 16;
+  localparam int PAIR_UNITS    = 4 * NEG_LANES;
   localparam int HALVES        = 2;
   localparam int CLUSTER_LEAD  = INTERVAL - 12;
-  localparam int TRACK_LEAD    = 14 * INTERVAL;
+  localparam int TRACK_LEAD    = (SLOTS - 2) * INTERVAL;
   localparam int RESET_QUIET   = 4;
   localparam int NEVER         = 32'h3FFF_FFFF;
 
@@ -553,8 +556,8 @@ package pcr_bench_pkg;
     end
   endfunction
 
-  // The other reading of the rules: event k - 2 (k - 16) holds the half
-  // (slots) whether or not it was dropped, until its one empty cycle passes
+  // The other reading of the rules: event k - 2 (k - SLOTS) holds the half
+  // (slot) whether or not it was dropped, until its one empty cycle passes
   // the loop. Returns the events whose drop this reading decides otherwise.
   function automatic void predict_literal(pcr_event epoch [$], ref bit disagree [$]);
     /*verilator no_inline_task*/
@@ -841,6 +844,21 @@ package pcr_bench_pkg;
     if (with_cluster)
       clusters.push_back(cluster_for(pos[0], neg[0]));
     return make_event(label, pos, neg, clusters);
+  endfunction
+
+  // The same pair in negative lane `lane`, behind negative tracks whose
+  // curvature equals the positive track's, so that they never pass
+  function automatic pcr_event lane_pair_event(random_source source, string label, int lane, int dphi, int dc,
+                                               int dcot = 0);
+    /*verilator no_inline_task*/
+    pcr_event    item;
+    logic [63:0] filler;
+    item = pair_event(source, label, dphi, dc, dcot);
+    filler = item.neg_words[0];
+    filler[25:12] = item.pos_words[0][25:12];
+    repeat (lane)
+      item.neg_words.push_front(filler);
+    return item;
   endfunction
 
   // Finds a phi and curvature difference that give exactly the radius
