@@ -108,6 +108,44 @@ clean-flow:
 	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects
 
 # ==========================================================================
+# Hand-off views
+# ==========================================================================
+
+VIEWS := $(CURDIR)/build/views
+
+.PHONY: gds views macro-views ir-place
+
+gds: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS_LAYOUT) do-gds
+
+# Each corner's timing model comes from a session with only that corner loaded
+views: $(RESULTS)/6_final.gds
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/sdc
+	$(ORFS_LAYOUT) run CORNERS=slow VIEWS_DIR=$(VIEWS) \
+	  RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_slow
+	$(ORFS_LAYOUT) run CORNERS=fast VIEWS_DIR=$(VIEWS) \
+	  RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_fast
+	cp $(RESULTS)/6_final.gds $(VIEWS)/bowhead_pcr.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/bowhead_pcr.v
+	cp constraints/*.sdc $(VIEWS)/sdc/
+
+# The track banks' Liberty without its power tables, so that sign-off counts
+# each bank at the specification's budget alone
+macro-views: build/macros/fakeregfile_128x64.lib
+
+build/macros/fakeregfile_128x64.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+	mkdir -p $(dir $@)
+	sed '/^ *internal_power *( *) *{/,/^        }$$/d' $< > $@
+	@grep -q internal_power $@ && { echo "macro-views: power tables left in $@"; exit 1; } || true
+
+# Static IR drop on the placed database, fed at the bump pads
+ir-place: placed-database
+	$(ORFS_LAYOUT) run CORNERS=slow RUN_SCRIPT=$(CURDIR)/scripts/ir_bumps.tcl RUN_LOG_NAME_STEM=ir_place
+
+# ==========================================================================
 # Own checks on netlists
 # ==========================================================================
 

@@ -98,3 +98,21 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN     ?= 10
+
+# ==========================================================================
+# Routing
+# ==========================================================================
+
+# Decap cells carry M1 shapes that the router never saw, so the rows are
+# filled with plain fillers after detailed routing
+export FILL_CELLS = FILLERxp5_ASAP7_75t_$(PRIMARY_VT_TAG) FILLER_ASAP7_75t_$(PRIMARY_VT_TAG)
+
+# ==========================================================================
+# Finishing
+# ==========================================================================
+
+# The kit ships no layout for the track banks' fake macro, which would stop
+# the GDS merge
+export GDS_ALLOW_EMPTY      = fakeregfile_128x64
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
+

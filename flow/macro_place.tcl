@@ -38,11 +38,13 @@ set bank_height [expr {double([$master getHeight]) / $dbu}]
 # hold needs (about five per input).
 set halo    $::env(BANK_KEEPOUT)
 set channel $::env(BANK_CHANNEL)
-set gap     [expr {2 * $halo + $channel}]
 
-# Positive banks 0 and 1 face west and 2 and 3 face east, with 1 and 2 back
-# to back, so each pin edge has a channel of its own.
-set pos_width [expr {4 * $bank_width + 2 * $gap}]
+# The positive banks stand in two back-to-back pairs at the ends of the centre
+# column, each with one pin edge toward its lane groups and one toward the
+# centre. Side by side in the middle they left only M6 for the centre's
+# east-west wiring over the banks, and global routing overflowed there.
+set pair_width [expr {2 * $bank_width + $halo + $channel}]
+set pos_width  [expr {2 * $pair_width}]
 set neg_width [expr {$bank_width + 2 * $halo + $channel}]
 
 set macro_widths [dict create centre $pos_width]
@@ -65,13 +67,16 @@ proc place_bank {inst x y orientation} {
   $inst setPlacementStatus LOCKED
 }
 
+proc on_grid_below {x} { return [expr {0.432 * floor($x / 0.432 + 1e-6)}] }
+
 lassign [dict get $columns centre] centre_low centre_high
-set x [on_grid [expr {($centre_low + $centre_high - $pos_width) / 2}]]
-set steps [list $gap 0 $gap 0]
-foreach index {0 1 2 3} orientation {R0 R0 MY MY} {
-  place_bank [dict get $pos_banks $index] $x $top_y $orientation
-  set x [on_grid_above [expr {$x + $bank_width + [lindex $steps $index]}]]
-}
+set west_x [on_grid_above [expr {$centre_low + $channel + $halo}]]
+place_bank [dict get $pos_banks 0] $west_x $top_y R0
+place_bank [dict get $pos_banks 1] [on_grid_above [expr {$west_x + $bank_width}]] $top_y MY
+
+set east_x [on_grid_below [expr {$centre_high - $channel - $halo - $bank_width}]]
+place_bank [dict get $pos_banks 3] $east_x $top_y MY
+place_bank [dict get $pos_banks 2] [on_grid_below [expr {$east_x - $bank_width}]] $top_y R0
 
 # Each negative bank sits at the middle of its lane group's column with its
 # pins toward the strip centre, where its write and read buses come from.

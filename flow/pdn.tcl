@@ -19,13 +19,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M8 and M9 carry only power and form the block's supply pins
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 
+# The strip is fed from the bump pads above it, so M8 and M9 spread the
+# current sideways over tens of microns at about 0.4 ohm a square. Their
+# straps are packed at 1.2 um spacing, above the 1.0 um that the deck asks
+# of wide metal, so that each 16 um pad lands on two or three straps of its
+# rail. M7 straps every 5.4 um carry the current down at the positive banks,
+# where the banks and the logic beside them draw most of it.
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 16.2 -offset 4.0 -extend_to_core_ring
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 21.6 -offset 5.0
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.200 -pitch 5.6 -offset 2.0 -extend_to_core_ring
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.200 -pitch 5.6 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -30,3 +30,6 @@ global_connect
 
 # Scan chains from the new positions
 source [file dirname [info script]]/scan_stitch.tcl
+
+# Buffer tree of the scan enable from the same positions
+source [file dirname [info script]]/scan_enable_tree.tcl

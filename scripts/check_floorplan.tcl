@@ -104,7 +104,7 @@ set lanes_west [expr {($lanes + 1) / 2}]
 item [expr {[array size bank] == 4 + $lanes}] \
   "[array size bank] track banks found, [expr {4 + $lanes}] expected at N = $lanes"
 
-set planned {pos,0 R0 pos,1 R0 pos,2 MY pos,3 MY}
+set planned {pos,0 R0 pos,1 MY pos,2 R0 pos,3 MY}
 set order   {}
 for {set index 0} {$index < $lanes} {incr index} {
   dict set planned neg,$index [expr {$index < $lanes_west ? "MY" : "R0"}]
