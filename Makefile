@@ -16,8 +16,18 @@ LOGS      := $(WORK_HOME)/logs/asap7/bowhead_pcr/base
 # reset) are barred as well, so that every flop can take its twin.
 DONT_USE_PLATFORM := *x1p*_ASAP7* *xp*_ASAP7* ICG*
 DONT_USE_NO_TWIN  := DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
-DONT_USE_SYNTH    := $(DONT_USE_PLATFORM) $(DONT_USE_NO_TWIN) SDF*
-DONT_USE_LAYOUT   := $(DONT_USE_PLATFORM) $(DONT_USE_NO_TWIN)
+DONT_USE_SYNTH    := $(DONT_USE_PLATFORM) $(DONT_USE_NO_TWIN) SDF* *_ASAP7_75t_SL
+
+# After synthesis the hold buffers HB1xp67 to HB4xp67 are freed, since each
+# gives several BUFx2's delay in one cell. The other xp cells stay barred.
+DONT_USE_XP_BUT_HB := A*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
+                      O*xp*_ASAP7* X*xp*_ASAP7*
+DONT_USE_LAYOUT   := *x1p*_ASAP7* $(DONT_USE_XP_BUT_HB) ICG* $(DONT_USE_NO_TWIN)
+
+# Decap cells carry M1 shapes that the router never saw, so the rows are
+# filled with plain fillers after detailed routing. The platform would add
+# the decaps of every other flavour, hence the setting on make's command line.
+FILL_CELLS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -25,7 +35,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES)
 
 ORFS_SYNTH  = $(ORFS) DONT_USE_CELLS="$(DONT_USE_SYNTH)"
-ORFS_LAYOUT = $(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)"
+ORFS_LAYOUT = $(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" FILL_CELLS="$(FILL_CELLS)"
 
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
@@ -62,7 +72,10 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_TCL)
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_TCL)
 	$(ORFS_LAYOUT) do-place
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/post_cts.tcl
+CTS_TCL := flow/cts_prepare.tcl flow/cts_balance.tcl flow/cts_banks.tcl flow/cts_axi.tcl \
+           flow/clock_latency.tcl flow/post_cts.tcl
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_TCL)
 	$(ORFS_LAYOUT) do-cts
 
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
@@ -146,6 +159,25 @@ ir-place: placed-database
 	$(ORFS_LAYOUT) run CORNERS=slow RUN_SCRIPT=$(CURDIR)/scripts/ir_bumps.tcl RUN_LOG_NAME_STEM=ir_place
 
 # ==========================================================================
+# Own checks on the routed database
+# ==========================================================================
+
+.PHONY: clock-skew vt-share
+
+# Skew on the routed database, one session a corner. SPEF=file reads the
+# parasitics from that file in place of extraction.
+clock-skew:
+	@test -f $(RESULTS)/6_final.odb || { echo "no routed database, run make final"; exit 1; }
+	@status=0; for corner in slow fast; do \
+	  CORNER=$$corner RESULTS_DIR=$(RESULTS) FLOW_HOME=$(FLOW_HOME) SPEF=$(SPEF) \
+	    $(OPENROAD) scripts/clock_skew.tcl || status=1; \
+	done; exit $$status
+
+vt-share:
+	@test -f $(RESULTS)/6_final.odb || { echo "no routed database, run make final"; exit 1; }
+	RESULTS_DIR=$(RESULTS) $(OPENROAD) scripts/vt_share.tcl
+
+# ==========================================================================
 # Own checks on netlists
 # ==========================================================================
 
@@ -163,6 +195,30 @@ x-after-reset-rtl:
 	scripts/x_after_reset.sh rtl rtl
 
 # ==========================================================================
+# Sign-off
+# ==========================================================================
+
+SIGNOFF_OUT := build/signoff/bowhead_pcr
+
+.PHONY: signoff own-checks
+
+# From a clean checkout: the flow to GDS, the sign-off run, then the own
+# scripts. Every own check runs even after another fails, and the target
+# fails if the sign-off run or any own check did.
+signoff: gds macro-views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	status=0; \
+	for check in scan-shift x-after-reset clock-skew vt-share check-floorplan; do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# ==========================================================================
 # Continuous integration
 # ==========================================================================
 
@@ -173,11 +229,11 @@ GP_ODB         := $(RESULTS)/3_3_place_gp.odb
 
 ci: ci-function ci-place ci-early ci-floorplan
 
-ci-function:
+ci-function: macro-views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
 	  --out build/signoff/ci-function
 
-ci-early: ci-place
+ci-early: ci-place macro-views
 	signoff run $(SIGNOFF_CONFIG) --early $(GP_ODB) -j $(NUM_CORES) --out build/signoff/ci-early
 
 # The own check on the globally placed database, and once on a wrong setting

@@ -80,15 +80,22 @@ each input and 5 fF on each output.
 6 Power
 =======
 
-The supply pins are the M8 and M9 straps of VDD and VSS. The top level must
-connect to every strap. The static IR drop limit of 3% per rail applies to
-the block on its own, fed at its M9 straps, and the top level's drop comes on
-top of it. Each SRAM bank is budgeted at 3 mW in that analysis.
+The supply pins are the M8 and M9 straps of VDD and VSS, 1.6 um wide at a
+5.6 um pitch. The block is fed from the chip's bump pads above it, and its
+static IR drop is analysed from those pads. The analysis assumes a bump every
+50 um in both directions for each rail, on 16 um pads over the M9 straps,
+with the VSS array offset by 25 um both ways and the arrays centred on the
+strip. A sparser array, or a single row of bumps per rail at an edge, must be
+analysed again. The drop in the package and bumps comes on top of the
+block's 3% per rail. Each SRAM bank is budgeted at 3 mW.
 
 7 Hand-off views
 ================
 
-``make handoff`` writes the GDS, the LEF abstract, the Liberty timing views
-at the slow and fast corners, the final netlist, the SPEF and the SDC of each
-mode into ``build/handoff``. Each Liberty view is written in a session with
-only its own corner loaded.
+``make views`` writes the GDS, the LEF abstract, the Liberty timing views at
+the slow and fast corners, the final netlist, the SPEF of each corner and the
+SDC of each mode into ``build/views``. Each Liberty view is written in a
+session with only its own corner loaded, from the functional constraints
+read without their driving cells. The SDC files source the sign-off
+command's ``sdc.tcl`` for the mean clock arrival, which the top level must
+provide in the same place or replace.

@@ -24,8 +24,10 @@ export SDC_FILE    = $(FLOW_DIR)/flow.sdc
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
-# LVT is the main flavour and gives the flops, clock gates and clock buffers
-export ASAP7_USE_VT ?= LVT
+# LVT is the main flavour and gives the flops, clock gates and clock buffers.
+# SLVT is loaded for timing repair after synthesis, which maps to LVT alone
+# (the Makefile bars SLVT from synthesis).
+export ASAP7_USE_VT ?= LVT SLVT
 
 # ==========================================================================
 # Corners
@@ -62,7 +64,7 @@ export PRE_FLOORPLAN_TCL       = $(FLOW_DIR)/floorplan_size.tcl
 export POST_FLOORPLAN_TCL      = $(FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL     = $(FLOW_DIR)/macro_place.tcl
 export BANK_KEEPOUT            = 1.08
-export BANK_CHANNEL            = 4.32
+export BANK_CHANNEL            = 6.48
 export MACRO_ROWS_HALO_X       = $(BANK_KEEPOUT)
 export MACRO_ROWS_HALO_Y       = $(BANK_KEEPOUT)
 export PDN_TCL                 = $(FLOW_DIR)/pdn.tcl
@@ -74,7 +76,7 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 # ==========================================================================
 
-export PLACE_DENSITY                ?= 0.62
+export PLACE_DENSITY                ?= 0.58
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/place_guides.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/place_guides_clear.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pin_edges.tcl
@@ -93,19 +95,14 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 # Clock tree
 # ==========================================================================
 
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L
+
 # Port budgets follow the built tree, so the constraints are read again after
 # it, ahead of the repair that the stock step would have done
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN     ?= 10
-
-# ==========================================================================
-# Routing
-# ==========================================================================
-
-# Decap cells carry M1 shapes that the router never saw, so the rows are
-# filled with plain fillers after detailed routing
-export FILL_CELLS = FILLERxp5_ASAP7_75t_$(PRIMARY_VT_TAG) FILLER_ASAP7_75t_$(PRIMARY_VT_TAG)
+export HOLD_SLACK_MARGIN     ?= 5
 
 # ==========================================================================
 # Finishing

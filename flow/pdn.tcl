@@ -23,13 +23,19 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 # current sideways over tens of microns at about 0.4 ohm a square. Their
 # straps are packed at 1.2 um spacing, above the 1.0 um that the deck asks
 # of wide metal, so that each 16 um pad lands on two or three straps of its
-# rail. M7 straps every 5.4 um carry the current down at the positive banks,
-# where the banks and the logic beside them draw most of it.
+# rail. M7 is nearly free of signals and takes a strap pair every 2.7 um.
+#
+# The rows stop 1.08 um short of each bank, so the M5 strap nearest a bank
+# often lands past the row end and gets no via to the rails. M5 every 1.8 um
+# keeps the one-sided rail beside a bank short; at 5.4 um it ran over 5 um
+# and the pair units there dropped 5% of the supply. M6 is centred on the
+# core so that the rows at the north edge, beside the banks, are within
+# 2 um of an M6 strap.
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4 -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 1.8 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.863
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 2.7 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.200 -pitch 5.6 -offset 2.0 -extend_to_core_ring
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.200 -pitch 5.6 -offset 2.0
 

@@ -1,6 +1,21 @@
 # ==========================================================================
-# post_cts.tcl : constraints on the built tree, then timing repair
+# post_cts.tcl : tree completion, constraints on the built tree, repair
 # ==========================================================================
+
+set flow_dir [file dirname [info script]]
+
+# --------------------------------------------------------------------------
+# Tree completion
+# --------------------------------------------------------------------------
+
+source $flow_dir/cts_balance.tcl
+source $flow_dir/cts_banks.tcl
+estimate_parasitics -placement
+source $flow_dir/cts_axi.tcl
+
+# --------------------------------------------------------------------------
+# Constraints and repair
+# --------------------------------------------------------------------------
 
 # Port budgets count from the mean clock arrival, which exists only now, so
 # the mode file is read again with the tree marked as built. The flow has
@@ -20,3 +35,4 @@ global_connect
 
 report_tns
 report_wns
+report_worst_slack -min

@@ -1,0 +1,63 @@
+# ==========================================================================
+# cts_prepare.tcl : clock wire model, bank pins and the centre root
+# ==========================================================================
+
+global bank_clock_pins
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# --------------------------------------------------------------------------
+# Clock wires
+# --------------------------------------------------------------------------
+
+# The platform estimates clock wires at 51 ohm/um, but the tree routes on M4
+# to M7 and its long runs land on M5 at 19 ohm/um. The stock figure makes the
+# builder put in buffers that the routed tree does not need.
+set_wire_rc -clock -layer M5
+
+# --------------------------------------------------------------------------
+# Bank clock pins
+# --------------------------------------------------------------------------
+
+# The builder puts macros on a tree of their own, clocked well before the
+# flops. The bank clock pins are taken off clk here and hung on the register
+# tree afterwards by cts_banks.tcl.
+set clock_net [[$block findBTerm clk] getNet]
+set bank_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isBlock]} continue
+  lappend bank_clock_pins [list [$inst getName] [[$iterm getMTerm] getName]]
+}
+foreach entry $bank_clock_pins {
+  lassign $entry inst_name pin_name
+  [[$block findInst $inst_name] findITerm $pin_name] disconnect
+}
+puts "cts_prepare: [llength $bank_clock_pins] bank clock pins taken off clk"
+
+# --------------------------------------------------------------------------
+# Root at the strip centre
+# --------------------------------------------------------------------------
+
+# The clock pin is at the west end of the strip. A root buffer placed by hand
+# at the middle of the core makes the pin's net the trunk to the centre, and
+# the builder balances the east and west arms below it. Where a bank covers
+# the middle, the root goes down into the band below the banks. The builder
+# takes a net that drives one of its own buffer cells as built, so the root
+# is a BUFx16f, which the buffer list leaves out.
+set core     [$block getCoreArea]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set band_top [$core yMax]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMin] <= $centre_x && [$box xMax] >= $centre_x} { set band_top [expr {min($band_top, [$box yMin])}] }
+}
+set centre_y [expr {([$core yMin] + $band_top) / 2}]
+
+insert_buffer -net [$clock_net getName] -buffer_cell BUFx16f_ASAP7_75t_L \
+  -location [list [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}]] \
+  -buffer_name clk_root -net_name clk_centre
+puts [format "cts_prepare: root buffer clk_root at %.2f %.2f um, the middle of the core" \
+  [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}]]
