@@ -44,11 +44,12 @@ SDC_SOURCES   := $(wildcard constraints/*.sdc)
 FLOW_SOURCES  := flow/config.mk flow/flow.sdc flow/clock_gate_cell.sv
 FLOORPLAN_TCL := $(wildcard flow/floorplan_*.tcl) flow/scan_replace.tcl flow/scan_twins.tcl \
                  flow/macro_place.tcl flow/pdn.tcl
-PLACE_TCL     := flow/place_guides.tcl flow/place_guides_clear.tcl flow/scan_stitch.tcl flow/pin_edges.tcl \
+PLACE_TCL     := flow/place_guides.tcl flow/place_guides_clear.tcl flow/scan_stitch.tcl \
+                 flow/scan_enable_tree.tcl flow/pin_edges.tcl \
                  flow/place_repair.tcl
 
 .PHONY: synth floorplan place cts route final ci-place placed-database check-floorplan \
-        check-floorplan-negative image timing-place clean-flow
+        check-floorplan-negative image image-routed timing-place clean-flow
 
 # ==========================================================================
 # Stages
@@ -116,6 +117,10 @@ image: placed-database
 	RESULTS_DIR=$(RESULTS) BOXES=$(WORK_HOME)/place_boxes.txt $(OPENROAD) scripts/save_layout.tcl
 	klayout -zz -rd boxes_file=$(WORK_HOME)/place_boxes.txt \
 	  -rd image_file=$(WORK_HOME)/bowhead_pcr_place.png -r scripts/save_layout.py
+
+image-routed: $(RESULTS)/6_final.gds
+	klayout -zz -rd gds_file=$(RESULTS)/6_final.gds \
+	  -rd image_file=$(WORK_HOME)/bowhead_pcr_routed.png -r scripts/save_gds_image.py
 
 clean-flow:
 	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects

@@ -64,7 +64,7 @@ proc tree_buffer {name master_name x y input_net} {
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input_net
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   [$inst findITerm Y] connect $net
   return $net
 }

@@ -67,6 +67,34 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between the clk and axi_clk trees"
 
+[[allow]]
+what   = "unread_input"
+names  = [
+  "cluster_data[0]", "cluster_data[1]", "cluster_data[2]", "cluster_data[3]", "cluster_data[4]", "cluster_data[5]",
+  "cluster_data[6]", "cluster_data[7]", "cluster_data[8]", "cluster_data[9]", "cluster_data[10]", "cluster_data[11]",
+  "cluster_data[12]", "cluster_data[13]", "cluster_data[14]", "cluster_data[15]", "cluster_data[16]", "cluster_data[17]",
+  "cluster_data[18]", "cluster_data[19]", "cluster_data[20]", "cluster_data[21]", "cluster_data[22]", "cluster_data[23]",
+  "cluster_data[24]", "cluster_data[25]",
+]
+reason = "shape data of the cluster word, which the block stores nowhere and does not use"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]",
+]
+reason = "byte offset of an access; every register is a 32-bit word at an aligned address"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]",
+  "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]",
+  "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]",
+  "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]",
+]
+reason = "no register holds bits above 11, so the upper write data and its strobes are ignored"
+
 # --------------------------------------------------------------------------
 # Power
 # --------------------------------------------------------------------------
