@@ -97,7 +97,14 @@ set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macros $inst }
 }
-item [expr {[llength $macros] == 8}] "[llength $macros] macros, 8 track banks expected"
+# 4 + N track banks, with N from the RTL
+set top_rtl [open [file dirname [info script]]/../rtl/bowhead_pcr.sv]
+if {![regexp {parameter\s+int\s+NEG_LANES\s*=\s*(\d+)} [read $top_rtl] -> lanes]} {
+  error "place_gate: NEG_LANES not found in rtl/bowhead_pcr.sv"
+}
+close $top_rtl
+item [expr {[llength $macros] == 4 + $lanes}] \
+  "[llength $macros] macros, [expr {4 + $lanes}] track banks expected at N = $lanes"
 
 set rows {}
 foreach row [$block getRows] { lappend rows [$row getBBox] }
