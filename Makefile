@@ -27,7 +27,7 @@ DONT_USE_LAYOUT   := *x1p*_ASAP7* $(DONT_USE_XP_BUT_HB) ICG* $(DONT_USE_NO_TWIN)
 # Decap cells carry M1 shapes that the router never saw, so the rows are
 # filled with plain fillers after detailed routing. The platform would add
 # the decaps of every other flavour, hence the setting on make's command line.
-FILL_CELLS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+FILL_CELLS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -48,7 +48,7 @@ PLACE_TCL     := flow/place_guides.tcl flow/place_guides_clear.tcl flow/scan_sti
                  flow/scan_enable_tree.tcl flow/pin_edges.tcl \
                  flow/place_repair.tcl
 
-.PHONY: synth floorplan place cts route final ci-place placed-database check-floorplan \
+.PHONY: synth floorplan place cts route eco final ci-place placed-database check-floorplan \
         check-floorplan-negative image image-routed timing-place clean-flow
 
 # ==========================================================================
@@ -79,8 +79,15 @@ CTS_TCL := flow/cts_prepare.tcl flow/cts_balance.tcl flow/cts_banks.tcl flow/cts
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_TCL)
 	$(ORFS_LAYOUT) do-cts
 
+# Detailed routing, then the timing repair on the routed database
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
 	$(ORFS_LAYOUT) do-route
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_3_route_before_eco.odb
+	$(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+# The repair alone, again from the routed database before it
+eco:
+	$(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS_LAYOUT) do-finish

@@ -431,10 +431,13 @@ The die is a strip with an aspect ratio of 5:1, long east to west, sized at
 in data-flow order. The negative lane groups 0 and 1 sit west of the centre
 and group 2 east of it, each below its own negative bank on the north edge.
 The larger half of the lane groups goes west, where the register file adds
-little. The four positive banks sit together at the centre of the north edge,
-with the sequencer, the global select, the cluster buffer, the compare units
-and the accept loop below them. The register file is at the west end and the
-photon output register at the east end.
+little. The four positive banks stand in two back-to-back pairs at the two
+ends of the centre column, flush with the north edge, each pair with one pin
+edge toward its lane groups and one toward the middle. The sequencer, the
+global select, the cluster buffer, the compare units and the accept loop fill
+the middle of the centre column at the full height of the strip, so their
+east-west wiring is not confined to the layers above the banks. The register
+file is at the west end and the photon output register at the east end.
 
 The pins are grouped by interface. The track streams are on the north edge,
 the clusters on the south edge, the photons on the east edge, and the clocks,
@@ -449,17 +452,18 @@ reaches the registers and the banks' clock pins.
 -----------
 
 The outline is sized by the floorplan script from the synthesized cell and
-macro area at 52% utilization, as a strip five times as long as it is high.
-The first full netlist (10,336 um2 of cells and macros) gives the following
-outline. It is not yet frozen, because the RTL is not frozen.
+macro area at 52% utilization, as a strip five times as long as it is high,
+with the core edges on a 2.16 um grid. The frozen netlist at N = 3 has
+7,358.5 um2 of cells, counted with their scan twins, and 1,966.3 um2 of
+banks, which gives the following outline. It is fixed from RTL freeze on.
 
 =================  ==================
 Quantity           Value
 =================  ==================
-Die                345.6 x 69.12 um
-Die area           23,888 um2
-Core               341.3 x 64.8 um
-Utilization        52.8% at floorplan
+Die                313.2 x 62.64 um
+Die area           19,618.8 um2
+Core               308.88 x 58.32 um
+Utilization        51.8% at floorplan
 =================  ==================
 
 Each track bank is 8.36 x 33.6 um with its pins on the west edge, so the

@@ -82,7 +82,7 @@ dict for {inst_name pin_names} $banks {
   # buffer and its net are made by odb
   set name   clkbank_${kind}_$index
   set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
-  set net    [odb::dbNet_create $block $name]
+  set net    [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net

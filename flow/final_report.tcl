@@ -31,3 +31,18 @@ if {[info commands ::read_spef_one_corner] eq ""} {
     }
   }
 }
+
+# --------------------------------------------------------------------------
+# Net names
+# --------------------------------------------------------------------------
+
+# Verilog readers refuse a net that shares its name with a cell, which
+# odb allows. Such a net takes the suffix _out before the netlist is written.
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[[ord::get_db_block] findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_out"
+    incr renamed
+  }
+}
+puts "final_report: $renamed nets renamed apart from cells"
