@@ -4,8 +4,8 @@
 
 # Runs inside the flow's environment (its make target 'run') on the routed
 # database, which the Makefile keeps as 5_3_route_before_eco.odb. The last
-# setup and hold misses are repaired on extracted parasitics, the touched
-# nets are routed again, and the result replaces 5_route.odb.
+# setup misses are repaired on extracted parasitics, and the result replaces
+# 5_route.odb.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
@@ -41,86 +41,48 @@ report_worst_slack -min
 report_tns
 
 # --------------------------------------------------------------------------
-# Repair
+# Flavour swaps
 # --------------------------------------------------------------------------
 
-# Cells are compared by place, width and connections before and after, so
-# that only the nets of new, wider, moved or rewired cells lose their wires
-proc cell_state {inst} {
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+# Each LVT cell on a failing setup path at the slow corner takes its SLVT
+# twin, which has the same footprint and pins, so no cell moves and no wire
+# changes. Resizer moves here needed routing again: buffering stopped
+# OpenROAD with a segmentation fault, and the detailed routing after sizing
+# restarted from 785,000 markers (run 009).
+set db [ord::get_db]
+for {set round 1} {$round <= 6} {incr round} {
+  set swapped 0
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 \
+                  -group_path_count 2000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin_name [get_full_name [get_property $point pin]]
+      set slash [string last / $pin_name]
+      if {$slash < 0} continue
+      set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} continue
+      set name [[$inst getMaster] getName]
+      if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin_name]} continue
+      if {[string match *DFF* $name] || [string match ICG* $name] || [string match SDF* $name]} continue
+      set twin [$db findMaster $twin_name]
+      if {$twin eq "NULL"} continue
+      $inst swapMaster $twin
+      incr swapped
+    }
   }
-  return [list [$inst getLocation] [[$inst getMaster] getWidth] $pins]
+  puts "eco_timing: round $round, $swapped cells swapped to SLVT"
+  if {$swapped == 0} break
 }
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [cell_state $inst]
-}
-
-# Setup is repaired by flavour swaps and sizing alone, which keep every
-# connection. Buffering on this database stopped the tool with a
-# segmentation fault (run 009). Incremental global routing is opened first,
-# since without it the router's callback on a swapped cell crashes as well.
-remove_fillers
-global_route -start_incremental
-repair_timing -setup -sequence {vt_swap sizeup} -skip_pin_swap -setup_margin 0 -repair_tns 100
 
 puts "eco_timing: after the flavour swaps"
 report_worst_slack -max
+report_worst_slack -min
+report_tns
 
-# Hold buffers are the only new cells
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-detailed_placement
-check_placement -verbose
-
-set touched_nets {}
-set touched_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [cell_state $inst]
-  if {[info exists before($name)] && $before($name) eq $now} continue
-  incr touched_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set touched_nets [$net getName] $net
-  }
-}
-dict for {name net} $touched_nets {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "eco_timing: $touched_cells cells new or moved, [dict size $touched_nets] nets routed again"
-
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# --------------------------------------------------------------------------
-# Routing and fill
-# --------------------------------------------------------------------------
-
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-
+# Fillers follow the flavour of their neighbours
+remove_fillers
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-if {![design_is_routed]} {
-  error "eco_timing: nets left unrouted"
-}
-
 orfs_write_db $results/5_4_eco.odb
 file copy -force $results/5_4_eco.odb $results/5_route.odb
-
-# --------------------------------------------------------------------------
-# Figures after
-# --------------------------------------------------------------------------
-
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/5_4_eco.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $results/5_4_eco.spef
-}
-puts "eco_timing: after repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns

@@ -5,6 +5,9 @@
 include = "signoff/bowhead_pcr.limits.toml"
 design  = "design.json"
 
+# About 60,000 cells: the tools' time-outs are tripled
+patience = 3
+
 # axi_clk is clk divided by two outside the block, and both rise together
 related_clocks = [["clk", "axi_clk"]]
 
