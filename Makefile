@@ -83,10 +83,11 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_TCL)
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
 	$(ORFS_LAYOUT) do-route
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_3_route_before_eco.odb
-	$(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(MAKE) --no-print-directory eco
 
 # The repair alone, again from the routed database before it
 eco:
+	$(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb

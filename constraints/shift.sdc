@@ -44,3 +44,10 @@ set_input_delay {*}$outside     -max [expr {0.30 * $clk_period}] [get_ports rst_
 set_input_delay {*}$outside     -min 0                           [get_ports rst_n]
 set_input_delay {*}$outside_axi -max [expr {0.30 * $axi_period}] [get_ports axi_rst_n]
 set_input_delay {*}$outside_axi -min 0                           [get_ports axi_rst_n]
+
+# In shift the synchronizers' first stages are off the chains and their
+# outputs reach only second stages that take their scan input, so what they
+# capture from the reset pins is never used. Their hold against the pins is
+# not checked.
+set_false_path -hold -from [get_ports {rst_n axi_rst_n}] \
+  -to [get_pins {u_core_reset_sync/first_stage*/D u_axi_reset_sync/first_stage*/D}]

@@ -22,6 +22,13 @@ N = 3, within the plan's range, and each case was worked again at that size:
 the fixes are stated for general N, and the bench runs use N = 3's interval,
 cluster lead and slot count.
 
+The flow runs of the first full pass (run 009) give the state of the two
+findings that a run covers. R7: the trunk reaches a root buffer 0.6 um from
+the middle of the strip, and the routed core skew is 107.3 ps at SS and
+81.7 ps at FF, over the 80 ps target, so the finding stays open in the
+project's list of misses. R8: the ET fraction stage and the accept loop
+are the paths that still miss setup after routing, by up to 53.7 ps.
+
 2 Findings on the plan
 ======================
 

@@ -27,10 +27,8 @@ foreach net [$block getNets] {
 # Parasitics
 # --------------------------------------------------------------------------
 
-# The kit has one extraction model, read for every corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/5_3_route_before_eco.spef
+# Parasitics come from flow/eco_extract.tcl, with the kit's one extraction
+# model read for every corner
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $results/5_3_route_before_eco.spef
 }

@@ -20,6 +20,8 @@ Run   Commit        Stage reached                 WNS (ps)     TNS (ns)     Hold
 005   078e952       placement with repair         -1.4         -0.007       -5.8       not run   n/a    11,403
 ====  ============  ============================  ===========  ===========  =========  ========  =====  ============
 
-No run has reached clock tree synthesis or routing yet, so overflow and DRC
-counts do not exist. Hold at placement is with ideal clocks and is not a
-sign-off figure.
+Run 009 is the first to reach GDS. Its slack is sign-off's, from extracted
+parasitics, with hold at FF; its DRC count is the router's markers and the
+kit deck's judged rules (none of either), and its area is the placed cell
+area that sign-off reports, without banks, taps or fill. Earlier rows give
+the flow's own figures at the stage named.

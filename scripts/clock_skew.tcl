@@ -206,9 +206,12 @@ proc port_registers {label ports direction found mean} {
     set pins [get_fanin -to [get_ports $ports] -startpoints_only -flat]
   }
   set offsets {}
+  # Ports among the ends of the cone carry no register
   foreach pin $pins {
-    set cell [get_full_name [get_cells -of_objects $pin]]
-    if {[dict exists $found $cell]} { dict set offsets $cell [expr {[dict get $found $cell] - $mean}] }
+    foreach cell_object [get_cells -quiet -of_objects $pin] {
+      set cell [get_full_name $cell_object]
+      if {[dict exists $found $cell]} { dict set offsets $cell [expr {[dict get $found $cell] - $mean}] }
+    }
   }
   if {![dict size $offsets]} {
     puts [format "clock_skew: port %-12s no registers" $label]

@@ -4,9 +4,9 @@
 
 import pya
 
-# Signal layers M2 to M7 and the cell boundaries; M8 and M9 carry only the
-# supply straps and would hide everything below them
-shown = {20: 0x6080FF, 30: 0xFF6060, 40: 0x60D060, 50: 0xFFC040, 60: 0xC060FF, 70: 0x40D0D0}
+# Routing layers M3 to M6. M2 holds the rails and most cell-level wiring,
+# and M7 to M9 mostly the supply straps, so either would hide the rest.
+shown = {30: 0xFF6060, 40: 0x60D060, 50: 0xFFC040, 60: 0x6080FF}
 
 view = pya.LayoutView()
 view.load_layout(gds_file, False)

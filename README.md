@@ -5,40 +5,64 @@ Level-1 track-calorimeter correlator. It pairs the positive and negative
 tracks of each event, keeps the pairs whose opening angle and vertex radius
 fall in programmable windows, matches each pair to a calorimeter cluster, and
 sends one 64-bit photon word for each accepted pair. It is hardened flat in
-ASAP7 at a 943 ps core clock, with 16 pair units and 8 track banks of
-128 x 64 bits (N = 4).
+ASAP7 at a 943 ps core clock, with N = 3 negative lanes: 12 pair units and
+7 track banks of 128 x 64 bits.
 
-![Placed layout, run 005](doc/images/bowhead_pcr_place.png)
+![Routed layout, run 009](doc/images/bowhead_pcr_routed.png)
 
-The picture shows the placed strip of run 005 (345.6 x 69.1 um): the
-register file at the west end, lane groups 0 and 1, the centre with the
-positive banks, sequencer, cluster buffer, compares and accept loop, lane
-groups 2 and 3, and the photon output at the east end. It is made by
-`make image`.
+The picture shows signal layers M2 to M7 of the routed strip of run 009
+(313.2 x 62.64 um). From west to east: the register file, lane groups 0 and
+1 below their negative banks, the centre with a pair of positive banks at
+each end and the sequencer, cluster buffer, compare units and accept loop
+between them, lane group 2 and the photon output. It is made by
+`make image-routed`; `make image` draws the placed units in colour.
 
 ## Status
 
-The design is not signed off. The flow stops at placement, and no whole
-`signoff run` has been made. The figures below come from commit 3a9246b
-(bench, coverage, mutants), commit 8eeb320 (RTL of synthesis and placement)
-and commit 078e952 (flow of run 005).
+The design is not signed off. Run 009 took the full-size design to GDS and
+through a whole `signoff run`, which ends in SIGNOFF FAIL: 24 checks pass
+(among them bench, coverage, mutants, gate-level simulation, equivalence,
+crossings, routing, DRC, LVS, IR drop and the constraints), and slack, clock
+slew and electrical checks miss. The figures below come from run 009, on the
+RTL and bench of commit 32be869 and the flow and sign-off configuration of
+commit FLOW_COMMIT.
 
 The following table compares the targets with the measured results.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Event interval | 64 cycles | 64 | run 004, bench workload |
-| Latency | 80 cycles | 79 | run 004, bench workload |
-| Setup and hold, SS and FF, both modes | met | placed WNS -1.4 ps, TNS -6.8 ps at SS, no routed timing | run 005 |
-| Core clock skew | 80 ps | not measured, no clock tree yet | |
-| SLVT share | 28% at most | 0% at placement (LVT only) | run 005 |
-| Static IR drop | 3% per rail | not measured | |
-| Port budgets | 330, 380, 470, 850 ps | in the SDC, judged only at sign-off | |
-| Cells | about 50,000 | 62,052 at synthesis | run 001 |
-| Line and branch coverage | 90% | 100% and 99.7% | run 004 |
-| Mutants caught | 85% and 70% | 93.3% and 75.0% | run 004 |
+| Event interval | I = 88 cycles at N = 3 (64 at N = 4) | 88 | run 009, bench workload |
+| Latency | I + 16 = 104 cycles at N = 3 (80 at N = 4) | 103 | run 009, bench workload |
+| Setup, SS, func and shift | met | -53.7 ps (27 endpoints) in func, met in shift | run 009 |
+| Hold, FF, func and shift | met | -3.3 ps (7 endpoints) in both | run 009 |
+| Core clock skew | 80 ps or less | 107.3 ps at SS, 81.7 ps at FF | run 009, `make clock-skew` |
+| Clock-pin slew | 60 ps at TT | 118.2 ps on 33 of 8,931 pins | run 009 |
+| SLVT share | 28% at most | 1.5% | run 009, `make vt-share` |
+| Static IR drop | 3% per rail | passes at both rails | run 009 |
+| Port budgets | 330, 380, 470, 850 ps | in the SDC, passed by the sdc check | run 009 |
+| Routing, DRC, LVS | clean | clean | run 009 |
+| Scan chains | 8, balanced | 8 chains of 1,116 flops, shift passes | run 009, `make scan-shift` |
+| Control outputs after reset | known | known after both resets | run 009, `make x-after-reset` |
+| Cells | about 50,000 | 51,185 at synthesis | run 009 |
+| Line and branch coverage | 90% | 100% and 100% | run 009 |
+| Mutants caught | 85% and 70% | 96.7% and 85.0% | run 009 |
 
-Open items stand in `signoff/pending`. Run records are in `runs/`.
+The locked interval and latency goals are stated for N = 4, and N = 3 came
+nearest the planned cell count (run 006); both stand in `signoff/pending`
+with the bounds at N = 3. The IR, power and bank timing figures rest on the
+kit's typical-only fake bank views and are estimates.
+
+Open items stand in `signoff/pending`, each with its figure. Run records
+are in `runs/`, with the table in `runs/runs.rst`.
+
+### RTL freeze
+
+The RTL is frozen at commit 32be869. The outline for the frozen netlist
+(7,358.5 um2 of cells with their scan twins and 1,966.3 um2 of banks, at 52%
+utilization as a 5:1 strip) is a die of 313.2 x 62.64 um (19,618.8 um2) with
+a core of 308.88 x 58.32 um, as the specification's section 8.1 states. From
+here on an RTL change needs a reason from a report, a review or a failing
+test.
 
 ## Use
 
@@ -49,18 +73,32 @@ checks (`signoff run signoff/bowhead_pcr.toml --only lock,design,bench,coverage,
 the flow through global placement with a gate on unconstrained endpoints,
 unmatched constraints, illegal macros and unconnected supplies, the early
 sign-off run on the placed database, and `scripts/check_floorplan.tcl`, which
-is also shown to refuse a wrong top routing layer. It takes about 25 minutes
+is also shown to refuse a wrong top routing layer. It takes about 30 minutes
 on 8 cores.
 
-`make synth`, `make floorplan` and `make place` run the flow stages and keep
-each stage's database under `build/flow`. `make rom` regenerates
+`make signoff` rebuilds the level from a clean checkout to GDS and runs
+`signoff run signoff/bowhead_pcr.toml` and the own checks: the scan shift
+through every chain (`make scan-shift`), the four-state simulation after
+reset (`make x-after-reset`), core clock skew on the routed database
+(`make clock-skew`), the SLVT share (`make vt-share`) and the floorplan
+rules (`make check-floorplan`). It takes about three hours on 14 cores.
+
+The stages are `make synth`, `floorplan`, `place`, `cts`, `route` (detailed
+routing, then the timing repair of `flow/eco_timing.tcl` on the routed
+database), `final` and `gds`; each keeps its database under `build/flow`.
+`make views` writes the hand-off views (GDS, LEF, Liberty for each corner,
+netlist, SPEF, SDC) into `build/views`. `make rom` regenerates
 `rtl/recip_rom.sv` from the reference model.
+
+Sign-off reads the track banks' Liberty from `build/macros`, a copy of the
+kit's view without its power tables (`make macro-views`), so that each bank
+counts at the specification's 3 mW budget and no more.
 
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys with
-`read_slang`, Verilator, OpenROAD and KLayout.
+`read_slang`, Verilator, Icarus Verilog, OpenROAD and KLayout.
 
 ## Layout
 
@@ -72,7 +110,7 @@ OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys with
 | `tb/` | self-checking testbench |
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | ORFS configuration and hooks by stage |
-| `scripts/` | own checks and reports |
+| `scripts/` | own checks, simulations and reports |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
