@@ -25,7 +25,7 @@ through a whole `signoff run`, which ends in SIGNOFF FAIL: 24 checks pass
 crossings, routing, DRC, LVS, IR drop and the constraints), and slack, clock
 slew and electrical checks miss. The figures below come from run 009, on the
 RTL and bench of commit 32be869 and the flow and sign-off configuration of
-commit FLOW_COMMIT.
+commit 9499577.
 
 The following table compares the targets with the measured results.
 
