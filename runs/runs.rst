@@ -18,6 +18,11 @@ Run   Commit        Stage reached                 WNS (ps)     TNS (ns)     Hold
 002   1b56337       placement (3_4 resize)        -549.8       -37.9        -3.2       not run   n/a    11,458
 003   8eeb320       placement (3_5 detailed)      -330.4       -91.6        n/a        not run   n/a    11,403
 005   078e952       placement with repair         -1.4         -0.007       -5.8       not run   n/a    11,403
+006   cabab8f       synthesis, N = 3              n/a          n/a          n/a        n/a       n/a    8,623
+006   cabab8f       placement with repair, N = 3  -3.2         -0.011       -4.5       not run   n/a    9,518
+007   cabab8f       global route, stock tree      -51.0        -3.6         n/a        2,030     n/a    n/a
+008   4f2fdcb       global route, centre tree     -39.2        -3.6         n/a        stopped   n/a    n/a
+009   9499577       GDS and sign-off              -53.7        -0.93        -3.3       0         0      8,324
 ====  ============  ============================  ===========  ===========  =========  ========  =====  ============
 
 Run 009 is the first to reach GDS. Its slack is sign-off's, from extracted
