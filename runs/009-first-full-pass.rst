@@ -117,6 +117,14 @@ Own checks on the same database:
   clock_skew: FAIL, fast skew 81.7 ps with banks, 81.7 ps without, limit 80 ps, skew above 80 ps
   check_floorplan: every item passed
 
+The mutants check passes (96.7% and 85.0%) with four survivors that still
+need better tests or a reason: 23, a bit of the dropped event's number in
+the cluster half release, which matters only with a stream 31 events ahead,
+which the bench refuses; 109 (``result_valid`` stuck at 1 in the accept
+loop) and 110 (``product_cycle_valid`` reset to 1 in the cluster match),
+which the bench author judged not observable at the ports; and 111, bit 28
+of the candidate counter.
+
 Static IR drop, power (41.05 mW on the workload) and the bank figures rest
 on the kit's typical-only, fake bank views and are estimates.
 
