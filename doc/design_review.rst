@@ -35,39 +35,39 @@ are the paths that still miss setup after routing, by up to 53.7 ps.
 The following table lists the findings, with the run that covers each. Bench
 runs are named as in ``design.json``.
 
-=====  ====================================  ========  ========================================  ==================================
-ID     Finding and failing case              Severity  Fix                                       Cover
-=====  ====================================  ========  ========================================  ==================================
-R1     Latency depended on the previous      serious   The scan covers only occupied groups      bench ``contract``: skewed, sparse
-       event. A late negative stream                   and reads, with one cycle for an event    and empty events after full ones,
-       pushed a full event B 93 cycles               without pairs. The contract requires      latency checked per event
-       past its last word.                             I cycles between events' last words.
-R2     Cluster half reused too early. At     serious   The half is held until the event's last   bench ``drop``: clusters at the
-       N = 5 event k + 2 overwrote event k's           candidate has passed the loop, the        earliest allowed cycle and one
-       half before its last compare.                   claimed fields are registered at the      cycle earlier
-                                                       loop, and the contract bounds cluster
-                                                       arrival (I - 12 cycles). A violation
-                                                       drops and closes the event.
-R3     Vertex radius used abs(dphi). A pair   serious   The radius uses the signed dphi, and a    bench ``windows``: mirrored pairs
-       and its mirror in phi got one radius.           negative radius fails.
-R4     One snapshot served two events in      serious   Each window stage loads its own copy      bench ``config``: writes in each of
-       flight. A radius write during event             when the event's first cycle reaches it.  an event's last 16 cycles
+=====  =====================================  ========  =========================================  ===================================
+ID     Finding and failing case               Severity  Fix                                        Cover
+=====  =====================================  ========  =========================================  ===================================
+R1     Latency depended on the previous       serious   The scan covers only occupied groups       bench ``contract``: skewed, sparse
+       event. A late negative stream                    and reads, with one cycle for an event     and empty events after full ones,
+       pushed a full event B 93 cycles        without   pairs. The contract requires      latency  checked per event
+       past its last word.                              I cycles between events' last words.
+R2     Cluster half reused too early. At      serious   The half is held until the event's last    bench ``drop``: clusters at the
+       N = 5 event k + 2 overwrote event k's            candidate has passed the loop, the         earliest allowed cycle and one
+       half before its last compare.                    claimed fields are registered at the       cycle earlier, and a cluster
+                                                        loop, and the contract bounds cluster      stream 31 events ahead of the
+                                                        arrival (I - 12 cycles). A violation       event being read
+                                                        drops and closes the event.
+R3     Vertex radius used abs(dphi). A pair   serious   The radius uses the signed dphi, and a     bench ``windows``: mirrored pairs
+       and its mirror in phi got one radius.            negative radius fails.
+R4     One snapshot served two events in      serious   Each window stage loads its own copy       bench ``config``: writes in each of
+       flight. A radius write during event              when the event's first cycle reaches it.   an event's last 16 cycles
        k - 1 changed its last pairs.
-R5     A core reset broke output alignment.   serious   The core reset is the region's reset,     bench ``reset``: core reset in
-       Event k lost its eoe and the sorter             and the photon port stays quiet until     mid-traffic
-       merged it with a later event.                   the first event after it.
-R6     Clock gates kept gated flops out of    minor     The synchronized reset is ORed into       bench ``reset`` from a random
-       reset, from a random start.                     every clock gate's enable.                start, gate-level runs from random
-                                                                                                 starts, four-state simulation
-R7     Clock trunk fed from the west end      serious   Common trunk to the centre, then a        skew script on the routed database
-       put the east end 185 ps late.                   balanced tree with matched arms.
-R8     ET fraction stage overfull, 900 to     serious   pT sum and means formed in the pair       placed timing at SS
-       1,070 ps against 760.                           unit, so that stage holds the products.
-R9     End marker on the last photon word     minor     Hold register in the cycle budget, with   bench ``workload`` latency figure
-       costs a cycle.                                  two cycles of margin.
-R10    Cell ceiling wording.                  minor     Wording made exact. No fault in the       none needed
-                                                       limits.
-=====  ====================================  ========  ========================================  ==================================
+R5     A core reset broke output alignment.   serious   The core reset is the region's reset,      bench ``reset``: core reset in
+       Event k lost its eoe and the sorter              and the photon port stays quiet until      mid-traffic
+       merged it with a later event.                    the first event after it.
+R6     Clock gates kept gated flops out of    minor     The synchronized reset is ORed into        bench ``reset`` from a random
+       reset, from a random start.                      every clock gate's enable.                 start, gate-level runs from random
+                                                                                                   starts, four-state simulation
+R7     Clock trunk fed from the west end      serious   Common trunk to the centre, then a         skew script on the routed database
+       put the east end 185 ps late.                    balanced tree with matched arms.
+R8     ET fraction stage overfull, 900 to     serious   pT sum and means formed in the pair        placed timing at SS
+       1,070 ps against 760.                            unit, so that stage holds the products.
+R9     End marker on the last photon word     minor     Hold register in the cycle budget, with    bench ``workload`` latency figure
+       costs a cycle.                                   two cycles of margin.
+R10    Cell ceiling wording.                  minor     Wording made exact. No fault in the        none needed
+                                                        limits.
+=====  =====================================  ========  =========================================  ===================================
 
 3 Cases from the second reading
 ===============================
@@ -75,21 +75,21 @@ R10    Cell ceiling wording.                  minor     Wording made exact. No f
 The following table lists the cases of the second reading. Each was worked
 through the plan as it then stood.
 
-=====  ====================================  ========  ========================================  ==================================
-ID     Case                                  Severity  Outcome                                   Cover
-=====  ====================================  ========  ========================================  ==================================
-S1     A core reset during a cluster event   serious   The cluster source shares the region's    bench ``reset``: core reset with
-       left the cluster stream one event               reset, and the contract requires all      the cluster stream mid-event
-       out of step with the tracks.                    streams to restart at the same event,
-                                                       4 cycles or more after ``rst_n`` rises.
-S2     The one-cycle hold could not put      serious   Each accepted word is held until the      bench ``output``: early-only
-       ``photon_eoe`` on the last word when            next accepted word or the event's end,    accepts and back-to-back events
-       only an early candidate was accepted.           and a lone eoe only closes an event
-                                                       without words.
-S3     Track slots could be overwritten      serious   A first word that finds its slot held     bench ``drop``: events faster than
-       while being read, with no overflow              drops the event on all streams, which     the interval
-       rule.                                           is counted and closed. The contract
-                                                       bounds the tracks' lead.
-S4     A short event could take the next     serious   The sequencer starts an event no sooner   bench ``config``: two short events
-       event's configuration.                          than 12 cycles after the previous one.    with a write between first reads
-=====  ====================================  ========  ========================================  ==================================
+=====  =====================================  ========  ========================================  ==================================
+ID     Case                                   Severity  Outcome                                   Cover
+=====  =====================================  ========  ========================================  ==================================
+S1     A core reset during a cluster event    serious   The cluster source shares the region's    bench ``reset``: core reset with
+       left the cluster stream one event                reset, and the contract requires all      the cluster stream mid-event
+       out of step with the tracks.                     streams to restart at the same event,
+                                                        4 cycles or more after ``rst_n`` rises.
+S2     The one-cycle hold could not put       serious   Each accepted word is held until the      bench ``output``: early-only
+       ``photon_eoe`` on the last word when             next accepted word or the event's end,    accepts and back-to-back events
+       only an early candidate was accepted.            and a lone eoe only closes an event
+                                                        without words.
+S3     Track slots could be overwritten       serious   A first word that finds its slot held     bench ``drop``: events faster than
+       while being read, with no overflow               drops the event on all streams, which     the interval
+       rule.                                            is counted and closed. The contract
+                                                        bounds the tracks' lead.
+S4     A short event could take the next      serious   The sequencer starts an event no sooner   bench ``config``: two short events
+       event's configuration.                           than 12 cycles after the previous one.    with a write between first reads
+=====  =====================================  ========  ========================================  ==================================

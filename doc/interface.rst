@@ -119,28 +119,28 @@ The configuration registers live in the ``axi_clk`` domain and hold their
 values through a core reset. The counters and the core status live in the
 ``clk`` domain. Unused bits read as zero and ignore writes.
 
-========  ================  =====  ==========  ===========================================
-Address   Name              Bits   Reset       Function
-========  ================  =====  ==========  ===========================================
-0x000     ID                31:0   0x50435203  block code, N in bits 7:0, read only
-0x004     CONTROL           0      0           CLEAR: write 1 to clear counters and OVERRUN
-0x010     DPHI_MAX          11:0   64          opening cut on abs(dphi)
-0x014     DCOT_MAX          11:0   64          opening cut on abs(dcot)
-0x018     RADIUS_MIN        11:0   16          radius window, lower bound
-0x01C     RADIUS_MAX        11:0   2048        radius window, upper bound
-0x020     MATCH_PHI         11:0   32          cluster window on abs(phi - mean_phi)
-0x024     MATCH_COT         11:0   32          cluster window on abs(cot - mean_cot)
-0x028     ET_FRAC_LO        7:0    96          lower ET fraction, 1/128 units
-0x02C     ET_FRAC_HI        7:0    160         upper ET fraction, 1/128 units
-0x100     EVENT_COUNT       31:0   0           events closed at the output
-0x104     PHOTON_COUNT      31:0   0           photon words sent
-0x108     CANDIDATE_COUNT   31:0   0           candidates sent to the accept loop
-0x10C     TRUNCATED_COUNT   31:0   0           passing pairs not selected
-0x110     TRACK_OVF_COUNT   31:0   0           track words past the 32nd, both streams
-0x114     CLUSTER_OVF_COUNT 31:0   0           cluster words past the 16th
-0x118     DROPPED_COUNT     31:0   0           events dropped for want of a slot or a half
-0x11C     CORE_STATUS       1:0    0           bit 0 OVERRUN (sticky), bit 1 BUSY
-========  ================  =====  ==========  ===========================================
+========  =================  =====  ==========  ============================================
+Address   Name               Bits   Reset       Function
+========  =================  =====  ==========  ============================================
+0x000     ID                 31:0   0x50435203  block code, N in bits 7:0, read only
+0x004     CONTROL            0      0           CLEAR: write 1 to clear counters and OVERRUN
+0x010     DPHI_MAX           11:0   64          opening cut on abs(dphi)
+0x014     DCOT_MAX           11:0   64          opening cut on abs(dcot)
+0x018     RADIUS_MIN         11:0   16          radius window, lower bound
+0x01C     RADIUS_MAX         11:0   2048        radius window, upper bound
+0x020     MATCH_PHI          11:0   32          cluster window on abs(phi - mean_phi)
+0x024     MATCH_COT          11:0   32          cluster window on abs(cot - mean_cot)
+0x028     ET_FRAC_LO         7:0    96          lower ET fraction, 1/128 units
+0x02C     ET_FRAC_HI         7:0    160         upper ET fraction, 1/128 units
+0x100     EVENT_COUNT        31:0   0           events closed at the output
+0x104     PHOTON_COUNT       31:0   0           photon words sent
+0x108     CANDIDATE_COUNT    31:0   0           candidates sent to the accept loop
+0x10C     TRUNCATED_COUNT    31:0   0           passing pairs not selected
+0x110     TRACK_OVF_COUNT    31:0   0           track words past the 32nd, both streams
+0x114     CLUSTER_OVF_COUNT  31:0   0           cluster words past the 16th
+0x118     DROPPED_COUNT      31:0   0           events dropped for want of a slot or a half
+0x11C     CORE_STATUS        1:0    0           bit 0 OVERRUN (sticky), bit 1 BUSY
+========  =================  =====  ==========  ============================================
 
 CONTROL reads as zero. Counters wrap at 2^32. Track and cluster words past
 the limits are counted as they arrive, also in an event that is dropped
@@ -155,9 +155,9 @@ input stream and not yet closed at the output.
 The following table gives the outcome wherever two requests meet on one
 register or resource.
 
-=================================================  ============================================
+=================================================  ==============================================
 Requests                                           Outcome
-=================================================  ============================================
+=================================================  ==============================================
 Read and write of one register on one edge         the read returns the value before the write
 Counter clear and an increment on one clk edge     the clear wins, and the increments counted
                                                    on the edge before the clear are lost
@@ -176,7 +176,7 @@ AXI reset during a transfer                        a response due on the first t
 AXI reset while events are in the pipeline         events already started keep their
                                                    configuration; the next one takes the defaults
 Core reset during an event                         the event is discarded with no output
-=================================================  ============================================
+=================================================  ==============================================
 
 A clear is applied on the ``clk`` edge that coincides with the write
 handshake, so a counter read after the write response sees only increments

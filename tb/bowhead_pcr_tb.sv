@@ -1546,10 +1546,16 @@ module bowhead_pcr_tb;
     pcr_event    item;
     conversion_t pair;
     config_t     cfg;
+    word_queue_t none;
+    word_queue_t positives;
+    word_queue_t negatives;
+    word_queue_t clusters;
+    edge_queue_t cluster_edges;
     int          close;
     int          first;
     int          lead;
     int          release_edge;
+    int          start;
     cfg = current_config();
 
     // Clusters exactly at the earliest edge, then one edge earlier
@@ -1717,6 +1723,62 @@ module bowhead_pcr_tb;
       schedule(item);
       close += 40;
     end
+    wait_idle();
+    check_registers();
+
+    // Cluster stream 31 events ahead of the event being read. Events 1 and 2
+    // hold the two halves while the lone cluster eoes of events 3 to 32 fail,
+    // and event 33 opens while event 2 is read. Event 33 has event 1's number,
+    // so its first cluster word must still find half 1 held, and the failing
+    // eoe of event 32 must not free half 1.
+    core_reset(4);
+    wait_edges(RESET_QUIET);
+    close = edge_count + 30;
+    item = conversion_event(stimulus, "0", cfg, 8, 8, 4, 2);
+    for (int stream = 0; stream < STREAMS; stream++)
+      item.place_tail(stream, close, 1);
+    schedule(item);
+
+    item = conversion_event(stimulus, "1 holds half 1", cfg, 16, 12, 4, 3);
+    item.place_tail(POS, close + 40, 1);
+    item.place_tail(NEG, close + 40, 1);
+    item.place_tail(CLU, close + 4, 1);
+    schedule(item);
+
+    // Event 2 starts right after event 1's 16 cycles, and event 1 holds
+    // half 1 for 10 edges more
+    item = conversion_event(stimulus, "2 holds half 0", cfg, 16, 12, 4, 3);
+    item.place_tail(POS, epoch[1].start_low + 14, 1);
+    item.place_tail(NEG, epoch[1].start_low + 14, 1);
+    item.place_tail(CLU, close + 25, 1);
+    schedule(item);
+    start = epoch[2].start_low;
+
+    for (int number = 3; number <= 32; number++) begin
+      item = make_event($sformatf("%0d", number), none, none, none);
+      item.place_tail(POS, start + number, 1);
+      item.place_tail(NEG, start + number, 1);
+      item.place_tail(CLU, (number < 32) ? close + 23 + number : start + 2, 1);
+      schedule(item);
+      expect_drop(item, 1'b1);
+    end
+
+    // First cluster word of event 33 before event 1's release, its eoe after
+    // event 3 has started
+    pair = conversion(stimulus, cfg);
+    positives.push_back(pair.pos);
+    negatives.push_back(pair.neg);
+    clusters.push_back(pair.cluster);
+    clusters.push_back(random_cluster(stimulus));
+    item = make_event("33 opens while event 2 is read", positives, negatives, sorted_by_top_field(clusters));
+    item.place_tail(POS, start + 40, 1);
+    item.place_tail(NEG, start + 40, 1);
+    cluster_edges.push_back(start + 4);
+    cluster_edges.push_back(start + 40);
+    item.set_edges(CLU, cluster_edges);
+    item.eoe_edges[CLU] = start + 40;
+    schedule(item);
+    expect_drop(item, 1'b1);
     wait_idle();
     check_registers();
   endtask

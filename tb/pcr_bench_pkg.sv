@@ -532,11 +532,13 @@ package pcr_bench_pkg;
           item.mode_problem[mode] = "overflow words before the drop";
       end
 
-      // Event numbers alias 32 events ahead of the sequencer
-      if (number >= 28 && epoch[number - 28].mode_start[mode] >= 0)
+      // Event numbers alias once a stream is 32 events ahead of the event
+      // being read. The eoe of event k moves its stream on to event k + 1, so
+      // event k - 30 must have started two edges before it.
+      if (number >= 30 && epoch[number - 30].mode_start[mode] >= 0)
         for (int stream = 0; stream < STREAMS; stream++)
-          if (item.first_edges[stream] < epoch[number - 28].mode_start[mode] + epoch[number - 28].mode_cycles[mode])
-            item.mode_problem[mode] = "a stream runs near 32 events ahead";
+          if (item.eoe_edges[stream] < epoch[number - 30].mode_start[mode] + 2)
+            item.mode_problem[mode] = "a stream runs 32 events ahead";
 
       // Sequencer start
       item.mode_cycles[mode] = dropped ? 1 : item.stored_cycles;
