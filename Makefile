@@ -48,7 +48,7 @@ PLACE_TCL     := flow/place_guides.tcl flow/place_guides_clear.tcl flow/scan_sti
                  flow/scan_enable_tree.tcl flow/pin_edges.tcl \
                  flow/place_repair.tcl
 
-.PHONY: synth floorplan place cts route eco final ci-place placed-database check-floorplan \
+.PHONY: synth floorplan place cts grt route eco final ci-place placed-database check-floorplan \
         check-floorplan-negative image image-routed timing-place clean-flow
 
 # ==========================================================================
@@ -59,6 +59,7 @@ synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.odb
 
@@ -79,9 +80,12 @@ CTS_TCL := flow/cts_prepare.tcl flow/cts_balance.tcl flow/cts_banks.tcl flow/cts
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_TCL)
 	$(ORFS_LAYOUT) do-cts
 
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
+	$(ORFS_LAYOUT) do-5_1_grt
+
 # Detailed routing, then the timing repair on the routed database
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
-	$(ORFS_LAYOUT) do-route
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_3_route_before_eco.odb
 	$(MAKE) --no-print-directory eco
 

@@ -98,11 +98,25 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L
 
+# The builder's own choice of 50 um clusters gave leaf nets whose routed
+# wire on M2 and M3 put 118 ps of slew on clock pins at TT
+export CTS_CLUSTER_SIZE       = 10
+export CTS_CLUSTER_DIAMETER   = 20
+
 # Port budgets follow the built tree, so the constraints are read again after
 # it, ahead of the repair that the stock step would have done
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN     ?= 5
+
+# Margins against the routed result, which read 65 ps of setup and 8 ps of
+# hold worse than global routing's estimate (run 009)
+export SETUP_SLACK_MARGIN    ?= 40
+export HOLD_SLACK_MARGIN     ?= 12
+
+# Signal slew at sign-off reached 382 ps against the 320 ps limit where
+# repair had met it on estimated wires
+export SLEW_MARGIN           ?= 20
+export CAP_MARGIN            ?= 10
 
 # ==========================================================================
 # Finishing

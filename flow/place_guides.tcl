@@ -129,6 +129,15 @@ if {[all_pins_placed]} {
   set_dont_use $::env(DONT_USE_CELLS)
   remove_buffers
   buffer_ports
+
+  # buffer_ports passes over the reset pins, whose input delay has no clock,
+  # so their buffers are made here
+  foreach name {rst_n axi_rst_n} {
+    set net [[$block findBTerm $name] getNet]
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L \
+      -buffer_name ${name}_buffer -net_name ${name}_buffered
+  }
+
   foreach pair [port_buffers] {
     lassign $pair inst bterm
     $inst setDoNotTouch 1
