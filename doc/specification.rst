@@ -469,3 +469,28 @@ Utilization        51.8% at floorplan
 Each track bank is 8.36 x 33.6 um with its pins on the west edge, so the
 banks take about half the strip's height along the north edge and leave the
 lower half for the pair units below them.
+
+8.2 Implementation margins
+--------------------------
+
+Timing repair before routing works on estimated wires, which read
+optimistic against the routed and extracted result. In run 009 the routed
+setup slack came out 65 ps below the global-route estimate and hold 8 ps
+below it, and signal slew reached 382 ps where repair had met the 320 ps
+limit. The flow therefore repairs with the margins in the following table.
+The routed repair then works on extracted parasitics with small margins, so
+that the block keeps some hold slack for the chip's flat timing.
+
+=================================  ===============  ==============
+Quantity                           Before routing   After routing
+=================================  ===============  ==============
+Setup margin                       40 ps            8 ps
+Hold margin                        12 ps            8 ps
+Slew margin on the 320 ps limit    20%              10%
+Fanout bound for repair            20               none
+Clock sink cluster                 10 sinks, 20 um  none
+=================================  ===============  ==============
+
+The fanout bound is the flow's own and is not part of the mode
+constraints. It replaces the chains of slew buffers that repair had built
+on the accept loop's half select, whose 300 loads cost 0.6 ns at SS.

@@ -23,9 +23,18 @@ The design is not signed off. Run 009 took the full-size design to GDS and
 through a whole `signoff run`, which ends in SIGNOFF FAIL: 24 checks pass
 (among them bench, coverage, mutants, gate-level simulation, equivalence,
 crossings, routing, DRC, LVS, IR drop and the constraints), and slack, clock
-slew and electrical checks miss. The figures below come from run 009, on the
-RTL and bench of commit 32be869 and the flow and sign-off configuration of
-commit 9499577.
+slew and electrical checks miss. The layout figures below come from run 009,
+on the RTL of commit 32be869 and the flow and sign-off configuration of
+commit 9499577. The bench and mutant figures come from commit d7b227d.
+
+Run 010 (flow of commit b63d31c) answers those misses at their causes: a
+fanout bound, margins and tighter clock clusters for repair before routing,
+buffers on the reset pins, and a routed repair by the resizer. It was
+rebuilt from synthesis in an empty build folder and reached global routing
+with -7.8 ps of setup (run 009: -16.8 ps) and no overflow, but its detailed
+routing was still converging when these figures were written, so `make
+signoff` has not yet run to its end and run 010 has no sign-off figure.
+See `runs/010-margins-and-routed-repair.rst`.
 
 The following table compares the targets with the measured results.
 
@@ -45,15 +54,18 @@ The following table compares the targets with the measured results.
 | Control outputs after reset | known | known after both resets | run 009, `make x-after-reset` |
 | Cells | about 50,000 | 51,185 at synthesis | run 009 |
 | Line and branch coverage | 90% | 100% and 100% | run 009 |
-| Mutants caught | 85% and 70% | 96.7% and 85.0% | run 009 |
+| Mutants caught | 85% and 70% | 100% and 85.0% | commit d7b227d, `signoff run --only mutants` |
 
 The locked interval and latency goals are stated for N = 4, and N = 3 came
 nearest the planned cell count (run 006); both stand in `signoff/pending`
 with the bounds at N = 3. The IR, power and bank timing figures rest on the
 kit's typical-only fake bank views and are estimates.
 
-Open items stand in `signoff/pending`, each with its figure. Run records
-are in `runs/`, with the table in `runs/runs.rst`.
+Open items stand in `signoff/pending`, each with its figure. Three control
+mutants survive the bench (109, 110 and 111). Two are judged unobservable
+at the ports and one needs a run of about 268 million cycles, as the run 010
+record explains. Run records are in `runs/`, with the table in
+`runs/runs.rst`.
 
 ### RTL freeze
 
@@ -81,11 +93,16 @@ on 8 cores.
 through every chain (`make scan-shift`), the four-state simulation after
 reset (`make x-after-reset`), core clock skew on the routed database
 (`make clock-skew`), the SLVT share (`make vt-share`) and the floorplan
-rules (`make check-floorplan`). It takes about three hours on 14 cores.
+rules (`make check-floorplan`). Run 009 took about three hours on 14 cores
+through its stages. Run 010, with the fanout bound, took over two hours of
+detailed routing alone on 8 threads.
 
-The stages are `make synth`, `floorplan`, `place`, `cts`, `route` (detailed
-routing, then the timing repair of `flow/eco_timing.tcl` on the routed
-database), `final` and `gds`; each keeps its database under `build/flow`.
+The stages are `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`
+and `final`, then `gds`. Each keeps its database under `build/flow`.
+`route` is detailed routing followed by the routed repair of
+`flow/eco_timing.tcl` (`make eco` alone), which trims clock delay buffers,
+splits slow clock leaves and runs the resizer's slew, setup and hold repair
+on extracted parasitics before routing the changed nets again.
 `make views` writes the hand-off views (GDS, LEF, Liberty for each corner,
 netlist, SPEF, SDC) into `build/views`. `make rom` regenerates
 `rtl/recip_rom.sv` from the reference model.
