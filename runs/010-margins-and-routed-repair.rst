@@ -82,6 +82,8 @@ Round    Markers
 11       299
 14       237
 15       196
+16       145
+17       894
 =======  ========
 
 The run was still routing when this record was written, so the routed
@@ -155,6 +157,16 @@ Three control mutants still survive, and each stands as a listed weakness:
   a cycle, so at least 268 million cycles. The simulator ran about 90,000
   cycles a second here, which gives 50 minutes for one run against the
   bench's 40 s budget for all twelve.
+
+Next
+====
+
+The pocket in front of positive bank 0 holds cells of the core status and
+the global select as well as lane group 1's, and the fanout bound's buffers
+added to them. A lower density or a soft blockage in front of the bank's
+pin edge, judged at global routing by the congestion map, comes before the
+next detailed routing. Once routed, the repair and the sign-off run follow
+with ``make signoff``.
 
 Not run
 =======
