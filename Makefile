@@ -48,7 +48,7 @@ PLACE_TCL     := flow/place_guides.tcl flow/place_guides_clear.tcl flow/scan_sti
                  flow/scan_enable_tree.tcl flow/pin_edges.tcl \
                  flow/place_repair.tcl
 
-.PHONY: synth floorplan place cts grt route eco final ci-place placed-database check-floorplan \
+.PHONY: synth floorplan place cts grt route eco eco-route final ci-place placed-database check-floorplan \
         check-floorplan-negative image image-routed timing-place clean-flow
 
 # ==========================================================================
@@ -83,16 +83,31 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_TCL)
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
 	$(ORFS_LAYOUT) do-5_1_grt
 
-# Detailed routing, then the timing repair on the routed database
+# Detailed routing, then the timing repair on the routed database.
+# ROUTED_REPAIR=0 leaves the repair out, and the routed database stands.
+ROUTED_REPAIR ?= 1
+
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_3_route_before_eco.odb
-	$(MAKE) --no-print-directory eco
+	if [ "$(ROUTED_REPAIR)" = 1 ]; then $(MAKE) --no-print-directory eco; \
+	else echo "routed repair left out (ROUTED_REPAIR=$(ROUTED_REPAIR))"; fi
 
-# The repair alone, again from the routed database before it
+# The repair alone, again from the routed database before it. Its detailed
+# routing gets three attempts, each in a new session, where the router stops
+# on a pin without access point (flow/eco_route.tcl).
 eco:
 	$(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(MAKE) --no-print-directory eco-route
+
+eco-route:
+	@for attempt in 1 2 3; do \
+	  if $(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl ECO_ATTEMPT=$$attempt \
+	       RUN_LOG_NAME_STEM=5_4_eco_route_$$attempt; then exit 0; fi; \
+	  test -f $(RESULTS)/5_4_eco_retry.odb || exit 1; \
+	  echo "eco-route: attempt $$attempt stopped on a pin without access point, trying again"; \
+	done; echo "eco-route: three attempts failed"; exit 1
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS_LAYOUT) do-finish

@@ -3,8 +3,9 @@
 # ==========================================================================
 
 # Runs inside the flow's environment (its make target 'run') on the routed
-# database, which the Makefile keeps as 5_3_route_before_eco.odb. The result
-# replaces 5_route.odb.
+# database, which the Makefile keeps as 5_3_route_before_eco.odb. It writes
+# the repaired and globally routed database 5_4_eco_placed.odb, which
+# flow/eco_route.tcl routes in detail.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
@@ -373,42 +374,4 @@ puts "eco_timing: [dict size $touched] nets changed, wires of $destroyed destroy
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 orfs_write_db $results/5_4_eco_placed.odb
 
-# --------------------------------------------------------------------------
-# Routing and fill
-# --------------------------------------------------------------------------
-
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-
-# A pin left without an access point stops the router. Its cell's nets lose
-# their wires and the routing starts again, three times at most.
-for {set attempt 1} {1} {incr attempt} {
-  set route_log $::env(LOG_DIR)/5_4_eco_route_$attempt.log
-  utl::teeFileBegin $route_log
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 {*}$route_args} message]
-  utl::teeFileEnd
-  if {!$failed} break
-  set log [open $route_log]
-  set text [read $log]
-  close $log
-  if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} { error $message }
-  set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
-  if {$inst eq "NULL"} { error $message }
-  set touched [dict create]
-  touch_nets $inst
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  puts "eco_timing: no access point on $pin_name, [dict size $touched] nets routed again"
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $results/5_4_eco.odb
-file copy -force $results/5_4_eco.odb $results/5_route.odb
+# flow/eco_route.tcl routes the result in a session of its own

@@ -1,0 +1,73 @@
+# ==========================================================================
+# eco_route.tcl : detailed routing, fill and supply connection after repair
+# ==========================================================================
+
+# Runs inside the flow's environment (its make target 'run') on the database
+# that flow/eco_timing.tcl wrote, 5_4_eco_placed.odb, or on the retry
+# database that an earlier attempt of this script left, 5_4_eco_retry.odb
+# (ECO_ATTEMPT above 1). The result replaces 5_route.odb.
+#
+# A pin left without an access point stops the router (DRT-1231), also on
+# nets that the repair did not touch. The attempt then destroys the wires of
+# that pin's cell, writes the retry database and fails, and the Makefile
+# starts the next attempt in a new session. Any other failure of the router
+# removes the retry database, so that no further attempt is made.
+source $::env(SCRIPTS_DIR)/util.tcl
+
+set results $::env(RESULTS_DIR)
+set attempt $::env(ECO_ATTEMPT)
+set retry_db $results/5_4_eco_retry.odb
+
+if {$attempt == 1} {
+  file delete -force $retry_db
+  read_db $results/5_4_eco_placed.odb
+} else {
+  if {![file exists $retry_db]} { error "eco_route: attempt $attempt has no retry database" }
+  read_db $retry_db
+  file delete -force $retry_db
+}
+set block [ord::get_db_block]
+
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+
+set route_log $::env(LOG_DIR)/5_4_eco_route_detail_$attempt.log
+utl::teeFileBegin $route_log
+set failed [catch {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 {*}$route_args
+} message]
+utl::teeFileEnd
+
+if {$failed} {
+  set log [open $route_log]
+  set text [read $log]
+  close $log
+  if {![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
+    error "eco_route: detailed routing failed: $message"
+  }
+  set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+  if {$inst eq "NULL"} { error "eco_route: no cell $inst_name for pin $pin_name" }
+  set destroyed 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+  if {$destroyed == 0} {
+    error "eco_route: no access point on $pin_name, whose nets have no wire left to route again"
+  }
+  orfs_write_db $retry_db
+  error "eco_route: no access point on $pin_name, wires of $destroyed nets destroyed for the next attempt"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $results/5_4_eco.odb
+file copy -force $results/5_4_eco.odb $results/5_route.odb
