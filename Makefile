@@ -80,7 +80,7 @@ CTS_TCL := flow/cts_prepare.tcl flow/cts_balance.tcl flow/cts_banks.tcl flow/cts
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_TCL)
 	$(ORFS_LAYOUT) do-cts
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/grt_layers.tcl
 	$(ORFS_LAYOUT) do-5_1_grt
 
 # Detailed routing, then the timing repair on the routed database.

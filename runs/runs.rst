@@ -24,10 +24,16 @@ Run   Commit        Stage reached                 WNS (ps)     TNS (ns)     Hold
 008   4f2fdcb       global route, centre tree     -39.2        -3.6         n/a        stopped   n/a    n/a
 009   9499577       GDS and sign-off              -53.7        -0.93        -3.3       0         0      8,324
 010   b63d31c       global route, margins         -7.8         -0.040       -18.7      0         n/a    10,637
+011   0aea221       clock tree, spread placement  +4.7         0            +11.4      9 (stop)  n/a    9,861
 ====  ============  ============================  ===========  ===========  =========  ========  =====  ============
 
 Run 010's area is the flow's design area at global routing, with banks.
 Its detailed routing was still running when the row was written.
+
+Run 011's figures are the flow's after the clock tree and its repair, and
+its area the flow's design area there, with banks. Its global routing
+stopped on 9 overflows at one bank corner, with the routing settings that
+followed commit 0aea221.
 
 Run 009 is the first to reach GDS. Its slack is sign-off's, from extracted
 parasitics, with hold at FF; its DRC count is the router's markers and the

@@ -36,6 +36,19 @@ routing was still converging when these figures were written, so `make
 signoff` has not yet run to its end and run 010 has no sign-off figure.
 See `runs/010-margins-and-routed-repair.rst`.
 
+Run 011 found the cause of run 010's crowded routing: global placement
+spread each unit over its region's bounding box, banks included, and
+legalisation piled the cells that lay on a bank into the channel in front
+of its pins (85.7% cell area before positive bank 0). The flow now spreads
+the placement again with the banks as obstacles and the channels blocked,
+which leaves 0.6 to 9.4% in the channels, and global routing has less
+reserve on M4 and M6, the horizontal layers over the banks.
+Run 011's global routing stopped with 9 overflows in one cell at the
+south-east corner of negative bank 1, where east-west wires pass under the
+bank's edge, so it has no routed result and no sign-off figure; clearing
+that corner comes next.
+See `runs/011-placement-off-the-banks.rst`.
+
 The following table compares the targets with the measured results.
 
 | Target | Specification | Measured | Run |
@@ -102,7 +115,10 @@ and `final`, then `gds`. Each keeps its database under `build/flow`.
 `route` is detailed routing followed by the routed repair of
 `flow/eco_timing.tcl` (`make eco` alone), which trims clock delay buffers,
 splits slow clock leaves and runs the resizer's slew, setup and hold repair
-on extracted parasitics before routing the changed nets again.
+on extracted parasitics. `flow/eco_route.tcl` then routes the changed nets
+again, in a new session for each of up to three attempts where the router
+stops on a pin without access point (`make eco-route` alone).
+`make route ROUTED_REPAIR=0` leaves the repair out.
 `make views` writes the hand-off views (GDS, LEF, Liberty for each corner,
 netlist, SPEF, SDC) into `build/views`. `make rom` regenerates
 `rtl/recip_rom.sv` from the reference model.
