@@ -125,13 +125,9 @@ export CAP_MARGIN            ?= 10
 # Less reserve on M4 and M6, the horizontal layers that cross the banks
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_layers.tcl
 
-# With it, run 011 left 9 overflows after the stock 30 rounds, down from 135,
-# all in one cell at negative bank 1's south-east corner, and 60 rounds only
-# moved them about (7 to 12). Global routing goes on with them, and detailed
-# routing, which has the free rows below the bank beside that cell, detours
-# them. The router's markers are the check that it did.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
-                           -allow_congestion
+# The route must end without overflow: the flow stops on any that is left,
+# ahead of repair and detailed routing
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
 # ==========================================================================
 # Finishing
