@@ -25,6 +25,7 @@ Run   Commit        Stage reached                 WNS (ps)     TNS (ns)     Hold
 009   9499577       GDS and sign-off              -53.7        -0.93        -3.3       0         0      8,324
 010   b63d31c       global route, margins         -7.8         -0.040       -18.7      0         n/a    10,637
 011   0aea221       clock tree, spread placement  +4.7         0            +11.4      9 (stop)  n/a    9,861
+012   8eabbcc       detailed route (stopped)      +8.8         0            +9.4       0         10     10,638
 ====  ============  ============================  ===========  ===========  =========  ========  =====  ============
 
 Run 010's area is the flow's design area at global routing, with banks.
@@ -34,6 +35,12 @@ Run 011's figures are the flow's after the clock tree and its repair, and
 its area the flow's design area there, with banks. Its global routing
 stopped on 9 overflows at one bank corner, with the routing settings that
 followed commit 0aea221.
+
+Run 012 continues run 011's clock-tree database. Its figures are the
+flow's at the end of global routing and its repair, and its area the
+flow's design area there, with banks. Its DRC count is the detailed
+router's markers after round 5, before the run was stopped in round 6 as
+not converging.
 
 Run 009 is the first to reach GDS. Its slack is sign-off's, from extracted
 parasitics, with hold at FF; its DRC count is the router's markers and the

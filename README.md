@@ -25,7 +25,8 @@ through a whole `signoff run`, which ends in SIGNOFF FAIL: 24 checks pass
 crossings, routing, DRC, LVS, IR drop and the constraints), and slack, clock
 slew and electrical checks miss. The layout figures below come from run 009,
 on the RTL of commit 32be869 and the flow and sign-off configuration of
-commit 9499577. The bench and mutant figures come from commit d7b227d.
+commit 9499577, the last run that reached sign-off. The bench and mutant
+figures come from commit d7b227d.
 
 Run 010 (flow of commit b63d31c) answers those misses at their causes: a
 fanout bound, margins and tighter clock clusters for repair before routing,
@@ -45,9 +46,19 @@ which leaves 0.6 to 9.4% in the channels, and global routing has less
 reserve on M4 and M6, the horizontal layers over the banks.
 Run 011's global routing stopped with 9 overflows in one cell at the
 south-east corner of negative bank 1, where east-west wires pass under the
-bank's edge, so it has no routed result and no sign-off figure; clearing
-that corner comes next.
-See `runs/011-placement-off-the-banks.rst`.
+bank's edge. See `runs/011-placement-off-the-banks.rst`.
+
+Run 012 (flow of commit 8eabbcc, from run 011's clock-tree database) routed
+globally without overflow with 10% reserve on M4 and M6, and ended the
+stage at +8.8 ps of setup and +9.4 ps of hold. Its detailed routing fell
+from 22,979 markers to 10 in five rounds and then, with the router on one
+thread, moved them to 9 in 27 minutes; it was stopped in round 6 and has
+no routed database. Eight of the ten markers lie at negative bank 1's
+lower corner (two gated clock roots, a supply rail), and two are
+end-of-line keep-outs at the lowest read-data pin of two banks. So `make
+signoff` has still not run to its end on the current flow, and every
+sign-off figure below is run 009's. See
+`runs/012-route-clear-of-the-bank-corner.rst`.
 
 The following table compares the targets with the measured results.
 
@@ -108,7 +119,8 @@ reset (`make x-after-reset`), core clock skew on the routed database
 (`make clock-skew`), the SLVT share (`make vt-share`) and the floorplan
 rules (`make check-floorplan`). Run 009 took about three hours on 14 cores
 through its stages. Run 010, with the fanout bound, took over two hours of
-detailed routing alone on 8 threads.
+detailed routing alone on 8 threads, and run 012 2 hours 13 minutes on 14
+threads to reach 10 markers.
 
 The stages are `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`
 and `final`, then `gds`. Each keeps its database under `build/flow`.
