@@ -113,6 +113,27 @@ beside the pin. Global routing with 10% reserve on M4 has put more wires
 through the rows along the banks' lower edges than the router can lay out
 beside those pins.
 
+The nets named in the markers were read on the global-route database with
+an own script (cell locations in um; negative bank 1 spans x = 84.67 to
+93.03, y = 26.88 to 60.48):
+
+* the root net of pair unit 2's gated clock in lane group 1 (double
+  spacing, rule ``CTS_NDR_73``) runs from its root buffer at (82.6, 34.6),
+  west of the bank, to six branch buffers, four at x = 82 to 83 and two at
+  (97.3, 21.6) and (98.4, 23.0), east of the bank and below it;
+* the root net of pair unit 0's gated clock (``CTS_NDR_81``) runs from
+  (104.8, 33.5) to branch buffers at (89.9, 21.6), (94.2, 39.4), (116.5,
+  18.1) and (110.3, 39.4);
+* ``net17060`` is a buffer of the fanout bound with 20 loads, scan flops and
+  clock gates of lane group 1's pair units 0, 1 and 3 at x = 82 to 87;
+* ``g_neg_bank[0].u_bank/net15896`` joins a slew repair buffer at (95.4,
+  36.5), east of negative bank 1, to an input pin of negative bank 0 at x =
+  29.8, a wire of 65 um that passes the corner.
+
+So lane group 1's pair units stand on both sides of their bank and below
+it, and their gated clock roots, which carry double spacing, cross under
+the bank's lower edge, beside the wires from the centre to negative bank 0.
+
 Second detailed routing
 =======================
 
@@ -126,11 +147,14 @@ here.
 Next
 ====
 
-* Give the rows along the banks' lower edges and the lowest pins of each
-  pin edge room in global routing (a region adjustment on M4 there), and
-  keep the gated clock roots of the lane groups off the corner, then judge
-  the result at global routing by the wires that pass beside the lowest
-  pins.
+* Keep each pair unit of a lane group on one side of its bank, or take
+  the double-spacing rule off the gated clock roots that cross under a
+  bank, and give the rows along the banks' lower edges and the lowest pins
+  of each pin edge room in global routing (a region adjustment on M4
+  there); judge the result at global routing by the wires that pass beside
+  the lowest pins.
+* Find why the slew repair puts a buffer for negative bank 0's input 65 um
+  east of it.
 * Mend the markers left by a scripted ECO on the routed database (the
   wires of the marker nets destroyed and routed again), and cap the
   router's rounds, since its last rounds run on one thread.
