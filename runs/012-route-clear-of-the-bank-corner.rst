@@ -128,7 +128,9 @@ an own script (cell locations in um; negative bank 1 spans x = 84.67 to
   clock gates of lane group 1's pair units 0, 1 and 3 at x = 82 to 87;
 * ``g_neg_bank[0].u_bank/net15896`` joins a slew repair buffer at (95.4,
   36.5), east of negative bank 1, to an input pin of negative bank 0 at x =
-  29.8, a wire of 65 um that passes the corner.
+  29.8, a wire of 65 um that passes the corner. The buffer is negative
+  bank 0's branch of ``neg_write_data[1]``, the write-data bus that the
+  negative ingest unit at (116.5, 46.4) drives to all three negative banks.
 
 So lane group 1's pair units stand on both sides of their bank and below
 it, and their gated clock roots, which carry double spacing, cross under
@@ -153,8 +155,6 @@ Next
   of each pin edge room in global routing (a region adjustment on M4
   there); judge the result at global routing by the wires that pass beside
   the lowest pins.
-* Find why the slew repair puts a buffer for negative bank 0's input 65 um
-  east of it.
 * Mend the markers left by a scripted ECO on the routed database (the
   wires of the marker nets destroyed and routed again), and cap the
   router's rounds, since its last rounds run on one thread.
