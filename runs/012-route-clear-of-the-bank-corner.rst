@@ -146,6 +146,27 @@ database on through fill, GDS, the sign-off run and the own checks. It had
 not ended when this record was written, and none of its figures is given
 here.
 
+Mutant 111
+==========
+
+A bench test that deposits 0x0FFF_FFFE into the candidate counter and
+lets real candidates carry it across bit 28 was tried in a clone and
+taken out again. The plain RTL bench passed with it (16 of 16 items), but
+the sign-off run refused it twice:
+
+::
+
+  FAIL  design       13 of 14 items passed, 1 s
+        fail bench/inside: 1 places where the bench reaches inside the design: tb/bowhead_pcr_tb.sv:2529 dut.u_core_status
+  ERROR mutants      0 of 1 items passed, 193 s
+        error run: the bench does not build: ... Can't find definition of 'u_core_status' in dotted scope/variable: 'dut.u_core_status'
+
+The mutants check simulates a flattened netlist in which the counter has no
+name, and the counter can only be cleared and counts at most one a cycle
+from the ports. Mutant 111 (bit 28 stuck at 0) therefore stays a listed
+survivor. The unchanged bench read 30 of 30 mutants caught and 17 of 20
+control mutants (2 more proved equivalent), with 109, 110 and 111 left.
+
 Next
 ====
 

@@ -88,7 +88,8 @@ kit's typical-only fake bank views and are estimates.
 Open items stand in `signoff/pending`, each with its figure. Three control
 mutants survive the bench (109, 110 and 111). Two are judged unobservable
 at the ports and one needs a run of about 268 million cycles, as the run 010
-record explains. Run records are in `runs/`, with the table in
+record explains. A bench deposit into that counter is refused by sign-off's
+design check, as the run 012 record shows. Run records are in `runs/`, with the table in
 `runs/runs.rst`.
 
 ### RTL freeze
