@@ -135,6 +135,9 @@ an own script (cell locations in um; negative bank 1 spans x = 84.67 to
 So lane group 1's pair units stand on both sides of their bank and below
 it, and their gated clock roots, which carry double spacing, cross under
 the bank's lower edge, beside the wires from the centre to negative bank 0.
+Over the whole block, 195 of the 1,848 clock nets have pins on both sides
+of a bank, and 44 of those are among the 231 that carry the double-spacing
+rule.
 
 Second detailed routing
 =======================
