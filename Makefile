@@ -48,7 +48,7 @@ PLACE_TCL     := flow/place_guides.tcl flow/place_guides_clear.tcl flow/scan_sti
                  flow/scan_enable_tree.tcl flow/pin_edges.tcl \
                  flow/place_repair.tcl
 
-.PHONY: synth floorplan place cts grt route eco eco-route final ci-place placed-database check-floorplan \
+.PHONY: synth floorplan place cts grt route eco-markers eco eco-route final ci-place placed-database check-floorplan \
         check-floorplan-negative image image-routed timing-place clean-flow
 
 # ==========================================================================
@@ -83,12 +83,22 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_TCL)
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/grt_layers.tcl
 	$(ORFS_LAYOUT) do-5_1_grt
 
-# Detailed routing, then the timing repair on the routed database.
-# ROUTED_REPAIR=0 leaves the repair out, and the routed database stands.
+# Detailed routing for DETAILED_ROUTE_END_ITERATION rounds, the markers that
+# it leaves routed again (flow/eco_markers.tcl), fill, then the timing repair
+# on the routed database. ROUTED_REPAIR=0 leaves the repair out, and the
+# routed database stands.
 ROUTED_REPAIR ?= 1
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/eco_markers.tcl
+	$(ORFS_LAYOUT) do-5_2_route
+	mv $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb
+	$(MAKE) --no-print-directory eco-markers
+
+# From the router's database and report again
+eco-markers:
+	@test -f $(RESULTS)/5_2_route_drt.odb || { echo "no detailed-route database, run make route"; exit 1; }
+	$(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco_markers.tcl RUN_LOG_NAME_STEM=5_2_eco_markers
+	$(ORFS_LAYOUT) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_3_route_before_eco.odb
 	if [ "$(ROUTED_REPAIR)" = 1 ]; then $(MAKE) --no-print-directory eco; \
 	else echo "routed repair left out (ROUTED_REPAIR=$(ROUTED_REPAIR))"; fi

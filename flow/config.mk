@@ -130,6 +130,17 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_layers.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
 # ==========================================================================
+# Detailed routing
+# ==========================================================================
+
+# Rounds 0 to 4 run on every thread and left 10 markers (run 012); the later
+# rounds ran on one thread for 11 minutes each without clearing them. The
+# markers left after round 4 are routed again by flow/eco_markers.tcl, and
+# the routed repair's routing has the same bound.
+export DETAILED_ROUTE_END_ITERATION ?= 5
+export ECO_MARKER_ROUNDS            ?= 8
+
+# ==========================================================================
 # Finishing
 # ==========================================================================
 

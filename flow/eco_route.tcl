@@ -32,6 +32,7 @@ set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
 set route_log $::env(LOG_DIR)/5_4_eco_route_detail_$attempt.log
 utl::teeFileBegin $route_log
