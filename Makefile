@@ -89,15 +89,22 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/grt_layers.tcl
 # routed database stands.
 ROUTED_REPAIR ?= 1
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/eco_markers.tcl
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/eco_markers.tcl flow/route_retry.tcl
 	$(ORFS_LAYOUT) do-5_2_route
 	mv $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb
 	$(MAKE) --no-print-directory eco-markers
 
-# From the router's database and report again
+# From the router's database and report again. As in eco-route, up to three
+# attempts, each in a new session, where the router stops on a pin without
+# access point.
 eco-markers:
 	@test -f $(RESULTS)/5_2_route_drt.odb || { echo "no detailed-route database, run make route"; exit 1; }
-	$(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco_markers.tcl RUN_LOG_NAME_STEM=5_2_eco_markers
+	@for attempt in 1 2 3; do \
+	  if $(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco_markers.tcl ECO_ATTEMPT=$$attempt \
+	       RUN_LOG_NAME_STEM=5_2_eco_markers_$$attempt; then exit 0; fi; \
+	  test -f $(RESULTS)/5_2_eco_markers_retry.odb || exit 1; \
+	  echo "eco-markers: attempt $$attempt stopped on a pin without access point, trying again"; \
+	done; echo "eco-markers: three attempts failed"; exit 1
 	$(ORFS_LAYOUT) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_3_route_before_eco.odb
 	if [ "$(ROUTED_REPAIR)" = 1 ]; then $(MAKE) --no-print-directory eco; \

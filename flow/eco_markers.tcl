@@ -16,14 +16,20 @@
 # before and after is printed; markers that are left stand in the report
 # 5_2_eco_markers_drc.rpt and reach the sign-off run's layout check.
 #
+# In a new session the router can stop on a pin without access point
+# (DRT-1231); flow/route_retry.tcl then writes 5_2_eco_markers_retry.odb,
+# from which the next attempt (ECO_ATTEMPT above 1) routes again.
+#
 # The script fails on a report that it cannot read in full and on a net that
 # the database does not hold. A marker that names no net (cell against cell)
 # is printed and left.
 source $::env(SCRIPTS_DIR)/util.tcl
+source [file dirname [info script]]/route_retry.tcl
 
 set results $::env(RESULTS_DIR)
 set report  $::env(REPORTS_DIR)/5_route_drc.rpt
 set rounds  $::env(ECO_MARKER_ROUNDS)
+set attempt $::env(ECO_ATTEMPT)
 
 if {![file exists $report]} { error "eco_markers: no router report $report" }
 
@@ -60,7 +66,7 @@ foreach line $lines {
         incr netless
       }
       foreach token $nets {
-        dict set names [string map {\\ {}} [string range $token 4 end]] 1
+        dict set names [string range $token 4 end] 1
       }
       set state bbox
     }
@@ -84,30 +90,43 @@ if {$markers == 0} {
 # Wires destroyed, rules taken off
 # --------------------------------------------------------------------------
 
-read_db $results/5_2_route_drt.odb
-set block [ord::get_db_block]
+set retry_db $results/5_2_eco_markers_retry.odb
+if {$attempt > 1} {
+  # The wires and rules were changed in the first attempt
+  if {![file exists $retry_db]} { error "eco_markers: attempt $attempt has no retry database" }
+  read_db $retry_db
+  file delete -force $retry_db
+  puts "eco_markers: attempt $attempt, from the retry database"
+} else {
+  file delete -force $retry_db
+  read_db $results/5_2_route_drt.odb
+  set block [ord::get_db_block]
 
-set destroyed 0
-set rules 0
-foreach name [dict keys $names] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} { error "eco_markers: the database holds no net $name" }
-  if {[$net isSpecial]} continue
-  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr rules
+  set destroyed 0
+  set rules 0
+  # The report writes a name as the database holds it, with the escapes of a
+  # hierarchical name; the plain form is tried after it
+  foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+    if {$net eq "NULL"} { error "eco_markers: the database holds no net $name" }
+    if {[$net isSpecial]} continue
+    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr rules
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
   }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
+  puts "eco_markers: $markers markers, $netless without a net, name [dict size $names] nets;\
+    wires of $destroyed destroyed, double spacing taken off $rules clock nets"
+  if {$destroyed == 0} {
+    puts "eco_markers: no marker net has a wire to route again, the routed database stands"
+    file copy -force $results/5_2_route_drt.odb $results/5_2_route.odb
+    exit
   }
-}
-puts "eco_markers: $markers markers, $netless without a net, name [dict size $names] nets;\
-  wires of $destroyed destroyed, double spacing taken off $rules clock nets"
-if {$destroyed == 0} {
-  puts "eco_markers: no marker net has a wire to route again, the routed database stands"
-  file copy -force $results/5_2_route_drt.odb $results/5_2_route.odb
-  exit
 }
 
 # --------------------------------------------------------------------------
@@ -121,7 +140,9 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 
 set eco_report $::env(REPORTS_DIR)/5_2_eco_markers_drc.rpt
 file delete -force $eco_report
-detailed_route -output_drc $eco_report -droute_end_iter $rounds -verbose 1 {*}$route_args
+route_or_retry eco_markers \
+  [concat -output_drc $eco_report -droute_end_iter $rounds -verbose 1 $route_args] \
+  $::env(LOG_DIR)/5_2_eco_markers_detail_$attempt.log $retry_db
 
 if {![file exists $eco_report]} { error "eco_markers: the router wrote no report $eco_report" }
 set channel [open $eco_report]

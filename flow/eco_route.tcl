@@ -8,11 +8,10 @@
 # (ECO_ATTEMPT above 1). The result replaces 5_route.odb.
 #
 # A pin left without an access point stops the router (DRT-1231), also on
-# nets that the repair did not touch. The attempt then destroys the wires of
-# that pin's cell, writes the retry database and fails, and the Makefile
-# starts the next attempt in a new session. Any other failure of the router
-# removes the retry database, so that no further attempt is made.
+# nets that the repair did not touch; flow/route_retry.tcl then writes the
+# retry database for the next attempt.
 source $::env(SCRIPTS_DIR)/util.tcl
+source [file dirname [info script]]/route_retry.tcl
 
 set results $::env(RESULTS_DIR)
 set attempt $::env(ECO_ATTEMPT)
@@ -35,36 +34,8 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
 set route_log $::env(LOG_DIR)/5_4_eco_route_detail_$attempt.log
-utl::teeFileBegin $route_log
-set failed [catch {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 {*}$route_args
-} message]
-utl::teeFileEnd
-
-if {$failed} {
-  set log [open $route_log]
-  set text [read $log]
-  close $log
-  if {![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
-    error "eco_route: detailed routing failed: $message"
-  }
-  set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
-  if {$inst eq "NULL"} { error "eco_route: no cell $inst_name for pin $pin_name" }
-  set destroyed 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-  if {$destroyed == 0} {
-    error "eco_route: no access point on $pin_name, whose nets have no wire left to route again"
-  }
-  orfs_write_db $retry_db
-  error "eco_route: no access point on $pin_name, wires of $destroyed nets destroyed for the next attempt"
-}
+route_or_retry eco_route [concat -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 $route_args] \
+  $route_log $retry_db
 
 filler_placement $::env(FILL_CELLS)
 global_connect
