@@ -285,10 +285,18 @@ foreach net {VDD VSS} {
 
 set scan_en [[$block findBTerm scan_en] getNet]
 
-# The scan enable reaches the flops through the port buffer and repair buffers
+# The scan enable reaches the flops through the port buffer and repair
+# buffers. In run 013 the placement repair had strung up to 12 buffers
+# between the port and a flop (15 after routing), so the walk follows any
+# chain of buffers; its bound only stops a loop. The longest chain is
+# reported.
+set ::scan_en_depth 0
 proc from_scan_en {net} {
-  for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
-    if {$net eq $::scan_en} { return 1 }
+  for {set depth 0} {$depth < 200 && $net ne "NULL"} {incr depth} {
+    if {$net eq $::scan_en} {
+      set ::scan_en_depth [expr {max($::scan_en_depth, $depth)}]
+      return 1
+    }
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
@@ -322,7 +330,8 @@ item [expr {[llength $plain] == 0}] \
 item [expr {[llength $sync_stages] == 2}] \
   "[llength $sync_stages] synchronizer first stages left without scan: [join $sync_stages {, }]"
 item [expr {[llength $loose] == 0}] \
-  "[llength $loose] scan flops with SE off scan_en or SI open[expr {[llength $loose] ? ": [lrange $loose 0 4]" : ""}]"
+  "[llength $loose] scan flops with SE off scan_en or SI open[expr {[llength $loose] ? ": [lrange $loose 0 4]" : ""}],\
+ at most $::scan_en_depth buffers from scan_en"
 
 # --------------------------------------------------------------------------
 # Verdict
