@@ -26,6 +26,7 @@ Run   Commit        Stage reached                 WNS (ps)     TNS (ns)     Hold
 010   b63d31c       global route, margins         -7.8         -0.040       -18.7      0         n/a    10,637
 011   0aea221       clock tree, spread placement  +4.7         0            +11.4      9 (stop)  n/a    9,861
 012   8eabbcc       detailed route (stopped)      +8.8         0            +9.4       0         10     10,638
+013   5fde21d       GDS and sign-off              +1.0         0            +3.7       0         4      8,593
 ====  ============  ============================  ===========  ===========  =========  ========  =====  ============
 
 Run 010's area is the flow's design area at global routing, with banks.
@@ -41,6 +42,13 @@ flow's at the end of global routing and its repair, and its area the
 flow's design area there, with banks. Its DRC count is the detailed
 router's markers after round 5, before the run was stopped in round 6 as
 not converging.
+
+Run 013 continues run 012's global-route database with the detailed-route
+bound of commit 5fde21d, without the markers ECO and the routed repair
+(``ROUTED_REPAIR=0``). Its figures are sign-off's, as run 009's: slack from
+extracted parasitics with hold at FF, the DRC count the markers of the
+tool's own router check (the kit deck judged none), and the placed cell
+area without banks, taps or fill.
 
 Run 009 is the first to reach GDS. Its slack is sign-off's, from extracted
 parasitics, with hold at FF; its DRC count is the router's markers and the

@@ -8,9 +8,9 @@ sends one 64-bit photon word for each accepted pair. It is hardened flat in
 ASAP7 at a 943 ps core clock, with N = 3 negative lanes: 12 pair units and
 7 track banks of 128 x 64 bits.
 
-![Routed layout, run 009](doc/images/bowhead_pcr_routed.png)
+![Routed layout, run 013](doc/images/bowhead_pcr_routed.png)
 
-The picture shows signal layers M2 to M7 of the routed strip of run 009
+The picture shows signal layers M2 to M7 of the routed strip of run 013
 (313.2 x 62.64 um). From west to east: the register file, lane groups 0 and
 1 below their negative banks, the centre with a pair of positive banks at
 each end and the sequencer, cluster buffer, compare units and accept loop
@@ -19,71 +19,62 @@ between them, lane group 2 and the photon output. It is made by
 
 ## Status
 
-The design is not signed off. Run 009 took the full-size design to GDS and
-through a whole `signoff run`, which ends in SIGNOFF FAIL: 24 checks pass
-(among them bench, coverage, mutants, gate-level simulation, equivalence,
-crossings, routing, DRC, LVS, IR drop and the constraints), and slack, clock
-slew and electrical checks miss. The layout figures below come from run 009,
-on the RTL of commit 32be869 and the flow and sign-off configuration of
-commit 9499577, the last run that reached sign-off. The bench and mutant
-figures come from commit d7b227d.
+The design is not signed off. Run 013 took the full-size design on the
+current flow to GDS and through a whole `signoff run`, which ends in
+SIGNOFF FAIL: 22 checks pass, among them bench, coverage, mutants, gate-level
+simulation, equivalence, crossings, DRC, IR drop, the constraints and now
+slack, which meets at SS, TT and FF in both modes (setup +1.0 ps, hold
++3.7 ps). Routing and LVS fail on four router markers and one short, the
+electrical check on 5 slow pins, and clock-pin slew stays open. The layout,
+sign-off and own-check figures below come from run 013 (flow of commit
+5fde21d, sign-off configuration of commit f9f6f8a, RTL of commit 32be869),
+without the markers ECO and the routed repair. See
+`runs/013-first-signoff-on-the-current-flow.rst`.
 
-Run 010 (flow of commit b63d31c) answers those misses at their causes: a
-fanout bound, margins and tighter clock clusters for repair before routing,
-buffers on the reset pins, and a routed repair by the resizer. It was
-rebuilt from synthesis in an empty build folder and reached global routing
-with -7.8 ps of setup (run 009: -16.8 ps) and no overflow, but its detailed
-routing was still converging when these figures were written, so `make
-signoff` has not yet run to its end and run 010 has no sign-off figure.
-See `runs/010-margins-and-routed-repair.rst`.
+Run 013 continues run 012's global-route database (flow of commit 8eabbcc,
+run 011's placement and clock tree), whose detailed routing had stopped in
+round 6 without a database. Detailed routing is now bounded at five rounds
+and took 2 hours 20 minutes on 14 threads to 10 markers at negative bank 1's
+lower corner and at two banks' lowest read-data pins. The scripted ECO for
+those markers (`make eco-markers`) stopped in a new router session on a pin
+without access point elsewhere in the block, and now retries as the routed
+repair does; that version had not ended when these figures were written.
 
-Run 011 found the cause of run 010's crowded routing: global placement
-spread each unit over its region's bounding box, banks included, and
-legalisation piled the cells that lay on a bank into the channel in front
-of its pins (85.7% cell area before positive bank 0). The flow now spreads
-the placement again with the banks as obstacles and the channels blocked,
-which leaves 0.6 to 9.4% in the channels, and global routing has less
-reserve on M4 and M6, the horizontal layers over the banks.
-Run 011's global routing stopped with 9 overflows in one cell at the
-south-east corner of negative bank 1, where east-west wires pass under the
-bank's edge. See `runs/011-placement-off-the-banks.rst`.
-
-Run 012 (flow of commit 8eabbcc, from run 011's clock-tree database) routed
-globally without overflow with 10% reserve on M4 and M6, and ended the
-stage at +8.8 ps of setup and +9.4 ps of hold. Its detailed routing fell
-from 22,979 markers to 10 in five rounds and then, with the router on one
-thread, moved them to 9 in 27 minutes; it was stopped in round 6 and has
-no routed database. Eight of the ten markers lie at negative bank 1's
-lower corner (two gated clock roots, a supply rail), and two are
-end-of-line keep-outs at the lowest read-data pin of two banks. So `make
-signoff` has still not run to its end on the current flow, and every
-sign-off figure below is run 009's. See
-`runs/012-route-clear-of-the-bank-corner.rst`.
+The remaining misses share one cause: lane group 1's pair units stand on
+both sides of negative bank 1, so gated clock roots and leaves cross under
+the bank. 93 of the 112 slow clock pins are on such leaves, and two of the
+group's gated roots make the short. Keeping each pair unit on one side of its bank
+comes next. Earlier runs are in `runs/`: run 009 was the first sign-off,
+runs 010 to 012 took the flow through the crowding in front of the banks.
 
 The following table compares the targets with the measured results.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Event interval | I = 88 cycles at N = 3 (64 at N = 4) | 88 | run 009, bench workload |
-| Latency | I + 16 = 104 cycles at N = 3 (80 at N = 4) | 103 | run 009, bench workload |
-| Setup, SS, func and shift | met | -53.7 ps (27 endpoints) in func, met in shift | run 009 |
-| Hold, FF, func and shift | met | -3.3 ps (7 endpoints) in both | run 009 |
-| Core clock skew | 80 ps or less | 107.3 ps at SS, 81.7 ps at FF | run 009, `make clock-skew` |
-| Clock-pin slew | 60 ps at TT | 118.2 ps on 33 of 8,931 pins | run 009 |
-| SLVT share | 28% at most | 1.5% | run 009, `make vt-share` |
-| Static IR drop | 3% per rail | passes at both rails | run 009 |
-| Port budgets | 330, 380, 470, 850 ps | in the SDC, passed by the sdc check | run 009 |
-| Routing, DRC, LVS | clean | clean | run 009 |
-| Scan chains | 8, balanced | 8 chains of 1,116 flops, shift passes | run 009, `make scan-shift` |
-| Control outputs after reset | known | known after both resets | run 009, `make x-after-reset` |
-| Cells | about 50,000 | 51,185 at synthesis | run 009 |
-| Line and branch coverage | 90% | 100% and 100% | run 009 |
-| Mutants caught | 85% and 70% | 100% and 85.0% | commit d7b227d, `signoff run --only mutants` |
+| Event interval | I = 88 cycles at N = 3 (64 at N = 4) | 88 | run 013, bench workload |
+| Latency | I + 16 = 104 cycles at N = 3 (80 at N = 4) | 103 | run 013, bench workload |
+| Setup, SS, func and shift | met | +1.0 ps in func, +4,539 ps in shift | run 013 |
+| Hold, FF, func and shift | met | +3.7 ps in both | run 013 |
+| Core clock skew | 80 ps or less | 119.9 ps at SS, 75.9 ps at FF | run 013, `make clock-skew` |
+| Clock-pin slew | 60 ps at TT | 157.1 ps on 112 of 8,931 pins | run 013 |
+| Signal slew | 320 ps | 5 pins over at SS, worst 340 ps; none at TT and FF | run 013 |
+| SLVT share | 28% at most | 2.50% | run 013, `make vt-share` |
+| Static IR drop | 3% per rail | 0.65% | run 013 |
+| Port budgets | 330, 380, 470, 850 ps | in the SDC, passed by the sdc check; port registers within 33 ps of the mean at SS | run 013 |
+| Routing, DRC, LVS | clean | 4 router markers and 1 short (M5, two gated clock roots); kit deck clean | run 013 |
+| Scan chains | 8, balanced | 8 chains of 1,116 flops, shift passes | run 013, `make scan-shift` |
+| Control outputs after reset | known | known after both resets | run 013, `make x-after-reset` |
+| Floorplan rules | as the specification's section 8 | all met | run 013, `make check-floorplan` at commit 916833e |
+| Cells | about 50,000 | 51,185 at synthesis, 61,319 placed | run 013 |
+| Line and branch coverage | 90% | 100% and 100% | run 013 |
+| Mutants caught | 85% and 70% | 100% (30 of 30) and 85.0% (17 of 20) | run 013 |
 
 The locked interval and latency goals are stated for N = 4, and N = 3 came
 nearest the planned cell count (run 006); both stand in `signoff/pending`
 with the bounds at N = 3. The IR, power and bank timing figures rest on the
-kit's typical-only fake bank views and are estimates.
+kit's typical-only fake bank views and are estimates. The kit deck ran on 45
+of the die's 224 windows, and 115,169 markers in 16 rules that stock blocks
+break too are not judged by it.
 
 Open items stand in `signoff/pending`, each with its figure. Three control
 mutants survive the bench (109, 110 and 111). Two are judged unobservable
@@ -110,8 +101,8 @@ checks (`signoff run signoff/bowhead_pcr.toml --only lock,design,bench,coverage,
 the flow through global placement with a gate on unconstrained endpoints,
 unmatched constraints, illegal macros and unconnected supplies, the early
 sign-off run on the placed database, and `scripts/check_floorplan.tcl`, which
-is also shown to refuse a wrong top routing layer. It takes about 30 minutes
-on 8 cores.
+is also shown to refuse a wrong top routing layer. It took 44 minutes on
+8 cores at commit 8eabbcc, and 57 minutes on one core at commit 5fde21d.
 
 `make signoff` rebuilds the level from a clean checkout to GDS and runs
 `signoff run signoff/bowhead_pcr.toml` and the own checks: the scan shift
@@ -119,13 +110,15 @@ through every chain (`make scan-shift`), the four-state simulation after
 reset (`make x-after-reset`), core clock skew on the routed database
 (`make clock-skew`), the SLVT share (`make vt-share`) and the floorplan
 rules (`make check-floorplan`). Run 009 took about three hours on 14 cores
-through its stages. Run 010, with the fanout bound, took over two hours of
-detailed routing alone on 8 threads, and run 012 2 hours 13 minutes on 14
-threads to reach 10 markers.
+through its stages. Since run 010 detailed routing alone takes over two
+hours: run 013 took 2 hours 20 minutes on 14 threads, then 10 minutes to
+GDS and 35 minutes for the sign-off run on 6 jobs.
 
 The stages are `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`
 and `final`, then `gds`. Each keeps its database under `build/flow`.
-`route` is detailed routing followed by the routed repair of
+`route` is detailed routing, bounded at five rounds, the markers ECO of
+`flow/eco_markers.tcl` (`make eco-markers` alone), which routes again the
+nets that the router's last markers name, fill, and the routed repair of
 `flow/eco_timing.tcl` (`make eco` alone), which trims clock delay buffers,
 splits slow clock leaves and runs the resizer's slew, setup and hold repair
 on extracted parasitics. `flow/eco_route.tcl` then routes the changed nets
