@@ -117,6 +117,10 @@ The misses left:
   ``u_register_file/_1646_/A1``; none at TT or FF (run 009: 213 at SS).
 * goals: the interval and latency goals are N = 4 figures, as before.
 
+With the new pending list, ``signoff run --only
+slack,electrical,clocks,lvs,goals,routing`` on the same database read slack
+PASS and the other five OPEN, each miss under its row.
+
 Other figures: 61,319 placed cells, 8,592.9 um2 of cells, 59.1% of the core
 with banks, 433,016 um of signal wire, 41.5 mW, static IR drop 0.65%. The
 kit deck ran on 45 of the die's 224 windows and judged none of its rules
