@@ -67,8 +67,21 @@ c7d5924 gives the ECO the retry of the routed repair: the wires of the
 stopped pin's cell are destroyed and the next attempt starts in a new
 session, three attempts at most (``flow/route_retry.tcl``). That version
 was started on 8 threads on the same database after the sign-off run had
-begun; it had not ended when this record was written, and nothing here
-comes from it.
+begun, beside the sign-off runs and CI. Its first attempt stopped on the
+same pin and destroyed the wires of that flop's 5 nets; the second attempt,
+from the retry database, ended its first round with 936 markers after 47
+minutes:
+
+::
+
+  eco_markers: no access point on g_lane\[0\].u_lane_group/window_radius_min\[10\]$_DFF_P_/SE,
+    wires of 5 nets destroyed for the next attempt
+  eco_markers: attempt 2, from the retry database
+  [INFO DRT-0199]   Number of violations = 936.
+
+It was still routing its second round when this record was written, so the
+ECO's result is not known, and no figure here comes from it. A new session
+starts from more markers than the ten it set out to mend.
 
 Sign-off
 ========

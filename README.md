@@ -38,7 +38,9 @@ and took 2 hours 20 minutes on 14 threads to 10 markers at negative bank 1's
 lower corner and at two banks' lowest read-data pins. The scripted ECO for
 those markers (`make eco-markers`) stopped in a new router session on a pin
 without access point elsewhere in the block, and now retries as the routed
-repair does; that version had not ended when these figures were written.
+repair does. The retry worked on run 013's database, but the new router
+session's first round left 936 markers, and its later rounds had not ended
+when these figures were written.
 
 The remaining misses share one cause: lane group 1's pair units stand on
 both sides of negative bank 1, so gated clock roots and leaves cross under
