@@ -104,7 +104,7 @@ the flow through global placement with a gate on unconstrained endpoints,
 unmatched constraints, illegal macros and unconnected supplies, the early
 sign-off run on the placed database, and `scripts/check_floorplan.tcl`, which
 is also shown to refuse a wrong top routing layer. It took 44 minutes on
-8 cores at commit 8eabbcc, and 57 minutes on one core at commit 5fde21d.
+4 cores at commit a6a1e4c, beside a detailed routing on 8 threads.
 
 `make signoff` rebuilds the level from a clean checkout to GDS and runs
 `signoff run signoff/bowhead_pcr.toml` and the own checks: the scan shift
