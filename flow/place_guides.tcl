@@ -55,8 +55,52 @@ foreach inst [$block getInsts] {
   } else {
     set east [expr {$halo + $channel}]
   }
+  # A bank in R0 has its pins on its west edge, mirrored on its east edge
+  set pins_side [expr {[$inst getOrient] eq "R0" ? "west" : "east"}]
   lappend holes [list [expr {[um [$box xMin]] - $west}] [expr {[um [$box xMax]] + $east}] \
-    [expr {[um [$box yMin]] - $halo}]]
+    [expr {[um [$box yMin]] - $halo}] $pins_side]
+}
+
+# --------------------------------------------------------------------------
+# Sides of the lane groups
+# --------------------------------------------------------------------------
+
+# A lane group's negative bank stands in the upper band of its column. Pair
+# units spread across it gave clock leaf nets that span the bank, whose slew
+# and skew missed at sign-off, and a short between the gated roots of pair
+# units 0 and 2 of lane group 1 (run 013). Each pair unit therefore keeps
+# to one side of the bank: the lower half of the pair units west, the upper
+# half east. The rest of the lane group joins one side, chosen so that the
+# cells' share of each side matches its share of the column's free area.
+proc area_of {areas unit side} {
+  if {[dict exists $areas $unit $side]} { return [dict get $areas $unit $side] }
+  return 0.0
+}
+
+proc pair_side {name lane pairs} {
+  if {![regexp [format {^g_lane\\?\[%d\\?\]\.u_lane_group[./]g_pair\\?\[(\d+)\\?\]} $lane] \
+        $name -> pair]} { return shared }
+  return [expr {$pair < $pairs / 2 ? "west" : "east"}]
+}
+
+set lane_pairs [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^g_lane\\?\[(\d+)\\?\]\.u_lane_group[./]g_pair\\?\[(\d+)\\?\]} [$inst getName] -> lane pair]} {
+    if {![dict exists $lane_pairs $lane] || [dict get $lane_pairs $lane] <= $pair} {
+      dict set lane_pairs $lane [expr {$pair + 1}]
+    }
+  }
+}
+
+set side_area [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [$inst isFixed]} continue
+  set unit [strip_unit [$inst getName]]
+  if {![regexp {^lane(\d+)$} $unit -> lane] || ![dict exists $lane_pairs $lane]} continue
+  set side [pair_side [$inst getName] $lane [dict get $lane_pairs $lane]]
+  dict set side_area $unit $side [expr {[area_of $side_area $unit $side] + \
+    double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
 # --------------------------------------------------------------------------
@@ -73,10 +117,10 @@ dict for {unit range} $columns {
   set band_top $core_top
   set cuts     {}
   foreach hole $holes {
-    lassign $hole hole_low hole_high hole_bottom
+    lassign $hole hole_low hole_high hole_bottom pins_side
     if {$hole_high <= $low || $hole_low >= $high} continue
     set band_top [expr {min($band_top, $hole_bottom)}]
-    lappend cuts [list [expr {max($hole_low, $low)}] [expr {min($hole_high, $high)}]]
+    lappend cuts [list [expr {max($hole_low, $low)}] [expr {min($hole_high, $high)}] $pins_side]
   }
 
   set boxes [list [list $low $core_bottom $high $band_top]]
@@ -88,12 +132,62 @@ dict for {unit range} $columns {
   }
   if {[llength $cuts] && $high > $x + $gap} { lappend boxes [list $x $band_top $high $core_top] }
 
-  set region [odb::dbRegion_create $block guide_$unit]
-  set unit_group($unit) [odb::dbGroup_create $region guide_$unit]
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  # A lane group with its bank's hole in its column gets a west and an east
+  # region, split in the lower band at a point under the bank. Its pair units
+  # go to their side; the rest of the group, the port buffers of the column
+  # among them, to the side that the split leaves closest to an even fill.
+  set sides {}
+  if {[dict exists $side_area $unit] && [llength $cuts] == 1} {
+    lassign [lindex $cuts 0] cut_low cut_high pins_side
+    set lower [expr {$band_top - $core_bottom}]
+    set upper [expr {$core_top - $band_top}]
+    set upper_west [expr {max(0.0, $cut_low - $low) * $upper}]
+    set upper_east [expr {max(0.0, $high - $cut_high) * $upper}]
+    set free [expr {($high - $low) * $lower + $upper_west + $upper_east}]
+    set cells [tcl::mathop::+ {*}[dict values [dict get $side_area $unit]]]
+    set best {}
+    foreach shared_side [list $pins_side [expr {$pins_side eq "east" ? "west" : "east"}]] {
+      set west_cells [area_of $side_area $unit west]
+      if {$shared_side eq "west"} {
+        set west_cells [expr {$west_cells + [area_of $side_area $unit shared]}]
+      }
+      set share [expr {$west_cells / $cells}]
+      set split [expr {$low + ($share * $free - $upper_west) / $lower}]
+      set split [expr {min(max($split, $cut_low + $gap), $cut_high - $gap)}]
+      set west_free [expr {$upper_west + ($split - $gap / 2 - $low) * $lower}]
+      set miss [expr {abs($west_free / $free - $share)}]
+      if {$best eq "" || $miss < [lindex $best 0] - 0.01} {
+        set best [list $miss $split $shared_side $share [expr {$west_free / $free}]]
+      }
+    }
+    lassign $best miss split shared_side share west_share
+    set sides [list west [list [list $low $core_bottom [expr {$split - $gap / 2}] $band_top] \
+                          [list $low $band_top $cut_low $core_top]] \
+                    east [list [list [expr {$split + $gap / 2}] $core_bottom $high $band_top] \
+                          [list $cut_high $band_top $high $core_top]]]
+    puts [format "place_guides: %-13s split at %.2f um, rest of the group %s, west %.1f%% of cells in %.1f%% of free area" \
+      $unit $split $shared_side [expr {100 * $share}] [expr {100 * $west_share}]]
+  }
+
+  if {$sides eq {}} {
+    set sides [list {} $boxes]
+  }
+  foreach {side side_boxes} $sides {
+    set name guide_$unit[expr {$side eq {} ? {} : "_$side"}]
+    set region [odb::dbRegion_create $block $name]
+    set group  [odb::dbGroup_create $region $name]
+    if {$side eq {}} {
+      set unit_group($unit) $group
+    } else {
+      set side_group($unit,$side) $group
+      if {$side eq $shared_side} { set unit_group($unit) $group }
+    }
+    foreach box $side_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x1 - $x0 < $gap} continue
+      odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    }
   }
 }
 
@@ -157,10 +251,19 @@ set members [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "CORE" || [$inst isFixed] || [$inst getGroup] ne "NULL"} continue
   set unit [strip_unit [$inst getName]]
+  if {[regexp {^lane(\d+)$} $unit -> lane] && [info exists side_group($unit,west)]} {
+    set side [pair_side [$inst getName] $lane [dict get $lane_pairs $lane]]
+    if {$side ne "shared"} {
+      $side_group($unit,$side) addInst $inst
+      dict incr members ${unit}_$side
+      continue
+    }
+  }
   $unit_group($unit) addInst $inst
   dict incr members $unit
 }
 
 dict for {unit count} $members {
-  puts [format "place_guides: %-13s %6d cells, %8.2f to %8.2f um" $unit $count {*}[dict get $columns $unit]]
+  regsub {_(west|east)$} $unit {} column
+  puts [format "place_guides: %-13s %6d cells, %8.2f to %8.2f um" $unit $count {*}[dict get $columns $column]]
 }
