@@ -48,7 +48,7 @@ PLACE_TCL     := flow/place_guides.tcl flow/place_guides_clear.tcl flow/scan_sti
                  flow/scan_enable_tree.tcl flow/pin_edges.tcl \
                  flow/place_repair.tcl
 
-.PHONY: synth floorplan place cts grt route eco-markers eco eco-route final ci-place placed-database check-floorplan \
+.PHONY: synth floorplan place cts grt route eco-markers route-finish eco eco-route final ci-place placed-database check-floorplan \
         check-floorplan-negative image image-routed timing-place clean-flow
 
 # ==========================================================================
@@ -83,16 +83,31 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_TCL)
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/grt_layers.tcl
 	$(ORFS_LAYOUT) do-5_1_grt
 
-# Detailed routing for DETAILED_ROUTE_END_ITERATION rounds, the markers that
-# it leaves routed again (flow/eco_markers.tcl), fill, then the timing repair
-# on the routed database. ROUTED_REPAIR=0 leaves the repair out, and the
-# routed database stands.
-ROUTED_REPAIR ?= 1
+# Detailed routing for DETAILED_ROUTE_END_ITERATION rounds, fill, and the
+# router's database stands.
+#
+# MARKERS_ECO=1 routes again the nets that the router's last markers name
+# (flow/eco_markers.tcl) before the fill. It is left out by default: each
+# new router session on this block goes over the whole block and adds
+# markers of its own. Run 013 went from 10 markers to 936 in its first
+# round, run 014 from 1 to 821 and 821 in two rounds (55 minutes on 14
+# threads), and both stopped on a pin without access point that no marker
+# named. Run 014's last router marker is not among sign-off's.
+#
+# ROUTED_REPAIR=1 runs the timing repair on the routed database after the
+# fill (flow/eco_timing.tcl, then flow/eco_route.tcl). It routes in a new
+# router session as well, has not yet run through on a routed database of
+# this block, and is left out by default.
+MARKERS_ECO   ?= 0
+ROUTED_REPAIR ?= 0
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/eco_markers.tcl flow/route_retry.tcl
 	$(ORFS_LAYOUT) do-5_2_route
 	mv $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb
-	$(MAKE) --no-print-directory eco-markers
+	if [ "$(MARKERS_ECO)" = 1 ]; then $(MAKE) --no-print-directory eco-markers; \
+	else echo "markers ECO left out (MARKERS_ECO=$(MARKERS_ECO))"; \
+	  cp $(RESULTS)/5_2_route_drt.odb $(RESULTS)/5_2_route.odb && \
+	  $(MAKE) --no-print-directory route-finish; fi
 
 # From the router's database and report again. As in eco-route, up to three
 # attempts, each in a new session, where the router stops on a pin without
@@ -105,6 +120,10 @@ eco-markers:
 	  test -f $(RESULTS)/5_2_eco_markers_retry.odb || exit 1; \
 	  echo "eco-markers: attempt $$attempt stopped on a pin without access point, trying again"; \
 	done; echo "eco-markers: three attempts failed"; exit 1
+	$(MAKE) --no-print-directory route-finish
+
+# Fill and the routed database, then the routed repair where it is asked for
+route-finish:
 	$(ORFS_LAYOUT) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_3_route_before_eco.odb
 	if [ "$(ROUTED_REPAIR)" = 1 ]; then $(MAKE) --no-print-directory eco; \

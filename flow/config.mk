@@ -135,8 +135,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 
 # Rounds 0 to 4 run on every thread and left 10 markers (run 012); the later
 # rounds ran on one thread for 11 minutes each without clearing them. The
-# markers left after round 4 are routed again by flow/eco_markers.tcl, and
-# the routed repair's routing has the same bound.
+# markers ECO (flow/eco_markers.tcl, make MARKERS_ECO=1) routes the markers'
+# nets again in ECO_MARKER_ROUNDS rounds, and the routed repair's routing
+# has the same bound as the flow's.
 export DETAILED_ROUTE_END_ITERATION ?= 5
 export ECO_MARKER_ROUNDS            ?= 8
 
