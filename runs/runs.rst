@@ -27,6 +27,7 @@ Run   Commit        Stage reached                 WNS (ps)     TNS (ns)     Hold
 011   0aea221       clock tree, spread placement  +4.7         0            +11.4      9 (stop)  n/a    9,861
 012   8eabbcc       detailed route (stopped)      +8.8         0            +9.4       0         10     10,638
 013   5fde21d       GDS and sign-off              +1.0         0            +3.7       0         4      8,593
+014   65dd51d       GDS and sign-off              +16.8        0            -1.2       0         0      8,553
 ====  ============  ============================  ===========  ===========  =========  ========  =====  ============
 
 Run 010's area is the flow's design area at global routing, with banks.
@@ -49,6 +50,13 @@ bound of commit 5fde21d, without the markers ECO and the routed repair
 extracted parasitics with hold at FF, the DRC count the markers of the
 tool's own router check (the kit deck judged none), and the placed cell
 area without banks, taps or fill.
+
+Run 014 is ``make signoff`` on a clean clone of commit 65dd51d up to
+detailed routing; its markers ECO was stopped as not converging, and the
+router's database went through fill, GDS, the sign-off run and the own
+checks by hand, without the routed repair. Its figures are sign-off's, as
+run 013's; the DRC count is sign-off's router check, which finds none of
+the router's one last marker. See the run 014 record.
 
 Run 009 is the first to reach GDS. Its slack is sign-off's, from extracted
 parasitics, with hold at FF; its DRC count is the router's markers and the
