@@ -234,11 +234,59 @@ slack,electrical,clocks,lvs,goals,routing -j 14`` on the same database read::
 
 Each miss stands open under its row.
 
+Routed repair, started after the run
+====================================
+
+``make eco`` (8 threads) was started on a copy of run 014's routed database
+after the sign-off run. Its repair on extracted parasitics read:
+
+::
+
+  eco_timing: clk registers 470.1 to 584.6 ps at SS, median 510.8 ps
+  eco_timing: 93 clock delay buffers taken out
+  eco_timing: clk registers 470.1 to 559.8 ps at SS after the trim
+  eco_timing: 7 clock leaf nets split
+  [INFO RSZ-0038] Inserted 19 buffers in 20 nets.
+  [INFO RSZ-0032] Inserted 100 hold buffers.
+  eco_timing: 128 cells changed, 932 cells beside them
+  eco_timing: 1950 nets changed, wires of 1824 destroyed
+
+Its routing, a new router session, had reached 80% of its first round with
+4,609 markers after about 50 minutes when this record was written. Its
+result is not known, and no figure here comes from it.
+
+Placement trial after the run
+=============================
+
+A placement trial on 4 threads from run 014's floorplan database asked
+where the split is lost. Its ``flow/place_guides.tcl`` gave each lane group
+three plain rectangles, none holding a bank: the pair units west and east
+of the bank's hole over the full height, the rest of the group in the lower
+band under the bank. ``flow/place_guides_clear.tcl`` kept these regions
+through the spread off the banks and wrote the database before the spread.
+Neither change is committed.
+
+* Before the spread, the placement stage's global placement had kept every
+  pair-unit cell of lane group 1 on its side (1,991, 1,991, 1,990 and 1,989
+  cells of pair units 0 to 3). Run 014's drift therefore comes from the
+  spread alone.
+* The spread with the regions kept stopped the placement::
+
+    [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an
+      invalid step length (Inf or NaN).
+
+  The rectangles east of negative banks 0 and 2 hold their pair units at
+  0.66 and 0.74 of their area before repair, above the placement density of
+  0.58, which is the likely cause; it was not tried further.
+
 Next
 ====
 
-* Keep the pair units on their side through the spread off the banks, and
-  judge it at the clock tree by the leaf nets that cross a split.
+* Keep the pair units on their side through the spread off the banks, with
+  regions that the spread can meet at the placement density (run 014's
+  split with the bank's hole left out of each side's boxes, or a lower
+  starting penalty for the spread), and judge it at the clock tree by the
+  leaf nets that cross a split.
 * The hold miss of 1.2 ps and the slew misses wait for a repair whose
   routing does not open a new router session over the whole block, or for
   margins that leave them at global routing.
