@@ -252,7 +252,8 @@ after the sign-off run. Its repair on extracted parasitics read:
   eco_timing: 1950 nets changed, wires of 1824 destroyed
 
 Its routing, a new router session, had reached 80% of its first round with
-4,609 markers after about 50 minutes when this record was written. Its
+4,609 markers, about 55 minutes after the repair began, when this record
+was written. Its
 result is not known, and no figure here comes from it.
 
 Placement trial after the run
