@@ -273,9 +273,13 @@ SIGNOFF_OUT := build/signoff/bowhead_pcr
 # From a clean checkout: the flow to GDS, the sign-off run, then the own
 # scripts. Every own check runs even after another fails, and the target
 # fails if the sign-off run or any own check did.
+# The sign-off run takes SIGNOFF_JOBS cores (four took 44 minutes in run
+# 014) and writes its figures to runs/signoff.csv.
+SIGNOFF_JOBS ?= 4
+
 signoff: gds macro-views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

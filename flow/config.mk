@@ -109,13 +109,19 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 
 # Margins against the routed result, which read 65 ps of setup and 8 ps of
-# hold worse than global routing's estimate (run 009)
+# hold worse than global routing's estimate (run 009). Run 014's repair met
+# hold with 12 ps to spare on global routing's wires, and sign-off read
+# -1.2 ps at FF on a scan input (config snapshot to negative bank 1's read
+# register), so 13 ps went between the two; hence 20.
 export SETUP_SLACK_MARGIN    ?= 40
-export HOLD_SLACK_MARGIN     ?= 12
+export HOLD_SLACK_MARGIN     ?= 20
 
 # Signal slew at sign-off reached 382 ps against the 320 ps limit where
-# repair had met it on estimated wires
-export SLEW_MARGIN           ?= 20
+# repair had met it on estimated wires (margin 20). Run 014, still at 20,
+# read 363.6 ps on an 87 um net driven by one INVx1 (lane_pos[2], lane
+# group 1 to the global select), 1.42 times the 256 ps that repair aims
+# at; 35 aims at 208 ps, and 1.42 times that is under the limit.
+export SLEW_MARGIN           ?= 35
 export CAP_MARGIN            ?= 10
 
 # ==========================================================================
