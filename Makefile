@@ -74,8 +74,8 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_TCL)
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_TCL)
 	$(ORFS_LAYOUT) do-place
 
-CTS_TCL := flow/cts_prepare.tcl flow/cts_balance.tcl flow/cts_banks.tcl flow/cts_axi.tcl \
-           flow/clock_latency.tcl flow/post_cts.tcl
+CTS_TCL := flow/cts_prepare.tcl flow/cts_leaf_split.tcl flow/cts_balance.tcl flow/cts_banks.tcl flow/cts_axi.tcl \
+           flow/clock_latency.tcl flow/grt_clock_trim.tcl flow/grt_layers.tcl flow/post_cts.tcl
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_TCL)
 	$(ORFS_LAYOUT) do-cts

@@ -109,12 +109,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 
 # Margins against the routed result, which read 65 ps of setup and 8 ps of
-# hold worse than global routing's estimate (run 009). Run 014's repair met
-# hold with 12 ps to spare on global routing's wires, and sign-off read
-# -1.2 ps at FF on a scan input (config snapshot to negative bank 1's read
-# register), so 13 ps went between the two; hence 20.
+# hold worse than global routing's estimate (run 009). Run 014 met hold at
+# global routing with its 12 ps to spare and read -1.2 ps at FF after
+# routing on one scan input. A hold margin of 20 (run 015) left the clock
+# tree's hold repair unconverged (-32.4 ps, 8.5% more area) and global
+# routing's setup at +6.2 ps against +23.6, so the margin is 12 again.
 export SETUP_SLACK_MARGIN    ?= 40
-export HOLD_SLACK_MARGIN     ?= 20
+export HOLD_SLACK_MARGIN     ?= 12
 
 # Signal slew at sign-off reached 382 ps against the 320 ps limit where
 # repair had met it on estimated wires (margin 20). Run 014, still at 20,

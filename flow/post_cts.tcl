@@ -8,10 +8,12 @@ set flow_dir [file dirname [info script]]
 # Tree completion
 # --------------------------------------------------------------------------
 
+source $flow_dir/cts_leaf_split.tcl
 source $flow_dir/cts_balance.tcl
 source $flow_dir/cts_banks.tcl
 estimate_parasitics -placement
 source $flow_dir/cts_axi.tcl
+source $flow_dir/grt_clock_trim.tcl
 
 # --------------------------------------------------------------------------
 # Constraints and repair
