@@ -191,9 +191,14 @@ foreach branch $branches mean $before {
     set feed [[$buffer findITerm A] getNet]
     $input disconnect
     $input connect $feed
+    set excess [expr {$excess - $gain}]
+    # The buffer stays where it still drives another branch, a bank's
+    # buffer for one
+    set loads 0
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+    if {$loads} break
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $net
-    set excess [expr {$excess - $gain}]
     incr removed
   }
   # An early branch gets delay buffers beside its input
@@ -214,6 +219,19 @@ foreach branch $branches mean $before {
     $buffer setPlacementStatus PLACED
     incr added
   }
+}
+# A delay buffer that drives nothing any more goes
+foreach inst [$block getInsts] {
+  if {![is_delay_buffer $inst]} continue
+  set net [[$inst findITerm Y] getNet]
+  set loads 0
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+  }
+  if {$loads} continue
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL"} { odb::dbNet_destroy $net }
+  incr removed
 }
 detailed_placement
 global_route -end_incremental

@@ -28,6 +28,9 @@ Run   Commit        Stage reached                 WNS (ps)     TNS (ns)     Hold
 012   8eabbcc       detailed route (stopped)      +8.8         0            +9.4       0         10     10,638
 013   5fde21d       GDS and sign-off              +1.0         0            +3.7       0         4      8,593
 014   65dd51d       GDS and sign-off              +16.8        0            -1.2       0         0      8,553
+015   f62e129       GDS and sign-off              -2.3         -0.008       +1.7       0         10     8,922
+016   f62e129       global route, clock steps     +37.0        0            +10.0      0         n/a    10,655
+017   f62e129       global route, banks in trim   +39.7        0            +10.8      0         n/a    10,657
 ====  ============  ============================  ===========  ===========  =========  ========  =====  ============
 
 Run 010's area is the flow's design area at global routing, with banks.
@@ -57,6 +60,17 @@ router's database went through fill, GDS, the sign-off run and the own
 checks by hand, without the routed repair. Its figures are sign-off's, as
 run 013's; the DRC count is sign-off's router check, which finds none of
 the router's one last marker. See the run 014 record.
+
+Run 015 is ``make signoff NUM_CORES=14`` as one command on a clean clone of
+commit f62e129, from synthesis to the own checks. Its figures are
+sign-off's, as run 014's; hold is the worst of both modes at every corner
+(shift at FF), and the DRC count is sign-off's router check.
+
+Runs 016 and 017 continue run 015's placed database with the clock-tree
+steps of commit e2e095b, run 017 with the trim's bank branches and its fix
+after the first attempt. Their figures are the flow's at the end of global
+routing and its repair, and their area the flow's design area there, with
+banks. Neither was routed in detail.
 
 Run 009 is the first to reach GDS. Its slack is sign-off's, from extracted
 parasitics, with hold at FF; its DRC count is the router's markers and the

@@ -8,9 +8,9 @@ sends one 64-bit photon word for each accepted pair. It is hardened flat in
 ASAP7 at a 943 ps core clock, with N = 3 negative lanes: 12 pair units and
 7 track banks of 128 x 64 bits.
 
-![Routed layout, run 014](doc/images/bowhead_pcr_routed.png)
+![Routed layout, run 015](doc/images/bowhead_pcr_routed.png)
 
-The picture shows signal layers M2 to M7 of the routed strip of run 014
+The picture shows signal layers M2 to M7 of the routed strip of run 015
 (313.2 x 62.64 um). From west to east: the register file, lane groups 0 and
 1 below their negative banks, the centre with a pair of positive banks at
 each end and the sequencer, cluster buffer, compare units and accept loop
@@ -19,68 +19,72 @@ between them, lane group 2 and the photon output. It is made by
 
 ## Status
 
-The design is not signed off. Run 014 ran `make signoff` on a clean clone
-of commit 65dd51d, which keeps each pair unit of a lane group on one side
-of its negative bank, through detailed routing. Its markers ECO was stopped
-as not converging, and the router's database went through fill, GDS, a
-whole `signoff run` and the own checks, without the routed repair. Sign-off
-ends in SIGNOFF FAIL: 22 checks pass, among them bench, coverage, mutants,
-gate-level simulation, equivalence, crossings, DRC, IR drop and the
-constraints. Routing and LVS are clean: they fail only on run 013's pending
-rows, which nothing fails under any more and which are now removed. Setup
-meets at every corner in both modes (+16.8 ps at SS); hold misses by 1.2 ps
-at FF on one scan input, clock-pin slew by 25.2 ps on 15 pins, signal slew
-at SS on 5 pins. The layout, sign-off and own-check figures below come from
-run 014 (flow and pending list of commit 65dd51d, sign-off configuration of
-commit f9f6f8a, RTL of commit 32be869). See
-`runs/014-pair-units-beside-their-bank.rst`.
+The design is not signed off. Run 015 ran `make signoff NUM_CORES=14` as
+one command on a clean clone of commit f62e129, from synthesis through
+GDS, the whole `signoff run` and the own checks, in 4 hours 57 minutes.
+Sign-off ends in SIGNOFF FAIL: 22 checks pass, among them bench, coverage,
+mutants, gate-level simulation, equivalence, crossings, DRC, IR drop and
+the constraints. Hold now meets at every corner in both modes (+1.7 ps at
+worst) and no signal pin is over its slew limit. Setup misses by 2.3 ps at
+SS on 6 endpoints, 38 clock pins are over 60 ps of slew at TT (worst
+85.9 ps), and detailed routing left 10 markers on M3 against supply shapes,
+one of them a short to VDD, which LVS reports as well. The own skew check
+reads 107.0 ps at SS against 80 ps. The figures below come from run 015
+(flow of commit f62e129, RTL of commit 32be869); the pending list is this
+commit's. See `runs/015-make-signoff-end-to-end.rst`.
 
-Against run 013, the side split removed the router's markers at the banks
-and the M5 short, took the slow clock pins from 112 to 15 and detailed
-routing from 2 hours 20 minutes to 1 hour 54 on 14 threads. The split does
-not hold to the end: the spread off the banks that ends placement runs
-without the regions, and leaves 600 cells of lane group 1's pair units 2
-and 3 west of the split and 759 in the centre column. All 15 slow clock pins
-are on pair unit 3's leaves around the split.
-Skew at SS stays at 114.5 ps. Keeping the sides through that spread comes
-next.
+Run 015 tried a hold margin of 20 ps and a slew margin of 35% against run
+014's routed misses. They bought hold and signal slew, but the clock
+tree's hold repair did not converge at 20 ps and setup lost 17 ps at global
+routing, so the hold margin is 12 ps again from commit e2e095b.
+
+The clock-pin slew and the skew come from the clock tree, and global
+routing's parasitics show them as the routed database does. Two steps at
+the end of the clock tree answer them (commit e2e095b and the trim's fix
+after it): leaf nets whose registers lie on both sides of a bank are split
+(`flow/cts_leaf_split.tcl`), and the branches are measured on a first global
+route and moved towards the median (`flow/grt_clock_trim.tcl`). From run
+015's placement, runs 016 and 017 left no clock pin over 60 ps at global
+routing (run 015: 47) and skew at SS with the banks of 81.0 and 97.6 ps
+(run 015: 109.0). They have not been routed in detail; see
+`runs/016-clock-leaves-and-branches-on-global-routes.rst` and
+`runs/017-banks-in-the-branch-trim.rst`. A whole `make signoff` with them
+comes next.
 
 A new router session on this block goes over the whole block and adds
-markers of its own: the markers ECO went from 10 markers to 936 (run 013)
-and from 1 to 821 (run 014), and stopped both times on a pin without access
-point. The markers ECO (`MARKERS_ECO=1`) and the routed repair
-(`ROUTED_REPAIR=1`), whose routing is a new session as well, are therefore
-left out by default since commit a614acf. Earlier runs are in `runs/`: run 009 was the first
-sign-off, runs 010 to 013 took the flow through the crowding in front of
-the banks.
+markers of its own (runs 013 and 014), so the markers ECO
+(`MARKERS_ECO=1`) and the routed repair (`ROUTED_REPAIR=1`) are left out by
+default since commit a614acf. Earlier runs are in `runs/`: run 009 was the
+first sign-off, runs 010 to 014 took the flow through the crowding in front
+of the banks.
 
 The following table compares the targets with the measured results.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Event interval | I = 88 cycles at N = 3 (64 at N = 4) | 88 | run 014, bench workload |
-| Latency | I + 16 = 104 cycles at N = 3 (80 at N = 4) | 103 | run 014, bench workload |
-| Setup, SS, func and shift | met | +16.8 ps in func, +4,427 ps in shift | run 014 |
-| Hold, FF, func and shift | met | -1.2 ps in both, one scan input of negative bank 1's read register | run 014 |
-| Core clock skew | 80 ps or less | 114.5 ps at SS, 77.9 ps at FF | run 014, `make clock-skew` |
-| Clock-pin slew | 60 ps at TT | 85.2 ps on 15 of 8,931 pins | run 014 |
-| Signal slew | 320 ps | 5 pins over at SS, worst 363.6 ps; none at TT and FF | run 014 |
-| SLVT share | 28% at most | 1.89% | run 014, `make vt-share` |
-| Static IR drop | 3% per rail | 0.65% (VDD), 0.46% (VSS) | run 014 |
-| Port budgets | 330, 380, 470, 850 ps | in the SDC, passed by the sdc check; port registers within 22 ps of the mean at SS | run 014 |
-| Routing, DRC, LVS | clean | no marker and no short at sign-off; kit deck clean | run 014 |
-| Scan chains | 8, balanced | 8 chains of 1,116 flops, shift passes | run 014, `make scan-shift` |
-| Control outputs after reset | known | known after both resets | run 014, `make x-after-reset` |
-| Floorplan rules | as the specification's section 8 | all met | run 014, `make check-floorplan` |
-| Cells | about 50,000 | 51,185 at synthesis, 61,106 placed | run 014 |
-| Line and branch coverage | 90% | 100% and 100% | run 014 |
-| Mutants caught | 85% and 70% | 100% (30 of 30) and 85.0% (17 of 20) | run 014 |
+| Event interval | I = 88 cycles at N = 3 (64 at N = 4) | 88 | run 015, bench workload |
+| Latency | I + 16 = 104 cycles at N = 3 (80 at N = 4) | 103 | run 015, bench workload |
+| Setup, SS, func and shift | met | -2.3 ps in func on 6 of 18,497 endpoints, +4,523 ps in shift | run 015 |
+| Hold, FF, func and shift | met | +9.4 ps in func, +1.7 ps in shift | run 015 |
+| Core clock skew | 80 ps or less | 107.0 ps at SS, 69.4 ps at FF | run 015, `make clock-skew` |
+| Clock-pin slew | 60 ps at TT | 85.9 ps on 38 of 8,931 pins | run 015 |
+| Signal slew | 320 ps | none over; worst 269.6 ps at SS | run 015 |
+| SLVT share | 28% at most | 2.21% | run 015, `make vt-share` |
+| Static IR drop | 3% per rail | 0.65% (VDD), 0.46% (VSS) | run 015 |
+| Port budgets | 330, 380, 470, 850 ps | in the SDC, passed by the sdc check; port registers within 16 ps of the mean at SS | run 015 |
+| Routing, DRC, LVS | clean | 10 router markers on M3, one a short to VDD; kit deck clean | run 015 |
+| Scan chains | 8, balanced | 8 chains of 1,116 flops, shift passes | run 015, `make scan-shift` |
+| Control outputs after reset | known | known after both resets | run 015, `make x-after-reset` |
+| Floorplan rules | as the specification's section 8 | all met | run 015, `make check-floorplan` |
+| Cells | about 50,000 | 51,185 at synthesis, 64,679 placed | run 015 |
+| Line and branch coverage | 90% | 100% and 100% | run 015 |
+| Mutants caught | 85% and 70% | 100% (30 of 30) and 85.0% (17 of 20) | run 015 |
 
 The locked interval and latency goals are stated for N = 4, and N = 3 came
 nearest the planned cell count (run 006); both stand in `signoff/pending`
 with the bounds at N = 3. The IR, power and bank timing figures rest on the
 kit's typical-only fake bank views and are estimates. The kit deck ran on 45
-of the die's 224 windows, and 115,169 markers in 16 rules that stock blocks
+of the die's 224 windows, and 115,923 markers in 16 rules that stock blocks
 break too are not judged by it.
 
 Open items stand in `signoff/pending`, each with its figure. Three control
@@ -109,18 +113,22 @@ the flow through global placement with a gate on unconstrained endpoints,
 unmatched constraints, illegal macros and unconnected supplies, the early
 sign-off run on the placed database, and `scripts/check_floorplan.tcl`, which
 is also shown to refuse a wrong top routing layer. It took 44 minutes on
-4 cores at commit a6a1e4c, beside a detailed routing on 8 threads.
+4 cores at commit a6a1e4c, beside a detailed routing on 8 threads, and
+55 minutes on 1 core at commit e2e095b, beside runs 015 to 017.
 
 `make signoff` rebuilds the level from a clean checkout to GDS and runs
 `signoff run signoff/bowhead_pcr.toml` and the own checks: the scan shift
 through every chain (`make scan-shift`), the four-state simulation after
 reset (`make x-after-reset`), core clock skew on the routed database
 (`make clock-skew`), the SLVT share (`make vt-share`) and the floorplan
-rules (`make check-floorplan`). In run 014 on 14 threads, synthesis and
-floorplan took about 6 minutes, placement 42, the clock tree 21, global
-routing 19 and detailed routing 1 hour 54 minutes; fill, the final stage
-and GDS then took 9 minutes, the sign-off run 44 minutes on 4 jobs beside
-other work, and the own checks 13 minutes.
+rules (`make check-floorplan`). The sign-off run takes `SIGNOFF_JOBS`
+cores (4 by default) and writes its figures to `runs/signoff.csv`. Run 015
+ran it as one command on 14 threads in 4 hours 57 minutes: synthesis and floorplan
+6.5 minutes, placement 43, the clock tree 21, global routing 27, detailed
+routing 2 hours 14 minutes, fill, the final stage and GDS 9 minutes,
+the sign-off run 42 minutes and the own checks 14 minutes. The clock-tree
+steps added since (runs 016 and 017) route the block globally once more
+inside the clock-tree stage.
 
 The stages are `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`
 and `final`, then `gds`. Each keeps its database under `build/flow`.
