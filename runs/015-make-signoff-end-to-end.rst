@@ -140,6 +140,17 @@ broken; 115,923 markers in 16 rules that stock blocks break too are not
 judged. Mutants 30 of 30 and 17 of 20 in control logic (109, 110 and 111
 survive, as before). The tool wrote its figures to ``runs/signoff.csv``.
 
+Pending list
+============
+
+The hold and signal-slew rows are removed, and setup at SS, the M3 routing
+markers and the LVS short get rows. With that list, ``signoff run --only
+slack,electrical,clocks,goals,lvs -j 12`` on the same database read lvs,
+slack and clocks OPEN, each miss under its row, and electrical PASS. Its
+goals items stopped with an error, since that run measured no bench
+figures; in the whole run above they stand open under their rows. Routing
+was not run again.
+
 Own checks
 ==========
 
