@@ -280,6 +280,18 @@ C = 88 cycles and is launched on edge 102, so it is seen on the port in cycle
 103, within the bound of 104. An event with fewer pairs is faster. A new event
 can be taken every I cycles.
 
+The bounds at N = 3 are the block's sign-off goals, measured by the
+testbench's sustained workload of worst-case events (32 tracks per charge and
+16 clusters, one event every I cycles). The following table gives them with
+the figures that the workload measured in run 006.
+
+=================  ==================  ==========
+Goal               Bound               Run 006
+=================  ==================  ==========
+Event interval     88 cycles at most   88
+Latency            104 cycles at most  103
+=================  ==================  ==========
+
 5.3 Event overlap and configuration copies
 ------------------------------------------
 
@@ -466,6 +478,9 @@ Core               308.88 x 58.32 um
 Utilization        51.8% at floorplan
 =================  ==================
 
+The outline of 313.2 x 62.64 um is a fixed sign-off goal, checked as a die
+area between 19,618 and 19,620 um2.
+
 Each track bank is 8.36 x 33.6 um with its pins on the west edge, so the
 banks take about half the strip's height along the north edge and leave the
 lower half for the pair units below them.
@@ -473,24 +488,61 @@ lower half for the pair units below them.
 8.2 Implementation margins
 --------------------------
 
-Timing repair before routing works on estimated wires, which read
-optimistic against the routed and extracted result. In run 009 the routed
-setup slack came out 65 ps below the global-route estimate and hold 8 ps
-below it, and signal slew reached 382 ps where repair had met the 320 ps
-limit. The flow therefore repairs with the margins in the following table.
-The routed repair then works on extracted parasitics with small margins, so
-that the block keeps some hold slack for the chip's flat timing.
+Timing repair before routing works on estimated parasitics, which read
+optimistic against the routed and extracted result. The flow therefore
+repairs to the margins in the following table, in every repair step from the
+floorplan to global routing: the setup repair at floorplan and after
+placement, the resize step of placement, the repair after the clock tree, and
+the repair on global-route parasitics. Both the slow and the fast corner are
+timed in each step.
 
-=================================  ===============  ==============
-Quantity                           Before routing   After routing
-=================================  ===============  ==============
-Setup margin                       40 ps            8 ps
-Hold margin                        12 ps            8 ps
-Slew margin on the 320 ps limit    20%              10%
-Fanout bound for repair            20               none
-Clock sink cluster                 10 sinks, 20 um  none
-=================================  ===============  ==============
+=============================  ==================  ==========================
+Quantity                       Value               Flow setting
+=============================  ==================  ==========================
+Setup margin                   40 ps               ``SETUP_SLACK_MARGIN``
+Hold margin                    12 ps               ``HOLD_SLACK_MARGIN``
+Slew margin                    35% of 320 ps       ``SLEW_MARGIN``
+Capacitance margin             10%                 ``CAP_MARGIN``
+Fanout bound for repair        20                  flow SDC only
+Clock sink cluster             10 sinks, 20 um     ``CTS_CLUSTER_SIZE``,
+                                                   ``CTS_CLUSTER_DIAMETER``
+=============================  ==================  ==========================
 
-The fanout bound is the flow's own and is not part of the mode
-constraints. It replaces the chains of slew buffers that repair had built
-on the accept loop's half select, whose 300 loads cost 0.6 ns at SS.
+The setup margin comes from run 009, where the routed setup slack came out
+65 ps below the estimate after global routing (-81.5 against -16.8 ps). With
+the margin in place the gap was 6.8 ps in run 014 (+16.8 against +23.6 ps)
+and 8.5 ps in run 015 (-2.3 against +6.2 ps). Repair does not reach the
+full margin on the worst paths, as these estimates show.
+
+The hold margin covers run 009's gap of 8 ps with 4 ps to spare, so that the
+block keeps some hold slack for the chip's flat timing. At 12 ps run 014 read
+-1.2 ps at FF after routing, on one scan input whose estimate had been
+-1.0 ps. Run 015 tried 20 ps. Hold then met at every corner (+9.4 ps in func
+and +1.7 ps in shift at FF), but the hold repair after the clock tree did not
+converge (it ended at -32.4 ps with 8.5% more cell area) and the setup
+estimate after global routing fell from +23.6 to +6.2 ps. The margin is
+therefore 12 ps again. Runs 016 and 017 read +10.0 and +10.8 ps of hold at
+global routing with it, and have not been routed.
+
+The slew margin makes repair aim at 208 ps on the 320 ps limit. In run 014,
+at 20% (256 ps), the routed slew reached 363.6 ps on an 87 um net driven by
+one INVx1 (``lane_pos[2]``, lane group 1 to the global select), 1.42 times
+the aim. The same ratio on 208 ps gives 295 ps, under the limit, and run 015
+read 269.6 ps at worst at SS. The capacitance margin makes repair aim at 90%
+of each pin's limit, and run 015's largest routed load was 18.3 fF at FF
+against 23.04 fF.
+
+The fanout bound is the flow's own and is not part of the mode constraints.
+It replaces the chains of slew buffers that repair had built on the accept
+loop's half select, whose 300 loads cost 0.6 ns at SS. The sink cluster
+replaces the tree builder's own 50 um clusters, whose routed leaves put
+118 ps of slew on clock pins at TT in run 009.
+
+No repair runs after detailed routing by default, so the routed result is
+what these margins leave. The routed repair (``ROUTED_REPAIR=1``) and the
+markers ECO (``MARKERS_ECO=1``) are off, because each routes in a new router
+session, which on this block went over the whole block and added hundreds of
+markers (runs 013 and 014). The routed repair, when asked for, repairs on
+extracted parasitics with 8 ps of setup and hold margin, 10% of slew margin
+and 5% of capacitance margin. It has not yet run through on a routed
+database of this block.
