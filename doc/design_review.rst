@@ -22,12 +22,15 @@ N = 3, within the plan's range, and each case was worked again at that size:
 the fixes are stated for general N, and the bench runs use N = 3's interval,
 cluster lead and slot count.
 
-The flow runs of the first full pass (run 009) give the state of the two
-findings that a run covers. R7: the trunk reaches a root buffer 0.6 um from
-the middle of the strip, and the routed core skew is 107.3 ps at SS and
-81.7 ps at FF, over the 80 ps target, so the finding stays open in the
-project's list of misses. R8: the ET fraction stage and the accept loop
-are the paths that still miss setup after routing, by up to 53.7 ps.
+Two findings are covered by flow runs, and run 015 (``make signoff`` from a
+clean checkout) gives their state. R7 stays open, since no run has yet met
+the skew target on the routed database. In run 015 the trunk ends at a root
+buffer 0.4 um from the middle of the strip, and the routed core skew is
+107.0 ps at SS and 69.4 ps at FF against the 80 ps target, so the finding
+stands in the project's list of misses. The stage of R8 still holds the
+worst setup path of run 015 at SS, from the cluster match's fraction register
+into a compare unit's ET bound. It misses by 2.3 ps on 6 of 18,497 endpoints
+and is listed as well.
 
 2 Findings on the plan
 ======================
@@ -40,7 +43,7 @@ ID     Finding and failing case               Severity  Fix                     
 =====  =====================================  ========  =========================================  ===================================
 R1     Latency depended on the previous       serious   The scan covers only occupied groups       bench ``contract``: skewed, sparse
        event. A late negative stream                    and reads, with one cycle for an event     and empty events after full ones,
-       pushed a full event B 93 cycles        without   pairs. The contract requires      latency  checked per event
+       pushed a full event B 93 cycles                  without pairs. The contract requires       latency checked per event
        past its last word.                              I cycles between events' last words.
 R2     Cluster half reused too early. At      serious   The half is held until the event's last    bench ``drop``: clusters at the
        N = 5 event k + 2 overwrote event k's            candidate has passed the loop, the         earliest allowed cycle and one
@@ -59,8 +62,8 @@ R5     A core reset broke output alignment.   serious   The core reset is the re
 R6     Clock gates kept gated flops out of    minor     The synchronized reset is ORed into        bench ``reset`` from a random
        reset, from a random start.                      every clock gate's enable.                 start, gate-level runs from random
                                                                                                    starts, four-state simulation
-R7     Clock trunk fed from the west end      serious   Common trunk to the centre, then a         skew script on the routed database
-       put the east end 185 ps late.                    balanced tree with matched arms.
+R7     Clock trunk fed from the west end      serious   Common trunk to the centre, then a         ``make clock-skew`` on the routed
+       put the east end 185 ps late.                    balanced tree with matched arms.           database
 R8     ET fraction stage overfull, 900 to     serious   pT sum and means formed in the pair        placed timing at SS
        1,070 ps against 760.                            unit, so that stage holds the products.
 R9     End marker on the last photon word     minor     Hold register in the cycle budget, with    bench ``workload`` latency figure
