@@ -9,93 +9,351 @@ bowhead_pcr integration notes
 1 Placement in the region
 =========================
 
-The block is a strip with an aspect ratio of 5:1 between the track sorter to
-the north and the calorimeter clustering block to the south. The track
-streams leave on the north edge, the cluster stream on the south edge, the
-photon stream on the east edge toward the global sorter, and the clocks,
-resets, register port and test pins on the west edge. The outline is given
-in the specification, section 8, and is fixed at RTL freeze.
+bowhead_pcr is one flat hard block, and the correlator ASIC carries six
+copies of it, one for each phi region. Every copy uses the same layout and
+views. Each is a strip of 313.2 x 62.64 um between the region's track sorter
+to the north and its calorimeter clustering block to the south, with the core
+inset by 2.16 um on every side. The outline is fixed from RTL freeze
+(bowhead_pcr photon-conversion recombiner, section 8.1).
 
-2 Clocks
+Each copy is placed unrotated and unmirrored, so that the track pins face the
+sorter, the cluster pins face the clustering block and the photon pins face
+the global sorter to the east. Any other orientation moves a pin group off its
+edge. The block's signal wires and its supply grid take the layers from M1
+to M9 over its whole area, so chip nets must be routed around the block and
+not over it.
+
+The figures in these notes come from run 015, the build of commit f62e129
+(RTL of commit 32be869) from a clean checkout through sign-off, unless
+another run is named. Run 015 did not sign off, and its open misses are
+listed with the project's runs.
+
+2 Signal pins
+=============
+
+Every signal pin is a rectangle of 0.024 x 0.084 um at the die edge, on M5
+on the north and south edges and on M4 on the east and west edges, on a
+0.096 um track pitch. The bits of a bus are not in order along the edge, so
+the tables below give each group's span, and the LEF abstract gives every
+pin. Positions are pin centres in um, x from the west die edge on the north
+and south edges and y from the south die edge on the east and west edges.
+The port functions are given in bowhead_pcr interface, section 1.
+
+The north edge (y = 62.64 um, M5) holds the track streams. The negative
+stream is split in two groups, one on either side of the positive group.
+
+=========================  =====  =====================
+Pins                       Count  Position along edge
+=========================  =====  =====================
+track_neg_data[32:0]       33     119.340 to 122.412
+track_pos_data[63:0]       64     126.732 to 192.204
+track_pos_valid            1      170.988
+track_pos_eoe              1      171.180
+track_neg_data[63:33]      31     247.980 to 252.396
+track_neg_eoe              1      250.284
+track_neg_valid            1      250.380
+=========================  =====  =====================
+
+The south edge (y = 0, M5) holds the cluster stream. Bits 25:0 are the shape
+field of the cluster word, which the block does not use (section 4.2 of the
+specification), and their pins are grouped apart from the rest.
+
+=========================  =====  =====================
+Pins                       Count  Position along edge
+=========================  =====  =====================
+cluster_data[25:0]         26     104.460 to 106.860
+cluster_data[63:26]        38     169.836 to 236.364
+cluster_valid              1      188.844
+cluster_eoe                1      188.940
+=========================  =====  =====================
+
+The east edge (x = 313.2 um, M4) holds the photon stream.
+
+=========================  =====  =====================
+Pins                       Count  Position along edge
+=========================  =====  =====================
+photon_data[63:0]          64     13.260 to 59.436
+photon_valid               1      32.268
+photon_eoe                 1      47.532
+=========================  =====  =====================
+
+The west edge (x = 0, M4) holds the clocks, the resets, the register port and
+the test pins. The two clock pins are near mid-height, where the block's clock
+trunk starts.
+
+=========================  =====  =====================
+Pins                       Count  Position along edge
+=========================  =====  =====================
+s_axi_wdata[31:0]          32     14.028 to 61.452
+s_axi_awaddr[11:0]         12     17.772 to 61.644
+scan_out[7:0]              8      18.636 to 32.268
+axi_rst_n                  1      19.308
+test_mode                  1      19.500
+rst_n                      1      19.596
+s_axi_bresp[1:0]           2      21.804 to 22.572
+s_axi_awready              1      23.244
+s_axi_wstrb[3:0]           4      24.780 to 59.340
+s_axi_wready               1      26.316
+s_axi_awvalid              1      26.412
+s_axi_wvalid               1      26.508
+s_axi_bvalid               1      27.180
+s_axi_bready               1      27.276
+clk                        1      33.132
+axi_clk                    1      33.228
+s_axi_rdata[31:0]          32     34.764 to 59.532
+s_axi_araddr[11:0]         12     41.484 to 61.836
+s_axi_rresp[1:0]           2      46.860 to 47.148
+s_axi_arready              1      48.588
+s_axi_rready               1      48.684
+s_axi_rvalid               1      48.780
+s_axi_arvalid              1      48.876
+scan_in[7:0]               8      58.092 to 58.956
+scan_en                    1      59.052
+=========================  =====  =====================
+
+3 Clocks
 ========
 
-``clk`` and ``axi_clk`` come from one source, with ``axi_clk`` divided by
-two outside the block. Both must rise together at the pins. The constraints
-allow a phase offset of 20 ps between the two clock pins, at every corner,
-and add it to the uncertainty of every path between the clocks. A larger
-offset must be agreed before the top-level clock tree is built, because it is
-taken from the hold margin of the register port's reads of the core counters.
+3.1 Phase relation
+------------------
 
-The block's own tree starts at the ``clk`` pin on the west edge. The top level
-balances to the block's insertion delay as reported in its timing views.
+``clk`` (943 ps) and ``axi_clk`` (1,886 ps) come from one source, with
+``axi_clk`` divided by two outside the block. The constraints define both
+with a rising edge at time 0 at their pins, so every second ``clk`` edge
+meets an ``axi_clk`` edge and all paths between the clocks are timed as
+synchronous. The two pins may be up to 20 ps apart in phase at every corner.
+The constraints add this offset to the uncertainty of every path between the
+clocks, which gives 48 ps for setup and 28 ps for hold on those paths against
+28 and 8 ps within one clock. A larger offset must be agreed before the
+chip's clock tree is built, because the paths between the clocks were signed
+off with this allowance. In scan shift both clocks come from the tester at
+10 ns.
 
-3 Resets
-========
+3.2 Insertion delay
+-------------------
+
+The block's tree for ``clk`` runs from the pin on a trunk to a root buffer at
+the middle of the strip, 0.4 um from it in run 015, and from there on a
+balanced tree to the registers and the banks' clock pins. ``axi_clk`` clocks
+only the register file beside its pin, through a chain of delay buffers that
+brings its mean arrival close to that of ``clk``.
+
+The following table gives the latency in ps from each clock pin to the
+registers' clock pins, read on run 015's routed database at each corner with
+``scripts/clock_skew.tcl``, the script of ``make clock-skew``. A latency is
+the mean of the early and the late arrival, so it carries no OCV derate. The
+``axi_clk`` maximum leaves out ``scan_lockup_0_0``, a scan lockup latch that
+opens on the falling edge, which the script counts in at 601.3 ps at SS,
+411.1 ps at TT and 309.8 ps at FF.
+
+======  =======  =======  =======  =======  =======  =======  ===============
+Corner  clk      clk      clk      axi_clk  axi_clk  axi_clk  clk at banks
+        min      mean     max      min      mean     max      min to max
+======  =======  =======  =======  =======  =======  =======  ===============
+SS      463.3    513.0    570.3    512.7    515.5    517.5    544.3 to 553.9
+TT      349.2    387.3    431.3    378.5    380.7    382.9    408.7 to 416.2
+FF      286.8    317.8    356.2    298.2    300.3    302.6    332.7 to 339.6
+======  =======  =======  =======  =======  =======  =======  ===============
+
+The mean ``axi_clk`` arrival is 2.5 ps after the mean ``clk`` arrival at SS,
+6.6 ps before it at TT and 17.5 ps before it at FF. These differences lie
+inside the block and are covered by its own timing, so the 20 ps allowance of
+section 3.1 applies at the pins alone. The core clock skew is 107.0 ps at SS
+and 82.1 ps at TT, over the specification's 80 ps, and 69.4 ps at FF. It is
+an open miss of run 015.
+
+The chip's tree should reach each clock pin earlier than the registers of
+the neighbouring blocks by the block's mean insertion delay at each corner,
+because the port budgets of section 4 count from the mean arrival at the
+block's registers.
+
+4 Timing at the boundary
+========================
+
+4.1 Port budgets
+----------------
+
+The following table gives the budgets that the functional constraints
+(``constraints/func.sdc``) leave outside the block. Each is an input or
+output delay measured from the mean clock arrival at the block's registers,
+with a minimum delay of 0, so a source must hold its data until that mean
+arrival, and the block's outputs change no earlier than it.
+
+===================  ==========  =========================================
+Ports                Budget      Clock
+===================  ==========  =========================================
+track_*              330 ps      ``clk``, input delay
+cluster_*            380 ps      ``clk``, input delay
+photon_*             470 ps      ``clk``, output delay
+s_axi_*              850 ps      ``axi_clk``, input and output delay
+scan_*, test_mode    283 ps      ``clk``, 30% of its period
+rst_n                660 ps      pin to the first synchronizer stage,
+                                 70% of the ``clk`` period, no clock
+axi_rst_n            1,320 ps    pin to the first synchronizer stage,
+                                 70% of the ``axi_clk`` period, no clock
+===================  ==========  =========================================
+
+The reset pins may change at any time and have no hold requirement in
+functional mode. In scan shift every input and output, the resets included,
+has 30% of the 10 ns tester period on its own clock.
+
+Every input drives one buffer near its pin, and every output is driven from a
+register through a buffer. The constraints drive ``clk`` and ``axi_clk``
+with a BUFx4 and every other input with a BUFx2, and load every output with
+5 fF.
+
+4.2 Port registers
+------------------
+
+The following table gives how far the first registers behind each port
+group sit from the mean arrival of their clock, as ``scripts/clock_skew.tcl``
+read them on run 015's database. A positive figure is a later clock.
+
+===========  ==========  ================  ================  ================
+Ports        Registers   SS (ps)           TT (ps)           FF (ps)
+===========  ==========  ================  ================  ================
+track_*      132         -9.3 to +15.7     -6.1 to +10.8     -5.0 to +8.0
+cluster_*    40          -5.7 to +15.6     -4.2 to +10.4     -4.0 to +7.6
+photon_*     66          -4.3 to +12.5     -3.0 to +10.0     -2.9 to +8.1
+s_axi_*      39          -2.5 to +2.0      -1.9 to +2.2      -1.7 to +2.3
+===========  ==========  ================  ================  ================
+
+Sign-off's own check of the port registers passed at every corner, with the
+worst ``clk`` port register 39.6 ps from the mean at SS against 47.2 ps.
+
+4.3 Slack left for flat timing
+------------------------------
+
+The chip times the block flat. The slack that sign-off left in the block is
+the room for any difference between the chip's timing and the block's, such
+as the clock phase at the pins, the parasitics at the boundary or the
+derates. The following table gives sign-off's worst slack of all endpoints,
+output ports included, in each mode and corner, from extracted parasitics
+with 5% OCV.
+
+=============  ============  ===========
+Mode, corner   Setup (ps)    Hold (ps)
+=============  ============  ===========
+func, SS       -2.3          +38.4
+func, TT       +121.2        +21.1
+func, FF       +142.5        +9.4
+shift, SS      +4,523        +18.3
+shift, TT      +4,697        +6.7
+shift, FF      +4,789        +1.7
+=============  ============  ===========
+
+At TT and FF the worst setup path in functional mode ends at ``scan_out[7]``,
+whose budget is 30% of the ``clk`` period. The worst hold path in functional
+mode at FF is an internal scan path, from negative bank 1's read register to
+a counter's scan input. In scan shift it runs from the ``axi_rst_n`` pin to a
+register of the register file, so the tester's reset must not change before
+the mean ``axi_clk`` arrival. The photon outputs keep +38.8 ps of hold at FF
+against their minimum output delay. The setup miss at SS is an open item of
+run 015, inside the block.
+
+Run 015 was built with a hold margin of 20 ps. The flow now repairs hold with
+a margin of 12 ps (specification, section 8.2), so a later build can leave
+less hold slack than this table shows.
+
+5 Resets and input contract
+===========================
 
 ``rst_n`` is the region's reset. It must also reset the track sorter, the
 calorimeter clustering block that drives the cluster stream, and the photon
-sorter, so that all of them restart at the same event. After ``rst_n``
-rises, no source may send a word or an end-of-event marker on any stream for
-4 cycles, and all three streams must begin with the same event. The streams
-carry no event number, so a source that restarts out of step with the others
-pairs the tracks of one event with the clusters of another until the next
-reset, and the block cannot flag it.
+sorter, so that all of them restart at the same event. The streams carry no
+event number, so a source that restarts out of step pairs the tracks of one
+event with the clusters of another until the next reset, and the block
+cannot flag it. ``axi_rst_n`` belongs to the register bus and may be
+asserted alone. The reset lengths and behaviour are given in the
+specification, section 7.2.
 
-``axi_rst_n`` belongs to the register bus. It may be asserted alone, and the
-core then takes the default configuration from its next event. The minimum
-low times are 4 cycles of the respective clock.
-
-4 Input contract
-================
-
-The sources must keep to the input contract of the specification, section 6.
-At N = 3 it asks for events at least 88 cycles apart, counted between their
-last input words, cluster streams that begin an event no earlier than 76
-cycles before its last input word, and track streams that lead by no more
-than 6 intervals. An event that finds no free storage is dropped, counted
-and closed at the output by a lone ``photon_eoe``, so the output stays aligned
-with the input events.
-
-5 Timing at the boundary
-========================
-
-The following table gives the budgets that the block's constraints assume
-outside the block, measured from the mean clock arrival at the block's
-registers.
-
-===================  ==========  ================================
-Ports                Budget      Clock
-===================  ==========  ================================
-track_*              330 ps      clk, input delay
-cluster_*            380 ps      clk, input delay
-photon_*             470 ps      clk, output delay
-s_axi_*              850 ps      axi_clk, input and output delay
-scan and test pins   30%         period of the clock in force
-===================  ==========  ================================
-
-Every input drives one buffer near its pin, and every output is driven from a
-register through a buffer. The block is characterized with a BUFx2 driver on
-each input and 5 fF on each output.
+The sources must keep to the input contract of the specification, section
+6. At N = 3 it asks for events at least 88 cycles apart, counted between
+their last input words, cluster streams that begin an event no earlier than
+76 cycles before its last input word, and track streams that lead by no more
+than 6 intervals. No stream may send a word or an end-of-event marker in the
+first 4 cycles after ``rst_n`` rises, and all three must begin with the same
+event. An event that finds no free storage is dropped, counted and closed at
+the output by a lone ``photon_eoe``, so the output stays aligned with the
+input events.
 
 6 Power
 =======
 
-The supply pins are the M8 and M9 straps of VDD and VSS, 1.6 um wide at a
-5.6 um pitch. The block is fed from the chip's bump pads above it, and its
-static IR drop is analysed from those pads. The analysis assumes a bump every
-50 um in both directions for each rail, on 16 um pads over the M9 straps,
-with the VSS array offset by 25 um both ways and the arrays centred on the
-strip. A sparser array, or a single row of bumps per rail at an edge, must be
-analysed again. The drop in the package and bumps comes on top of the
-block's 3% per rail. Each SRAM bank is budgeted at 3 mW.
+6.1 Supply pins
+---------------
 
-7 Hand-off views
+The supply pins are the block's M8 and M9 straps, 1.6 um wide, with VDD and
+VSS alternating 2.8 um apart. The following table gives them in die
+coordinates, with each strap's lower or west edge.
+
+======  =====  ==========  =====  ==================  =================
+Rail    Layer  Direction   Count  Strap edge (um)     Extent (um)
+======  =====  ==========  =====  ==================  =================
+VDD     M8     horizontal  10     y = 6.16 + 5.6 k    x 2.16 to 311.04
+VSS     M8     horizontal  11     y = 3.36 + 5.6 k    x 2.16 to 311.04
+VDD     M9     vertical    55     x = 6.16 + 5.6 k    y 2.15 to 60.49
+VSS     M9     vertical    55     x = 3.36 + 5.6 k    y 2.15 to 60.96
+======  =====  ==========  =====  ==================  =================
+
+6.2 Bump plan
+-------------
+
+The block is fed from the chip's bump pads above it, not along its edges.
+The IR analysis assumed the bumps in the following table, each a 16 um pad on
+the M9 straps below it, on a 50 um pitch both ways for each rail, with the
+VSS array offset from the VDD array by 25 um both ways. Each pad feeds the
+straps of its rail whose middles lie under it, at up to five points 3.6 um
+apart on each strap (``scripts/ir_bumps.tcl``).
+
+======  =====================  ============  ====  ============
+Rail    Pad centres x (um)     y (um)        Pads  Feed points
+======  =====================  ============  ====  ============
+VDD     6.6 + 50 k, k = 0..6   6.32, 56.32   14    114
+VSS     31.6 + 50 k, k = 0..5  31.32         6     85
+======  =====================  ============  ====  ============
+
+Every copy must sit at the same offset from the bump array as this plan. A
+copy that is shifted against the array, a sparser array or a single row of
+bumps at an edge must be analysed again.
+
+6.3 IR drop share
+-----------------
+
+The drops of the block and of the chip's grid, bumps and package add up, so
+the 3% limit per rail is shared between the levels. The block's own static
+drop, with ideal supplies at the feed points, is the following share.
+
+======  ==========  =========================  ===============
+Rail    Drop        Worst at                   Left of the 3%
+======  ==========  =========================  ===============
+VDD     0.65%       positive bank 0, 4.09 mV   2.35%
+VSS     0.46%       positive bank 3, 2.88 mV   2.54%
+======  ==========  =========================  ===============
+
+The analysis ran at SS (0.63 V) in functional mode on the activity of the
+testbench's sustained workload, for 41.3 mW in all, with each track bank at
+the specification's budget of 3 mW. These figures are estimates
+(section 7).
+
+7 Estimates from the bank views
+===============================
+
+The track banks are the kit's fake 128 x 64 register-file macro, whose
+Liberty view is typical only. The following rest on it and are estimates:
+
+- the timing of every path to and from a bank at SS and FF, which takes the
+  typical view with a derate of 10% in place of 5%;
+- the banks' clock-pin latencies in section 3.2;
+- the power of 41.3 mW and the IR drop of section 6.3, in which each bank
+  counts at its 3 mW budget and the view's own power tables are left out;
+- the bank arcs in the block's Liberty views at every corner.
+
+8 Hand-off views
 ================
 
-``make views`` writes the GDS, the LEF abstract, the Liberty timing views at
-the slow and fast corners, the final netlist, the SPEF of each corner and the
-SDC of each mode into ``build/views``. Each Liberty view is written in a
-session with only its own corner loaded, from the functional constraints
-read without their driving cells. The SDC files source the sign-off
-command's ``sdc.tcl`` for the mean clock arrival, which the top level must
-provide in the same place or replace.
+``make views`` builds the hand-off views from the routed database into
+``build/views``: the GDS, the LEF abstract, Liberty timing views at SS, TT
+and FF, the netlists, the SPEF of each corner and the SDC of each mode. The
+track banks are the kit's fake macros and have no layout, so the GDS holds
+them as empty cells, and the chip's merge must allow that.
