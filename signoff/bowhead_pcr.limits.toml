@@ -93,13 +93,25 @@ driver  = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
 # --------------------------------------------------------------------------
-# Throughput and latency at N = 4, from the sustained workload
+# Throughput and latency at N = 3, from the sustained workload
 # --------------------------------------------------------------------------
 
+# N = 3 after trial synthesis: interval 8 x ceil(32 / 3) = 88 cycles,
+# latency at most the interval plus 16 cycles
 [[goal]]
 figure = "bench_interval_cycles"
-max    = 64
+max    = 88
 
 [[goal]]
 figure = "bench_latency_cycles"
-max    = 80
+max    = 104
+
+# --------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# --------------------------------------------------------------------------
+
+# 313.2 x 62.64 um, a 5:1 strip at 52% utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+min    = 19618
+max    = 19620
