@@ -296,20 +296,66 @@ own-checks:
 
 SIGNOFF_CONFIG := signoff/bowhead_pcr.toml
 GP_ODB         := $(RESULTS)/3_3_place_gp.odb
+CI_LOGS        := build/ci
 
-.PHONY: ci ci-function ci-early ci-floorplan
+# CI takes the cores that it is given, or NUM_CORES where that is set.
+# Synthesis and floorplan run on one thread, so the function checks take
+# all cores but one beside them and are done before global placement.
+ifeq ($(origin NUM_CORES),file)
+CI_CORES := $(shell nproc)
+else
+CI_CORES := $(NUM_CORES)
+endif
+CI_FUNCTION_CORES := $(shell echo $$(( $(CI_CORES) > 1 ? $(CI_CORES) - 1 : 1 )))
 
-ci: ci-function ci-place ci-early ci-floorplan
+CI_STEPS := ci-function ci-place ci-early ci-floorplan
+
+.PHONY: ci $(CI_STEPS) $(CI_STEPS:%=log-%) gp-database
+
+# The function checks run beside the flow, and the early run beside the
+# floorplan check. A failed step stops none of the others that can still run.
+ci:
+	@rm -rf $(CI_LOGS)
+	@mkdir -p $(CI_LOGS)
+	@echo "ci: $(CI_CORES) cores, $(CI_FUNCTION_CORES) of them for the function checks, logs in $(CI_LOGS)"
+	@$(MAKE) --no-print-directory -k -j 3 NUM_CORES=$(CI_CORES) $(CI_STEPS:%=log-%)
+
+log-ci-function log-ci-early: macro-views
+log-ci-early log-ci-floorplan: log-ci-place
+
+# The flow's metric reports are left out, since no CI check reads them and
+# they cost a minute each at floorplan and global placement. They only
+# report, so the databases stay the same.
+ci-place: ORFS += SKIP_REPORT_METRICS=1
+
+# Each step writes its own log, and the end of that log is shown when it
+# fails. The step's make runs with -j1, because the flow's own make runs its
+# stage steps as independent targets.
+$(CI_STEPS:%=log-%): log-%:
+	@echo "$*: started at $$(date +%T)"
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory -j1 $* > $(CI_LOGS)/$*.log 2>&1; then \
+	  echo "$*: passed in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo "$*: FAILED after $$(( $$(date +%s) - start )) s, end of $(CI_LOGS)/$*.log:"; \
+	  tail -n 60 $(CI_LOGS)/$*.log; \
+	  exit 1; \
+	fi
 
 ci-function: macro-views
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_CORES) \
 	  --out build/signoff/ci-function
 
-ci-early: ci-place macro-views
-	signoff run $(SIGNOFF_CONFIG) --early $(GP_ODB) -j $(NUM_CORES) --out build/signoff/ci-early
+# The early run and the floorplan check read the globally placed database
+# that is there, so that make ci can run them beside each other
+gp-database:
+	@test -f $(GP_ODB) || { echo "no globally placed database, run make ci-place"; exit 1; }
+
+ci-early: gp-database macro-views
+	signoff run $(SIGNOFF_CONFIG) --early $(GP_ODB) -j $(CI_CORES) --out build/signoff/ci-early
 
 # The own check on the globally placed database, and once on a wrong setting
-ci-floorplan: ci-place
+ci-floorplan: gp-database
 	RESULTS_DIR=$(RESULTS) PLACED_ODB=$(GP_ODB) $(OPENROAD) scripts/check_floorplan.tcl
 	@if RESULTS_DIR=$(RESULTS) PLACED_ODB=$(GP_ODB) MAX_ROUTING_LAYER=M8 \
 	    $(OPENROAD) scripts/check_floorplan.tcl >/dev/null; then \
