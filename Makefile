@@ -300,7 +300,8 @@ CI_LOGS        := build/ci
 
 # CI takes the cores that it is given, or NUM_CORES where that is set.
 # Synthesis and floorplan run on one thread, so the function checks take
-# all cores but one beside them and are done before global placement.
+# all cores but one beside them. On 4 cores they end as the timing-driven
+# global placement starts.
 ifeq ($(origin NUM_CORES),file)
 CI_CORES := $(shell nproc)
 else
@@ -314,6 +315,12 @@ CI_STEPS := ci-function ci-place ci-early ci-floorplan
 
 # The function checks run beside the flow, and the early run beside the
 # floorplan check. A failed step stops none of the others that can still run.
+#
+# OpenMP threads sleep while they wait, since the placer shares the cores
+# with the function checks and often with other jobs. Beside the function
+# checks on 4 cores, the first global placement took 148 s with spinning
+# threads and 66 s with sleeping ones (48 s alone).
+ci: export OMP_WAIT_POLICY = PASSIVE
 ci:
 	@rm -rf $(CI_LOGS)
 	@mkdir -p $(CI_LOGS)
