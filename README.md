@@ -112,9 +112,15 @@ checks (`signoff run signoff/bowhead_pcr.toml --only lock,design,bench,coverage,
 the flow through global placement with a gate on unconstrained endpoints,
 unmatched constraints, illegal macros and unconnected supplies, the early
 sign-off run on the placed database, and `scripts/check_floorplan.tcl`, which
-is also shown to refuse a wrong top routing layer. It took 44 minutes on
-4 cores at commit a6a1e4c, beside a detailed routing on 8 threads, and
-55 minutes on 1 core at commit e2e095b, beside runs 015 to 017.
+is also shown to refuse a wrong top routing layer. The function checks run
+beside the flow on all cores but one, and the early run beside the floorplan
+check. CI takes the cores that `nproc` reports, or `NUM_CORES` where it is
+given. Each step writes its log to `build/ci/` and prints its time, and the
+end of the log is printed when a step fails. At commit 46bce82 it took
+33 minutes on 4 cores of a loaded machine, of which global placement took 25.
+Most of that is the placer's two timing-driven repair passes, which run on
+one thread, so more cores shorten CI little, and the 20 minutes that the
+requirements aim at are not reached. On one core it takes about 53 minutes.
 
 `make signoff` rebuilds the level from a clean checkout to GDS and runs
 `signoff run signoff/bowhead_pcr.toml` and the own checks: the scan shift
