@@ -194,24 +194,59 @@ clean-flow:
 
 VIEWS := $(CURDIR)/build/views
 
-.PHONY: gds views macro-views ir-place
+.PHONY: gds views views-compare views-compare-negative macro-views ir-place
 
 gds: $(RESULTS)/6_final.gds
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS_LAYOUT) do-gds
 
-# Each corner's timing model comes from a session with only that corner loaded
+# The flow times slow and fast alone, and the views add the typical corner
+VIEW_CORNERS := slow typical fast
+ORFS_VIEWS    = $(ORFS_LAYOUT) VIEWS_DIR=$(VIEWS) 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+
+# The SDC of each mode first, since the timing models are written from the
+# functional one. Each corner's timing model comes from a session with only
+# that corner loaded.
 views: $(RESULTS)/6_final.gds
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/sdc
-	$(ORFS_LAYOUT) run CORNERS=slow VIEWS_DIR=$(VIEWS) \
-	  RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_slow
-	$(ORFS_LAYOUT) run CORNERS=fast VIEWS_DIR=$(VIEWS) \
-	  RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_fast
+	for mode in func shift; do \
+	  $(ORFS_VIEWS) run CORNERS="$(VIEW_CORNERS)" VIEWS_MODE=$$mode \
+	    RUN_SCRIPT=$(CURDIR)/scripts/write_views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode || exit 1; \
+	done
+	for corner in $(VIEW_CORNERS); do \
+	  $(ORFS_VIEWS) run CORNERS=$$corner \
+	    RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
 	cp $(RESULTS)/6_final.gds $(VIEWS)/bowhead_pcr.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/bowhead_pcr.v
-	cp constraints/*.sdc $(VIEWS)/sdc/
+
+# Port arcs and clock latency of each corner's views, read as a top level
+# reads them, against the routed database with the functional SDC. One
+# session a side and corner, and a difference over the script's tolerance
+# fails.
+COMPARE_VIEWS = $(ORFS_VIEWS) run RUN_SCRIPT=$(CURDIR)/scripts/compare_views.tcl
+
+views-compare:
+	@test -f $(VIEWS)/sdc/func.sdc || { echo "no views in $(VIEWS), run make views"; exit 1; }
+	status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  { $(COMPARE_VIEWS) CORNERS=$$corner COMPARE_SIDE=block RUN_LOG_NAME_STEM=views_compare_block_$$corner && \
+	    $(COMPARE_VIEWS) CORNERS=$$corner COMPARE_SIDE=view RUN_LOG_NAME_STEM=views_compare_$$corner; } || status=1; \
+	done; exit $$status
+
+# The fast view against the slow block must be refused on its differences
+views-compare-negative:
+	@test -f $(VIEWS)/compare/SS_block.tsv || { echo "no slow block table, run make views-compare"; exit 1; }
+	@if $(COMPARE_VIEWS) CORNERS=slow COMPARE_SIDE=view VIEW_LIB=$(VIEWS)/bowhead_pcr_FF.lib \
+	    RUN_LOG_NAME_STEM=views_compare_negative > $(VIEWS)/compare/negative.log 2>&1; then \
+	  echo "compare_views.tcl passed the fast view at the slow corner"; exit 1; \
+	elif grep -q "SS FAIL, [0-9]* differences" $(VIEWS)/compare/negative.log; then \
+	  grep "compare_views:" $(VIEWS)/compare/negative.log; \
+	  echo "compare_views.tcl refused the fast view at the slow corner as it should"; \
+	else \
+	  tail -5 $(VIEWS)/compare/negative.log; echo "compare_views.tcl stopped before comparing"; exit 1; \
+	fi
 
 # The track banks' Liberty without its power tables, so that sign-off counts
 # each bank at the specification's budget alone

@@ -11,68 +11,95 @@ if {[llength $::env(CORNERS)] != 1} {
   error "write_views: CORNERS must name one corner, not '$::env(CORNERS)'"
 }
 set view_corner $::env(CORNERS)
+set corner_tags {slow SS typical TT fast FF}
+if {![dict exists $corner_tags $view_corner]} {
+  error "write_views: no corner tag for '$view_corner'"
+}
+set tag [dict get $corner_tags $view_corner]
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
-set odb_file  [expr {[info exists ::env(VIEWS_ODB)] ? $::env(VIEWS_ODB) : "$::env(RESULTS_DIR)/6_final.odb"}]
+set odb_file  $::env(RESULTS_DIR)/6_final.odb
+set spef_file $::env(RESULTS_DIR)/6_final.spef
 set views_dir $::env(VIEWS_DIR)
 set design    $::env(DESIGN_NAME)
-file mkdir $views_dir
+set sdc_file  $views_dir/sdc/func.sdc
+
+foreach file [list $odb_file $spef_file $sdc_file] {
+  if {![file isfile $file]} { error "write_views: no $file" }
+}
 
 read_db $odb_file
-source $::env(PLATFORM_DIR)/setRC.tcl
 
 # --------------------------------------------------------------------------
-# Constraints
-# --------------------------------------------------------------------------
-
-# The clock tree exists from the clock tree stage on
-if {![regexp {^(\d)_} [file tail $odb_file] -> stage]} {
-  error "write_views: [file tail $odb_file] is no stage database of the flow"
-}
-set ::clock_tree_built [expr {$stage >= 4}]
-
-# write_timing_model counts a port's driving cell into every arc (25 ps on
-# the clock port), which hides hold at the top. The mode file is read with
-# set_driving_cell ignored, so that the top's own drivers apply.
-rename ::set_driving_cell ::set_driving_cell_kept
-proc ::set_driving_cell {args} {}
-source $::env(BOWHEAD_SDC)
-rename ::set_driving_cell {}
-rename ::set_driving_cell_kept ::set_driving_cell
-
-# --------------------------------------------------------------------------
-# Parasitics
+# Parasitics and constraints
 # --------------------------------------------------------------------------
 
 # The kit has one extraction model, so every corner's SPEF is the flow's
-# extraction of the final database.
-set spef_file [file rootname $odb_file].spef
-if {[file exists $spef_file]} {
-  read_spef -corner $view_corner $spef_file
-  file copy -force $spef_file $views_dir/${design}_$view_corner.spef
-} elseif {$stage >= 5} {
-  error "write_views: no $spef_file beside the routed database"
-} else {
-  estimate_parasitics -placement
-}
+# extraction of the final database
+read_spef -corner $view_corner $spef_file
+file copy -force $spef_file $views_dir/${design}_$tag.spef
 
-if {$::clock_tree_built} {
-  set_propagated_clock [all_clocks]
-}
-
-# --------------------------------------------------------------------------
-# Views
-# --------------------------------------------------------------------------
+# The hand-off SDC has no driving cells. write_timing_model counts a port's
+# driving cell into every arc (25 ps on the clock port), which hides hold
+# at the top level.
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 
 # The model carries the tree's latency, and the top adds its own source
-# latency.
+# latency
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -scene $view_corner -library_name ${design}_$view_corner -cell_name $design \
-  $views_dir/${design}_$view_corner.lib
-write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+# --------------------------------------------------------------------------
+# Timing model
+# --------------------------------------------------------------------------
 
-foreach view [list ${design}_$view_corner.lib $design.lef] {
+write_timing_model -scene $view_corner -library_name ${design}_$tag -cell_name $design \
+  $views_dir/${design}_$tag.lib
+
+# The block's own slack under the hand-off SDC, beside sign-off's
+puts [format "write_views: %s worst setup slack %.1f ps, hold %.1f ps, under the hand-off func.sdc" $tag \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# --------------------------------------------------------------------------
+# Abstract and netlists
+# --------------------------------------------------------------------------
+
+# These do not depend on the corner and are written in the first session
+set written [list ${design}_$tag.lib ${design}_$tag.spef]
+if {![file exists $views_dir/$design.lef]} {
+  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+
+  # The bloated obstructions also cover M8 and M9, where the supply pins
+  # lie, and would keep the top level's grid from them. Only M1 to M7 and
+  # the implant layers stay obstructed.
+  set channel [open $views_dir/$design.lef]
+  set lines [split [read $channel] \n]
+  close $channel
+  set kept {}
+  set in_obstruction 0
+  set dropping 0
+  set dropped 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} { set in_obstruction 1 }
+    if {$in_obstruction && [regexp {^\s*END\s*$} $line]} { set in_obstruction 0 }
+    if {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+      set dropping [expr {$layer in {M8 M9}}]
+      incr dropped $dropping
+    }
+    if {$in_obstruction && $dropping} continue
+    lappend kept $line
+  }
+  if {$dropped != 2} { error "write_views: expected M8 and M9 obstructions in $design.lef, found $dropped" }
+  set channel [open $views_dir/$design.lef w]
+  puts -nonewline $channel [join $kept \n]
+  close $channel
+
+  write_verilog -remove_cells [find_physical_only_masters] $views_dir/$design.v
+  write_verilog -include_pwr_gnd $views_dir/${design}_physical.v
+  lappend written $design.lef $design.v ${design}_physical.v
+}
+
+foreach view $written {
   if {![file exists $views_dir/$view] || [file size $views_dir/$view] == 0} {
     error "write_views: $view was not written"
   }
