@@ -53,12 +53,14 @@ set_clock_latency -source 0 [all_clocks]
 # Timing model
 # --------------------------------------------------------------------------
 
-write_timing_model -scene $view_corner -library_name ${design}_$tag -cell_name $design \
-  $views_dir/${design}_$tag.lib
-
-# The block's own slack under the hand-off SDC, beside sign-off's
+# The block's own slack under the hand-off SDC, beside sign-off's. It is
+# read ahead of the model, since after write_timing_model the TT figure
+# read 52 ps away from sign-off's.
 puts [format "write_views: %s worst setup slack %.1f ps, hold %.1f ps, under the hand-off func.sdc" $tag \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+write_timing_model -scene $view_corner -library_name ${design}_$tag -cell_name $design \
+  $views_dir/${design}_$tag.lib
 
 # --------------------------------------------------------------------------
 # Abstract and netlists
