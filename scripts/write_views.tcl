@@ -53,12 +53,10 @@ set_clock_latency -source 0 [all_clocks]
 # Timing model
 # --------------------------------------------------------------------------
 
-# The block's own slack under the hand-off SDC, beside sign-off's. It is
-# read ahead of the model, since after write_timing_model the TT figure
-# read 52 ps away from sign-off's.
-puts [format "write_views: %s worst setup slack %.1f ps, hold %.1f ps, under the hand-off func.sdc" $tag \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-
+# The model is written before any timing report. Where the session had
+# already timed the block, the model's clock-to-output took the derates and
+# its input arcs did not (run 020), and after the model the block's own
+# slack reads wrong (52 ps at TT).
 write_timing_model -scene $view_corner -library_name ${design}_$tag -cell_name $design \
   $views_dir/${design}_$tag.lib
 
