@@ -92,10 +92,13 @@ block's 3% per rail. Each SRAM bank is budgeted at 3 mW.
 7 Hand-off views
 ================
 
-``make views`` writes the GDS, the LEF abstract, the Liberty timing views at
-the slow and fast corners, the final netlist, the SPEF of each corner and the
-SDC of each mode into ``build/views``. Each Liberty view is written in a
-session with only its own corner loaded, from the functional constraints
-read without their driving cells. The SDC files source the sign-off
-command's ``sdc.tcl`` for the mean clock arrival, which the top level must
-provide in the same place or replace.
+``make views`` writes the hand-off views into ``build/views``: the GDS, the
+LEF abstract, a Liberty timing model at SS, TT and FF, the final netlist with
+and without its fill and tap cells, the SPEF of each corner and the SDC of
+each mode. The track banks are the kit's fake macros, which have no
+layout, so they stand in the GDS as empty cells. The SDC files carry neither
+driving cells nor the flow's settings, and name each budget's reference
+register. Each timing model is written from the functional SDC with only its
+own corner loaded. It carries no OCV derate and one clock-to-output for each
+output transition, from the late analysis, so a top level that times with it
+must allow for the differences that ``make views-compare`` reports (run 020).
