@@ -57,9 +57,9 @@ The target had three faults, which are fixed:
 
 Each SDC is now written by ``scripts/write_views_sdc.tcl``. It reads the mode
 file on the routed database with SS, TT and FF loaded, and writes it out as
-one file without the helper, the flow's switch and the driving cells. Each
-budget's reference is named as the clock pin of the register nearest the
-mean arrival at all three corners. The script stops on any flow-only text
+one file without the sign-off command's ``sdc.tcl``, the flow's switch and
+the driving cells. Each budget's reference is named as the clock pin of the
+register nearest the mean arrival at all three corners. The script stops on any flow-only text
 it has no rule for. For ``func`` it chose::
 
   write_views_sdc: clk     SS mean  513.0 ps, reference  512.8 ps, offset  -0.3 ps, u_pos_ingest/slot_holder[7][4]$_DFFE_PP_/CLK
