@@ -352,8 +352,13 @@ Liberty view is typical only. The following rest on it and are estimates:
 8 Hand-off views
 ================
 
-``make views`` builds the hand-off views from the routed database into
-``build/views``: the GDS, the LEF abstract, Liberty timing views at SS, TT
-and FF, the netlists, the SPEF of each corner and the SDC of each mode. The
-track banks are the kit's fake macros and have no layout, so the GDS holds
-them as empty cells, and the chip's merge must allow that.
+``make views`` writes the hand-off views into ``build/views``: the GDS, the
+LEF abstract, a Liberty timing model at SS, TT and FF, the final netlist with
+and without its fill and tap cells, the SPEF of each corner and the SDC of
+each mode. The track banks are the kit's fake macros, which have no
+layout, so they stand in the GDS as empty cells. The SDC files carry neither
+driving cells nor the flow's settings, and name each budget's reference
+register. Each timing model is written from the functional SDC with only its
+own corner loaded. It carries no OCV derate and one clock-to-output for each
+output transition, from the late analysis, so a top level that times with it
+must allow for the differences that ``make views-compare`` reports (run 021).
