@@ -154,8 +154,12 @@ markers (runs 013 and 014):
   where the router stops on a pin without access point (`make eco-route`
   alone). It has not yet run through on a routed database of this block.
 
-`make views` writes the hand-off views (GDS, LEF, Liberty for each corner,
-netlist, SPEF, SDC) into `build/views`. `make rom` regenerates
+`make views` writes the hand-off views (GDS, LEF, Liberty at SS, TT and FF,
+netlists with and without physical cells, SPEF, SDC of each mode) into
+`build/views`. `make views-compare` reads them back as a top level would,
+one corner a session, and compares the port timing with the routed
+database's; `make views-compare-negative` shows it failing on a view of the
+wrong corner. Run 021 did both on run 015's database. `make rom` regenerates
 `rtl/recip_rom.sv` from the reference model.
 
 Sign-off reads the track banks' Liberty from `build/macros`, a copy of the
