@@ -40,7 +40,14 @@ add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.200 -pitch 5.6 -offs
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.200 -pitch 5.6 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+
+# Each M5 strap crosses a rail of its net every 0.54 um, and the stock stack
+# there is three cuts wide, with a 0.09 um pad that takes three M3 tracks.
+# Run 015's last router markers all sat on those pads. A single cut per
+# level leaves one M3 track to each pad and halves the M4 pad: in run 018
+# the router's M3 spacing markers after its first round fell from 2,474 to
+# 1,320 and its last markers from 10 to 8, with no short.
+add_pdn_connect -grid core -layers {M2 M5} -max_rows 1 -max_columns 1
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M7 M8}
 
