@@ -546,3 +546,52 @@ markers (runs 013 and 014). The routed repair, when asked for, repairs on
 extracted parasitics with 8 ps of setup and hold margin, 10% of slew margin
 and 5% of capacitance margin. It has not yet run through on a routed
 database of this block.
+
+8.3 Clock tree
+--------------
+
+The core clock runs from the west pin on one trunk to a root buffer at the
+middle of the core (BUFx16f), below which the tree builder balances the
+east and west arms. Registers are clustered ten to a leaf within 20 um. The
+100 clock gates are ICGx5 cells, sized up from synthesis's ICGx1 before the
+tree is built, and each drives a subtree of its own. The track banks' clock
+pins are taken off the tree before it is built and each is fed by its own
+buffer beside the nearest register leaf afterwards. Leaf nets whose
+registers lie on both sides of a bank are split at the bank.
+
+The branches (a clock gate, a leaf buffer of the ungated tree, or a bank's
+buffer) are then brought to a common arrival in two steps. On placement
+parasitics each early branch gets BUFx2 delay buffers ahead of its input
+until it is within half a buffer of the latest. On a first global route,
+each branch far from the median loses or gains delay buffers, and a late
+bank's buffer is fed one stage further up. The following table gives the
+tree's figures at SS on global routes from run 015's placement (run 019).
+
+==================================  ==================
+Quantity                            Run 019
+==================================  ==================
+Clock gates                         100, ICGx5
+Delay buffers after padding         575 BUFx2
+Register latency with the banks     464.2 to 557.2 ps
+Skew at SS, TT and FF               93.1, 66.4, 49.6 ps
+Clock pins over 60 ps at TT         none
+==================================  ==================
+
+The skew target of 80 ps is not met. The repair after the tree and its
+legalization move the branches after they have been set (runs 019 and 020),
+and the same branches stand at both ends in every corner: leaves below the
+clock gates of lane group 1's pair units 2 and 3 first, and the core status
+counters, the positive ingest and positive banks 0 and 1 last.
+
+8.4 Supply grid
+---------------
+
+The rails on M1 and M2 follow the rows. M5 carries a VDD and a VSS strap of
+0.12 um every 1.8 um, joined to the rails by stacks of one cut a level, M6 a
+pair of 0.288 um every 5.4 um, and M7 a pair of 0.544 um every 2.7 um. M8
+and M9 carry pairs of 1.6 um straps every 5.6 um and form the supply pins.
+The 1.8 um pitch on M5 keeps the rails short where the rows end beside a
+bank. Over each bank, M5 straps every 2.7 um pick up the bank's M4 supply
+bars and meet M6. The single-cut stacks leave one M3 track to each stack's
+pad where three cuts took three. In run 015 every last router marker sat on
+such a pad, and with single cuts run 018 ended with 8 markers and no short.

@@ -31,6 +31,9 @@ Run   Commit        Stage reached                 WNS (ps)     TNS (ns)     Hold
 015   f62e129       GDS and sign-off              -2.3         -0.008       +1.7       0         10     8,922
 016   f62e129       global route, clock steps     +37.0        0            +10.0      0         n/a    10,655
 017   f62e129       global route, banks in trim   +39.7        0            +10.8      0         n/a    10,657
+019   8cf0ba4       global route, gates ICGx5     +34.7        0            +7.6       0         n/a    10,617
+020   8cf0ba4       global route, second trim     +38.7        0            -15.9      0         n/a    10,673
+021   f62e129       hand-off views (run 015)      n/a          n/a          n/a        n/a       n/a    n/a
 ====  ============  ============================  ===========  ===========  =========  ========  =====  ============
 
 Run 010's area is the flow's design area at global routing, with banks.
@@ -71,6 +74,13 @@ steps of commit e2e095b, run 017 with the trim's bank branches and its fix
 after the first attempt. Their figures are the flow's at the end of global
 routing and its repair, and their area the flow's design area there, with
 banks. Neither was routed in detail.
+
+Runs 019 and 020 continue run 015's placed database with the grid of
+commit 468c71d, run 019 with the clock gates of commit 8cf0ba4 and run 020
+with a second clock trim in the global routing stage on run 019's tree,
+which was not kept. Their figures are the flow's at the end of global
+routing, as runs 016 and 017's. Run 021 builds the hand-off views from run
+015's routed database and compares them with it; it builds no database.
 
 Run 009 is the first to reach GDS. Its slack is sign-off's, from extracted
 parasitics, with hold at FF; its DRC count is the router's markers and the
