@@ -565,20 +565,25 @@ parasitics each early branch gets BUFx2 delay buffers ahead of its input
 until it is within half a buffer of the latest. On a first global route,
 each branch far from the median loses or gains delay buffers, and a late
 bank's buffer is fed one stage further up. The following table gives the
-tree's figures at SS on global routes from run 015's placement (run 019).
+tree's figures from run 015's placement, estimated on global routes (run
+019). It has not yet been routed in detail, and run 015's routed tree (with
+ICGx1 gates) had 38 clock pins over 60 ps at TT.
 
-==================================  ==================
+==================================  ===================
 Quantity                            Run 019
-==================================  ==================
+==================================  ===================
 Clock gates                         100, ICGx5
-Delay buffers after padding         575 BUFx2
-Register latency with the banks     464.2 to 557.2 ps
+Delay buffers after the trim        612 BUFx2
+Register latency at SS, with banks  464.2 to 557.2 ps
 Skew at SS, TT and FF               93.1, 66.4, 49.6 ps
 Clock pins over 60 ps at TT         none
-==================================  ==================
+Setup at SS, hold at FF             +34.7 ps, +7.6 ps
+==================================  ===================
 
-The skew target of 80 ps is not met. The repair after the tree and its
-legalization move the branches after they have been set (runs 019 and 020),
+The skew target of 80 ps is not met, and the hold estimate lies below the
+12 ps margin. A fresh route of the tree stage's database, after its repair
+and legalization, reads register latencies of 423.7 to 525.6 ps at SS,
+where the trim had left 447.4 to 514.5 ps on its own route (run 019),
 and the same branches stand at both ends in every corner: leaves below the
 clock gates of lane group 1's pair units 2 and 3 first, and the core status
 counters, the positive ingest and positive banks 0 and 1 last.

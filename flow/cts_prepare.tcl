@@ -43,16 +43,22 @@ puts "cts_prepare: [llength $bank_clock_pins] bank clock pins taken off clk"
 # Synthesis maps every clock gate to ICGx1, which then drives the root of its
 # own subtree. Its delay follows that wire closely, so gated branches spread
 # apart once routed (run 017's latest branch had 77 ps in the gate alone).
-# ICGx5 before the tree took the latest branch from 518.6 to 470.9 ps at SS
-# and the delay padding that the other branches need with it.
-set gate_cell ICGx5_ASAP7_75t_L
+# ICGx5 before the tree took the latest branch from 517.6 to 469.4 ps at SS
+# (run 019), and the delay padding that the other branches need with it.
+set gates 0
 set gates_sized 0
 foreach inst [$block getInsts] {
-  if {![string match ICGx1_* [[$inst getMaster] getName]]} continue
-  replace_cell [get_cells [$inst getName]] $gate_cell
+  set master_name [[$inst getMaster] getName]
+  if {![string match ICG* $master_name]} continue
+  incr gates
+  if {![regexp {^ICGx1_(ASAP7_75t_\w+)$} $master_name -> flavour]} continue
+  replace_cell [get_cells [$inst getName]] ICGx5_$flavour
   incr gates_sized
 }
-puts "cts_prepare: $gates_sized clock gates sized to $gate_cell"
+if {$gates_sized == 0 || $gates_sized != $gates} {
+  error "cts_prepare: $gates_sized of $gates clock gates sized to ICGx5"
+}
+puts "cts_prepare: $gates_sized clock gates sized to ICGx5"
 
 # --------------------------------------------------------------------------
 # Root at the strip centre

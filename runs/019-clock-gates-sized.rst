@@ -67,7 +67,11 @@ overflow                            0               0
 ==================================  ==============  ==============
 
 The insertion delay falls by about 45 ps at SS and 16% fewer delay buffers
-are needed, but the skew on global routes is almost unchanged. Its ends
+are needed (612 remain after the trim), but the skew on global routes is
+almost unchanged. The 4.5 ps at SS is within what runs 016 and 017 read
+from the same placement with ICGx1 (81.0 and 97.6 ps), and the two runs
+differ in thread count and grid as well, so no skew gain is claimed. Hold
+fell to +7.6 ps, under the 12 ps margin, and was not looked into. Its ends
 are the same in every corner. The earliest registers are in the pair units
 2 and 3 of lane group 1 (leaves below their gates' subtrees, 464 ps), and
 the latest are the core status counters, the positive ingest and the
