@@ -96,3 +96,41 @@ S3     Track slots could be overwritten       serious   A first word that finds 
 S4     A short event could take the next      serious   The sequencer starts an event no sooner   bench ``config``: two short events
        event's configuration.                           than 12 cycles after the previous one.    with a write between first reads
 =====  =====================================  ========  ========================================  ==================================
+
+4 Clock tree and supply grid changes
+====================================
+
+The clock gates' sizing (ICGx5) and the single-cut stacks under the M5
+straps, with the specification's sections 8.3 and 8.4, were read against the
+requirements and the specification by a reviewer who had no part in them.
+The reading covered the two flow changes, the new sections, runs 015 to 020
+and the scripts that match clock gates. No flow was run for it. The
+following table lists the findings and their cover.
+
+=====  =====================================  ========  ========================================  ==================================
+ID     Finding and evidence                   Severity  Outcome                                   Cover
+=====  =====================================  ========  ========================================  ==================================
+C1     The grid change and section 8.4        serious   Run 018's record written, with the        run 018 record and run table row
+       rested on run 018, which had no                  router's figures and its sign-off
+       record.                                          results.
+C2     No IR figure measured the drop on      serious   Run 018's sign-off IR analysis on the     run 018, sign-off's ir check
+       the single-cut grid. The own placed              routed single-cut grid gives the rail
+       analysis read VSS 1.91 to 2.33%.                 figures.
+C3     Hold at global routing fell to         serious   Stated in section 8.3 and run 019. The    open until a routed build with
+       +7.6 ps with the gates sized, under              sizing has not been routed in detail.     ICGx5, ``make signoff``
+       the 12 ps margin.
+C4     The skew gain quoted for the sizing    minor     Run 019 claims no skew gain, only         run 019 record
+       is within run-to-run noise.                      insertion delay and padding.
+C5     The latest-branch figures differed     minor     The flow comment quotes run 019's         none needed
+       between comment, message and record.             table.
+C6     The sizing could size no gate and      minor     It keeps the gate's flavour and stops     run on placed and on sized
+       pass silently.                                   when it sizes none or not all.            databases (100 and 0 of 100)
+C7     Structure, equivalence and gate        minor     Open until the next full run.             ``make signoff``
+       simulation have not run with ICGx5.
+C8     Section 8.3's table went past its      minor     Labelled as global-route estimates,       none needed
+       evidence.                                        buffer count after the trim, hold added.
+C9     The pending list would be wrong        minor     Rewritten from run 018's sign-off.        sign-off's pending check
+       after the next run.
+C10    The integration notes' latencies are   minor     Labelled run 015, the hand-off            ``make clock-skew`` on the
+       from the ICGx1 tree.                             database, until a routed ICGx5 build.     next routed build
+=====  =====================================  ========  ========================================  ==================================

@@ -31,6 +31,7 @@ Run   Commit        Stage reached                 WNS (ps)     TNS (ns)     Hold
 015   f62e129       GDS and sign-off              -2.3         -0.008       +1.7       0         10     8,922
 016   f62e129       global route, clock steps     +37.0        0            +10.0      0         n/a    10,655
 017   f62e129       global route, banks in trim   +39.7        0            +10.8      0         n/a    10,657
+018   468c71d       GDS and sign-off              +30.4        0            -0.35      0         6      8,618
 019   8cf0ba4       global route, gates ICGx5     +34.7        0            +7.6       0         n/a    10,617
 020   8cf0ba4       global route, second trim     +38.7        0            -15.9      0         n/a    10,673
 021   f62e129       hand-off views (run 015)      n/a          n/a          n/a        n/a       n/a    n/a
@@ -74,6 +75,11 @@ steps of commit e2e095b, run 017 with the trim's bank branches and its fix
 after the first attempt. Their figures are the flow's at the end of global
 routing and its repair, and their area the flow's design area there, with
 banks. Neither was routed in detail.
+
+Run 018 continues run 017's clock-tree database with the grid of commit
+468c71d rebuilt on it, through ``make signoff`` on 11 threads from global
+routing on. Its figures are sign-off's, as run 015's; the DRC count is
+sign-off's router check.
 
 Runs 019 and 020 continue run 015's placed database with the grid of
 commit 468c71d, run 019 with the clock gates of commit 8cf0ba4 and run 020

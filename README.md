@@ -8,75 +8,71 @@ sends one 64-bit photon word for each accepted pair. It is hardened flat in
 ASAP7 at a 943 ps core clock, with N = 3 negative lanes: 12 pair units and
 7 track banks of 128 x 64 bits.
 
-![Routed layout, run 015](doc/images/bowhead_pcr_routed.png)
+![Placed units, runs 015 and 018](doc/images/bowhead_pcr_place.png)
 
-The picture shows signal layers M2 to M7 of the routed strip of run 015
-(313.2 x 62.64 um). From west to east: the register file, lane groups 0 and
-1 below their negative banks, the centre with a pair of positive banks at
-each end and the sequencer, cluster buffer, compare units and accept loop
-between them, lane group 2 and the photon output. It is made by
-`make image-routed`; `make image` draws the placed units in colour.
+The picture shows the placed strip (313.2 x 62.64 um) by unit, as
+`make image` draws it from the placement that runs 015 and 018 share. From
+west to east: the register file (red), lane groups 0 and 1 (blue, cyan)
+below their negative banks (orange), the centre (green) with a pair of
+positive banks at each end and the sequencer, cluster buffer, compare units
+and accept loop between them, lane group 2 (blue) and the photon output
+(magenta). `make image-routed` draws the routed layers from the GDS
+(`doc/images/bowhead_pcr_routed.png`, run 018).
 
 ## Status
 
-The design is not signed off. Run 015 ran `make signoff NUM_CORES=14` as
-one command on a clean clone of commit f62e129, from synthesis through
-GDS, the whole `signoff run` and the own checks, in 4 hours 57 minutes.
-Sign-off ends in SIGNOFF FAIL: 22 checks pass, among them bench, coverage,
-mutants, gate-level simulation, equivalence, crossings, DRC, IR drop and
-the constraints. Hold now meets at every corner in both modes (+1.7 ps at
-worst) and no signal pin is over its slew limit. Setup misses by 2.3 ps at
-SS on 6 endpoints, 38 clock pins are over 60 ps of slew at TT (worst
-85.9 ps), and detailed routing left 10 markers on M3 against supply shapes,
-one of them a short to VDD, which LVS reports as well. The own skew check
-reads 107.0 ps at SS against 80 ps. The figures below come from run 015
-(flow of commit f62e129, RTL of commit 32be869); the pending list is this
-commit's. See `runs/015-make-signoff-end-to-end.rst`.
+The design is not signed off, and release 1.0 has not been made. The latest
+sign-off figures come from run 018: run 015's placement (flow of commit
+f62e129), the clock tree of commits e2e095b and 6c29400 (run 017), and the
+grid and everything from global routing on as at commit 468c71d, through
+`signoff run` and the own checks on 11 threads. It is not a `make signoff`
+from a clean checkout. Sign-off ends in SIGNOFF FAIL with 24 checks passing:
+setup meets with +30.4 ps, every clock pin is under 60 ps of slew, LVS and
+the kit deck are clean, and IR drop is 0.65% and 0.46%. What remains is one
+scan input that misses hold at FF by 0.35 ps, 6 router markers (two M3
+spacings to supply stacks and one register file wire end on M2), and the
+core clock skew of 108.0 ps at SS (70.8 ps at FF) against 80 ps. See
+`runs/018-single-cut-stacks-routed.rst`.
 
-Run 015 tried a hold margin of 20 ps and a slew margin of 35% against run
-014's routed misses. They bought hold and signal slew, but the clock
-tree's hold repair did not converge at 20 ps and setup lost 17 ps at global
-routing, so the hold margin is 12 ps again from commit e2e095b.
+`signoff/pending` lists each open item with its figure:
 
-The clock-pin slew and the skew come from the clock tree, and global
-routing's parasitics show them as the routed database does. Two steps at
-the end of the clock tree answer them (commit e2e095b and the trim's fix
-after it): leaf nets whose registers lie on both sides of a bank are split
-(`flow/cts_leaf_split.tcl`), and the branches are measured on a first global
-route and moved towards the median (`flow/grt_clock_trim.tcl`). From run
-015's placement, runs 016 and 017 left no clock pin over 60 ps at global
-routing (run 015: 47) and skew at SS with the banks of 81.0 and 97.6 ps
-(run 015: 109.0). They have not been routed in detail; see
-`runs/016-clock-leaves-and-branches-on-global-routes.rst` and
-`runs/017-banks-in-the-branch-trim.rst`. A whole `make signoff` with them
-comes next.
+```
+bowhead_pcr:slack:hold/func/FF               -0.35 ps on 1 of 18,493 endpoints, scan_in[2] ...
+bowhead_pcr:slack:hold/shift/FF              -0.35 ps, the same scan_in[2] path as in func (run 018)
+bowhead_pcr:routing:rules/Metal_Spacing/M3   2 signal wires too close to VSS shapes of the supply via stacks ...
+bowhead_pcr:routing:rules/Lef58SpacingEndOfLine/M2  a wire end of the register file ...
+bowhead_pcr:routing:rules/Lef58EolKeepOut/M2 the same register file wire end ...
+clock_skew                                   108.0 ps at SS and 70.8 ps at FF against 80 ps (run 018) ...
+```
 
-A new router session on this block goes over the whole block and adds
-markers of its own (runs 013 and 014), so the markers ECO
-(`MARKERS_ECO=1`) and the routed repair (`ROUTED_REPAIR=1`) are left out by
-default since commit a614acf. Earlier runs are in `runs/`: run 009 was the
-first sign-off, runs 010 to 014 took the flow through the crowding in front
-of the banks.
+The skew is the open item with the longest history (107.0 ps in run 015,
+108.0 ps in run 018). The trim on a first global route sets the branches,
+but the repairs after it move them again (runs 019 and 020), so the routed
+skew stays where it was. The clock gates are ICGx5 from commit 8cf0ba4,
+which lowers the insertion delay by about 45 ps at SS on global routes
+(run 019); that tree has not been routed in detail yet.
 
-The following table compares the targets with the measured results.
+The following table compares the targets with the measured results. Coverage
+and mutants passed again in run 018; their percentages are run 015's, on the
+same RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Event interval | 88 cycles at most (I at N = 3) | 88 | run 015, bench workload |
-| Latency | 104 cycles at most (I + 16 at N = 3) | 103 | run 015, bench workload |
-| Setup, SS, func and shift | met | -2.3 ps in func on 6 of 18,497 endpoints, +4,523 ps in shift | run 015 |
-| Hold, FF, func and shift | met | +9.4 ps in func, +1.7 ps in shift | run 015 |
-| Core clock skew | 80 ps or less | 107.0 ps at SS, 69.4 ps at FF | run 015, `make clock-skew` |
-| Clock-pin slew | 60 ps at TT | 85.9 ps on 38 of 8,931 pins | run 015 |
-| Signal slew | 320 ps | none over; worst 269.6 ps at SS | run 015 |
-| SLVT share | 28% at most | 2.21% | run 015, `make vt-share` |
-| Static IR drop | 3% per rail | 0.65% (VDD), 0.46% (VSS) | run 015 |
-| Port budgets | 330, 380, 470, 850 ps | in the SDC, passed by the sdc check; port registers within 16 ps of the mean at SS | run 015 |
-| Routing, DRC, LVS | clean | 10 router markers on M3, one a short to VDD; kit deck clean | run 015 |
-| Scan chains | 8, balanced | 8 chains of 1,116 flops, shift passes | run 015, `make scan-shift` |
-| Control outputs after reset | known | known after both resets | run 015, `make x-after-reset` |
-| Floorplan rules | as the specification's section 8 | all met | run 015, `make check-floorplan` |
-| Outline | 313.2 x 62.64 um, fixed (die area 19,618 to 19,620 um2) | 313.2 x 62.64 um, 19,618.8 um2 | run 015 |
+| Event interval | 88 cycles at most (I at N = 3) | 88 | run 018, bench workload |
+| Latency | 104 cycles at most (I + 16 at N = 3) | 103 | run 018, bench workload |
+| Setup, SS, func and shift | met | met, +30.4 ps at worst | run 018 |
+| Hold, FF, func and shift | met | -0.35 ps on one scan input in both modes, all else met | run 018 |
+| Core clock skew | 80 ps or less | 108.0 ps at SS, 70.8 ps at FF | run 018, `make clock-skew` |
+| Clock-pin slew | 60 ps at TT | none over | run 018 |
+| Signal slew | 320 ps | none over | run 018 |
+| SLVT share | 28% at most | 2.64% | run 018, `make vt-share` |
+| Static IR drop | 3% per rail | 0.65% (VDD), 0.46% (VSS) | run 018 |
+| Port budgets | 330, 380, 470, 850 ps | in the SDC, passed by the sdc check; port registers within 31 ps of the mean at SS | run 018 |
+| Routing, DRC, LVS | clean | 6 router markers (M3 spacing to supply stacks, one M2 wire end), no short; LVS and kit deck clean | run 018 |
+| Scan chains | 8, balanced | 8 chains of 1,116 flops, shift passes | run 018, `make scan-shift` |
+| Control outputs after reset | known | known after both resets | run 018, `make x-after-reset` |
+| Floorplan rules | as the specification's section 8 | all met | run 018, `make check-floorplan` |
+| Outline | 313.2 x 62.64 um, fixed (die area 19,618 to 19,620 um2) | 313.2 x 62.64 um, 19,618.8 um2 | run 018 |
 | Cells | about 50,000 | 51,185 at synthesis, 64,679 placed | run 015 |
 | Line and branch coverage | 90% | 100% and 100% | run 015 |
 | Mutants caught | 85% and 70% | 100% (30 of 30) and 85.0% (17 of 20) | run 015 |
@@ -134,7 +130,9 @@ ran it as one command on 14 threads in 4 hours 57 minutes: synthesis and floorpl
 routing 2 hours 14 minutes, fill, the final stage and GDS 9 minutes,
 the sign-off run 42 minutes and the own checks 14 minutes. The clock-tree
 steps added since (runs 016 and 017) route the block globally once more
-inside the clock-tree stage.
+inside the clock-tree stage. Run 018 took 19 minutes for global routing and
+2 hours 26 minutes for detailed routing on 11 threads, 41 minutes for the
+sign-off run and 14 for the own checks.
 
 The stages are `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`
 and `final`, then `gds`. Each keeps its database under `build/flow`.
