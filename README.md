@@ -117,6 +117,7 @@ end of the log is printed when a step fails. At commit 46bce82 it took
 Most of that is the placer's two timing-driven repair passes, which run on
 one thread, so more cores shorten CI little, and the 20 minutes that the
 requirements aim at are not reached. On one core it takes about 53 minutes.
+At commit f807d31 it took 27 minutes on 8 cores with nothing else running.
 
 `make signoff` rebuilds the level from a clean checkout to GDS and runs
 `signoff run signoff/bowhead_pcr.toml` and the own checks: the scan shift
