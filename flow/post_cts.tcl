@@ -20,10 +20,11 @@ source $flow_dir/grt_clock_trim.tcl
 # --------------------------------------------------------------------------
 
 # Port budgets count from the mean clock arrival, which exists only now, so
-# the mode file is read again with the tree marked as built. The flow has
-# dropped SDC_FILE by this step, hence the project's own variable.
+# the constraints are read again with the tree marked as built. The flow has
+# dropped SDC_FILE by this step, hence the path by the script's folder;
+# flow.sdc reads the mode file and adds the flow's own settings.
 set ::clock_tree_built 1
-source $::env(BOWHEAD_SDC)
+source $flow_dir/flow.sdc
 
 estimate_parasitics -placement
 repair_timing_helper
