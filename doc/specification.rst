@@ -504,6 +504,7 @@ Hold margin                    12 ps               ``HOLD_SLACK_MARGIN``
 Slew margin                    35% of 320 ps       ``SLEW_MARGIN``
 Capacitance margin             10%                 ``CAP_MARGIN``
 Fanout bound for repair        20                  flow SDC only
+Extra hold margin at inputs    10 ps               flow SDC only
 Clock sink cluster             10 sinks, 20 um     ``CTS_CLUSTER_SIZE``,
                                                    ``CTS_CLUSTER_DIAMETER``
 =============================  ==================  ==========================
@@ -523,6 +524,15 @@ converge (it ended at -32.4 ps with 8.5% more cell area) and the setup
 estimate after global routing fell from +23.6 to +6.2 ps. The margin is
 therefore 12 ps again. Runs 016 and 017 read +10.0 and +10.8 ps of hold at
 global routing with it, and have not been routed.
+
+The input ports' hold paths get 10 ps more. Their budgets count from one
+reference register's clock arrival, and the capturing registers' arrivals
+move against it once the clock nets are routed: in run 018 the path from
+``scan_in[2]`` lost 12.2 ps from global to detailed routing and missed by
+0.35 ps at FF. The flow's constraint file lowers the minimum input delay of
+the track, cluster, test and register port inputs by 10 ps, from the clock
+tree on; sign-off and the hand-off views read the mode files, whose minimum
+input delay is 0.
 
 The slew margin makes repair aim at 208 ps on the 320 ps limit. In run 014,
 at 20% (256 ps), the routed slew reached 363.6 ps on an 87 um net driven by
