@@ -35,6 +35,8 @@ Run   Commit        Stage reached                 WNS (ps)     TNS (ns)     Hold
 019   8cf0ba4       global route, gates ICGx5     +34.7        0            +7.6       0         n/a    10,617
 020   8cf0ba4       global route, second trim     +38.7        0            -15.9      0         n/a    10,673
 021   f62e129       hand-off views (run 015)      n/a          n/a          n/a        n/a       n/a    n/a
+023   db44228       global route, clock held      +25.5        0            +10.7      0         n/a    10,639
+024   db44228       global route, clock M5-M7     +5.0         0            -119.4     0         n/a    10,692
 ====  ============  ============================  ===========  ===========  =========  ========  =====  ============
 
 Run 010's area is the flow's design area at global routing, with banks.
@@ -87,6 +89,13 @@ with a second clock trim in the global routing stage on run 019's tree,
 which was not kept. Their figures are the flow's at the end of global
 routing, as runs 016 and 017's. Run 021 builds the hand-off views from run
 015's routed database and compares them with it; it builds no database.
+
+Runs 023 and 024 continue run 019's placed database with the tree stage
+and global routing of commit db44228 and a change on top that was not kept:
+run 023 holds the clock-tree cells in place through the later
+legalization, and run 024 also routes the clock nets on M5 to M7 alone.
+Each record gives its change in full. Their figures are the flow's at the
+end of global routing, as run 019's.
 
 Run 009 is the first to reach GDS. Its slack is sign-off's, from extracted
 parasitics, with hold at FF; its DRC count is the router's markers and the
