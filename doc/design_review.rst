@@ -22,15 +22,14 @@ N = 3, within the plan's range, and each case was worked again at that size:
 the fixes are stated for general N, and the bench runs use N = 3's interval,
 cluster lead and slot count.
 
-Two findings are covered by flow runs, and run 015 (``make signoff`` from a
-clean checkout) gives their state. R7 stays open, since no run has yet met
-the skew target on the routed database. In run 015 the trunk ends at a root
-buffer 0.4 um from the middle of the strip, and the routed core skew is
-107.0 ps at SS and 69.4 ps at FF against the 80 ps target, so the finding
-stands in the project's list of misses. The stage of R8 still holds the
-worst setup path of run 015 at SS, from the cluster match's fraction register
-into a compare unit's ET bound. It misses by 2.3 ps on 6 of 18,497 endpoints
-and is listed as well.
+Two findings are covered by flow runs, and the release run, run 022
+(``make signoff`` from a clean checkout of commit db44228), gives their
+state. R7 is closed: the trunk ends at a root buffer 0.6 um from the middle
+of the strip, and the routed core skew is 67.7 ps at SS and 53.1 ps at FF
+against the 80 ps target (run 015: 107.0 and 69.4 ps). The stage of R8
+meets: the worst setup path at SS (+34.3 ps) runs from the cluster match's
+cycle flag into the accept loop's result word, and the compare units' ET
+bounds, run 015's worst at -2.3 ps, are no longer the worst.
 
 2 Findings on the plan
 ======================

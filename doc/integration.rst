@@ -23,10 +23,10 @@ edge. The block's signal wires and its supply grid take the layers from M1
 to M9 over its whole area, so chip nets must be routed around the block and
 not over it.
 
-The figures in these notes come from run 015, the build of commit f62e129
-(RTL of commit 32be869) from a clean checkout through sign-off, unless
-another run is named. Run 015 did not sign off, and its open misses are
-listed with the project's runs.
+The figures in these notes come from run 022, the release run of release
+1.0: the build of commit db44228 (RTL of commit 32be869) from a clean
+checkout through sign-off, unless another run is named. Run 022 did not
+sign off, and its three open misses are listed in the release notes.
 
 2 Signal pins
 =============
@@ -133,34 +133,36 @@ off with this allowance. In scan shift both clocks come from the tester at
 -------------------
 
 The block's tree for ``clk`` runs from the pin on a trunk to a root buffer at
-the middle of the strip, 0.4 um from it in run 015, and from there on a
+the middle of the strip, 0.6 um from it in run 022, and from there on a
 balanced tree to the registers and the banks' clock pins. ``axi_clk`` clocks
 only the register file beside its pin, through a chain of delay buffers that
 brings its mean arrival close to that of ``clk``.
 
 The following table gives the latency in ps from each clock pin to the
-registers' clock pins, read on run 015's routed database at each corner with
+registers' clock pins, read on run 022's routed database at each corner with
 ``scripts/clock_skew.tcl``, the script of ``make clock-skew``. A latency is
 the mean of the early and the late arrival, so it carries no OCV derate. The
-``axi_clk`` maximum leaves out ``scan_lockup_0_0``, a scan lockup latch that
-opens on the falling edge, which the script counts in at 601.3 ps at SS,
-411.1 ps at TT and 309.8 ps at FF.
+``axi_clk`` figures leave out ``scan_lockup_0_0``, a scan lockup latch that
+opens on the falling edge, which the script counts in at 541.3 ps at SS,
+370.0 ps at TT and 278.7 ps at FF.
 
 ======  =======  =======  =======  =======  =======  =======  ===============
 Corner  clk      clk      clk      axi_clk  axi_clk  axi_clk  clk at banks
         min      mean     max      min      mean     max      min to max
 ======  =======  =======  =======  =======  =======  =======  ===============
-SS      463.3    513.0    570.3    512.7    515.5    517.5    544.3 to 553.9
-TT      349.2    387.3    431.3    378.5    380.7    382.9    408.7 to 416.2
-FF      286.8    317.8    356.2    298.2    300.3    302.6    332.7 to 339.6
+SS      509.4    526.9    574.3    462.7    464.8    467.1    506.6 to 532.0
+TT      388.5    405.3    445.2    341.7    343.6    345.8    391.6 to 409.0
+FF      320.8    337.1    374.0    269.3    271.2    273.4    326.5 to 339.9
 ======  =======  =======  =======  =======  =======  =======  ===============
 
-The mean ``axi_clk`` arrival is 2.5 ps after the mean ``clk`` arrival at SS,
-6.6 ps before it at TT and 17.5 ps before it at FF. These differences lie
-inside the block and are covered by its own timing, so the 20 ps allowance of
-section 3.1 applies at the pins alone. The core clock skew is 107.0 ps at SS
-and 82.1 ps at TT, over the specification's 80 ps, and 69.4 ps at FF. It is
-an open miss of run 015.
+The mean ``axi_clk`` arrival is 62.1 ps before the mean ``clk`` arrival at
+SS, 61.7 ps before it at TT and 65.9 ps before it at FF. The tree stage
+matches the two means on placement parasitics, and the ``clk`` tree's
+branch trim and its routed wires then made it later (run 022). These
+differences lie inside the block and are covered by its own timing, so the
+20 ps allowance of section 3.1 applies at the pins alone. The core clock
+skew is 67.7 ps at SS, 56.7 ps at TT and 53.1 ps at FF, within the
+specification's 80 ps.
 
 The chip's tree should reach each clock pin earlier than the registers of
 the neighbouring blocks by the block's mean insertion delay at each corner,
@@ -207,19 +209,19 @@ with a BUFx4 and every other input with a BUFx2, and load every output with
 
 The following table gives how far the first registers behind each port
 group sit from the mean arrival of their clock, as ``scripts/clock_skew.tcl``
-read them on run 015's database. A positive figure is a later clock.
+read them on run 022's database. A positive figure is a later clock.
 
 ===========  ==========  ================  ================  ================
 Ports        Registers   SS (ps)           TT (ps)           FF (ps)
 ===========  ==========  ================  ================  ================
-track_*      132         -9.3 to +15.7     -6.1 to +10.8     -5.0 to +8.0
-cluster_*    40          -5.7 to +15.6     -4.2 to +10.4     -4.0 to +7.6
-photon_*     66          -4.3 to +12.5     -3.0 to +10.0     -2.9 to +8.1
-s_axi_*      39          -2.5 to +2.0      -1.9 to +2.2      -1.7 to +2.3
+track_*      132         -16.1 to +12.3    -11.9 to +9.1     -10.4 to +6.6
+cluster_*    40          -10.7 to +5.1     -7.8 to +3.5      -6.9 to +1.7
+photon_*     66          -14.8 to -0.4     -9.6 to +0.9      -7.1 to +1.1
+s_axi_*      39          -2.0 to +1.9      -1.4 to +2.1      -1.2 to +2.2
 ===========  ==========  ================  ================  ================
 
 Sign-off's own check of the port registers passed at every corner, with the
-worst ``clk`` port register 39.6 ps from the mean at SS against 47.2 ps.
+worst ``clk`` port register 16.1 ps from the mean at SS against 47.2 ps.
 
 4.3 Slack left for flat timing
 ------------------------------
@@ -234,26 +236,25 @@ with 5% OCV.
 =============  ============  ===========
 Mode, corner   Setup (ps)    Hold (ps)
 =============  ============  ===========
-func, SS       -2.3          +38.4
-func, TT       +121.2        +21.1
-func, FF       +142.5        +9.4
-shift, SS      +4,523        +18.3
-shift, TT      +4,697        +6.7
-shift, FF      +4,789        +1.7
+func, SS       +34.3         +26.9
+func, TT       +143.4        +14.7
+func, FF       +154.5        +5.7
+shift, SS      +4,404        +26.9
+shift, TT      +4,630        +14.7
+shift, FF      +4,748        +5.7
 =============  ============  ===========
 
 At TT and FF the worst setup path in functional mode ends at ``scan_out[7]``,
-whose budget is 30% of the ``clk`` period. The worst hold path in functional
-mode at FF is an internal scan path, from negative bank 1's read register to
-a counter's scan input. In scan shift it runs from the ``axi_rst_n`` pin to a
-register of the register file, so the tester's reset must not change before
-the mean ``axi_clk`` arrival. The photon outputs keep +38.8 ps of hold at FF
-against their minimum output delay. The setup miss at SS is an open item of
-run 015, inside the block.
+whose budget is 30% of the ``clk`` period. The worst hold path at FF is the
+same in both modes, from lane group 1's held positive track to a register
+of its pair unit 3, inside the block. The photon outputs keep +28.5 ps of
+hold at FF against their minimum output delay.
 
-Run 015 was built with a hold margin of 20 ps. The flow now repairs hold with
-a margin of 12 ps (specification, section 8.2), so a later build can leave
-less hold slack than this table shows.
+The chip's flat timing of six copies was seen elsewhere to read hold inside
+a block a few ps worse than the block alone. The block keeps +5.7 ps at FF;
+a flat analysis of the chip should confirm that this is enough. The flow
+repairs hold with a margin of 12 ps, and 10 ps more on the input ports
+(specification, section 8.2).
 
 5 Resets and input contract
 ===========================
@@ -324,15 +325,15 @@ The drops of the block and of the chip's grid, bumps and package add up, so
 the 3% limit per rail is shared between the levels. The block's own static
 drop, with ideal supplies at the feed points, is the following share.
 
-======  ==========  =========================  ===============
-Rail    Drop        Worst at                   Left of the 3%
-======  ==========  =========================  ===============
-VDD     0.65%       positive bank 0, 4.09 mV   2.35%
-VSS     0.46%       positive bank 3, 2.88 mV   2.54%
-======  ==========  =========================  ===============
+======  ==========  ========================================  ===============
+Rail    Drop        Worst at                                  Left of the 3%
+======  ==========  ========================================  ===============
+VDD     0.65%       positive bank 0, 4.10 mV                  2.35%
+VSS     0.46%       positive bank 3's clock buffer, 2.93 mV   2.54%
+======  ==========  ========================================  ===============
 
 The analysis ran at SS (0.63 V) in functional mode on the activity of the
-testbench's sustained workload, for 41.3 mW in all, with each track bank at
+testbench's sustained workload, for 41.2 mW in all, with each track bank at
 the specification's budget of 3 mW. These figures are estimates
 (section 7).
 
@@ -345,7 +346,7 @@ Liberty view is typical only. The following rest on it and are estimates:
 - the timing of every path to and from a bank at SS and FF, which takes the
   typical view with a derate of 10% in place of 5%;
 - the banks' clock-pin latencies in section 3.2;
-- the power of 41.3 mW and the IR drop of section 6.3, in which each bank
+- the power of 41.2 mW and the IR drop of section 6.3, in which each bank
   counts at its 3 mW budget and the view's own power tables are left out;
 - the bank arcs in the block's Liberty views at every corner.
 
@@ -361,4 +362,5 @@ driving cells nor the flow's settings, and name each budget's reference
 register. Each timing model is written from the functional SDC with only its
 own corner loaded. It carries no OCV derate and one clock-to-output for each
 output transition, from the late analysis, so a top level that times with it
-must allow for the differences that ``make views-compare`` reports (run 021).
+must allow for the differences that ``make views-compare`` reports (run 022
+for the release's views, run 021 for their causes).

@@ -575,28 +575,29 @@ parasitics each early branch gets BUFx2 delay buffers ahead of its input
 until it is within half a buffer of the latest. On a first global route,
 each branch far from the median loses or gains delay buffers, and a late
 bank's buffer is fed one stage further up. The following table gives the
-tree's figures from run 015's placement, estimated on global routes (run
-019). It has not yet been routed in detail, and run 015's routed tree (with
-ICGx1 gates) had 38 clock pins over 60 ps at TT.
+tree's figures in the release run (run 022), on the global routing stage's
+routes (``scripts/clock_leaves.tcl``) and on the routed and extracted
+database (``make clock-skew``).
 
-==================================  ===================
-Quantity                            Run 019
-==================================  ===================
-Clock gates                         100, ICGx5
-Delay buffers after the trim        612 BUFx2
-Register latency at SS, with banks  464.2 to 557.2 ps
-Skew at SS, TT and FF               93.1, 66.4, 49.6 ps
-Clock pins over 60 ps at TT         none
-Setup at SS, hold at FF             +34.7 ps, +7.6 ps
-==================================  ===================
+==================================  ===================  ===================
+Quantity                            Global routes        Routed
+==================================  ===================  ===================
+Clock gates                         100, ICGx5           100, ICGx5
+Delay buffers                       728 BUFx2            728 BUFx2
+Register latency at SS, with banks  531.4 to 609.0 ps    506.6 to 574.3 ps
+Skew at SS                          77.6 ps              67.7 ps
+Skew at FF                          58.7 ps              53.1 ps
+Clock pins over 60 ps at TT         not read             none, 52.9 ps
+==================================  ===================  ===================
 
-The skew target of 80 ps is not met, and the hold estimate lies below the
-12 ps margin. A fresh route of the tree stage's database, after its repair
-and legalization, reads register latencies of 423.7 to 525.6 ps at SS,
-where the trim had left 447.4 to 514.5 ps on its own route (run 019),
-and the same branches stand at both ends in every corner: leaves below the
-clock gates of lane group 1's pair units 2 and 3 first, and the core status
-counters, the positive ingest and positive banks 0 and 1 last.
+The skew target of 80 ps is met at both corners on the routed database.
+The latest branches on the global routes are the leaves below the clock
+gates of lane group 1's pair units 2 and 3; the same branches were the
+earliest in runs 019 and 023 from run 015's placement, so these branches
+move most from one route to the next. Holding the tree's cells in place
+through the later legalization (run 023) and routing the clock nets on
+M5 to M7 alone (run 024) both made the skew worse on global routes and
+were not kept.
 
 8.4 Supply grid
 ---------------
@@ -610,3 +611,6 @@ bank. Over each bank, M5 straps every 2.7 um pick up the bank's M4 supply
 bars and meet M6. The single-cut stacks leave one M3 track to each stack's
 pad where three cuts took three. In run 015 every last router marker sat on
 such a pad, and with single cuts run 018 ended with 8 markers and no short.
+In run 022, with the single cuts in place from the floorplan on, detailed
+routing ended with one marker, a short between two signal nets on M2, and
+no marker at a supply stack.

@@ -35,6 +35,7 @@ Run   Commit        Stage reached                 WNS (ps)     TNS (ns)     Hold
 019   8cf0ba4       global route, gates ICGx5     +34.7        0            +7.6       0         n/a    10,617
 020   8cf0ba4       global route, second trim     +38.7        0            -15.9      0         n/a    10,673
 021   f62e129       hand-off views (run 015)      n/a          n/a          n/a        n/a       n/a    n/a
+022   db44228       GDS and sign-off, release     +34.3        0            +5.7       0         2      8,613
 023   db44228       global route, clock held      +25.5        0            +10.7      0         n/a    10,639
 024   db44228       global route, clock M5-M7     +5.0         0            -119.4     0         n/a    10,692
 ====  ============  ============================  ===========  ===========  =========  ========  =====  ============
@@ -89,6 +90,11 @@ with a second clock trim in the global routing stage on run 019's tree,
 which was not kept. Their figures are the flow's at the end of global
 routing, as runs 016 and 017's. Run 021 builds the hand-off views from run
 015's routed database and compares them with it; it builds no database.
+
+Run 022 is the release run of release 1.0: ``make signoff NUM_CORES=12``
+as one command on a clean clone of commit db44228, from synthesis to the
+own checks. Its figures are sign-off's, as run 015's; the DRC count is
+sign-off's router check (one of the two markers is a short).
 
 Runs 023 and 024 continue run 019's placed database with the tree stage
 and global routing of commit db44228 and a change on top that was not kept:

@@ -1,0 +1,152 @@
+.. ==========================================================================
+.. release_notes.rst : release notes of bowhead_pcr
+.. ==========================================================================
+
+=============================
+bowhead_pcr release notes
+=============================
+
+1 Release 1.0
+=============
+
+Release 1.0 is commit db44228. Its RTL is the frozen RTL of commit 32be869.
+Its release run, run 022, is ``make signoff`` as one command on a clean
+clone of commit db44228 with ``NUM_CORES=12``, from synthesis through GDS,
+the sign-off run and the own checks, in 3 hours 46 minutes. Every figure in
+these notes comes from run 022 unless another run is named.
+
+**The block is not signed off.** The sign-off run ends in SIGNOFF FAIL with
+23 checks passing, on the three misses of section 4. Every own check passes.
+``signoff run signoff/bowhead_pcr.toml --release`` was not run, since the
+level does not sign off.
+
+2 Contents
+==========
+
+The release is the repository at commit db44228:
+
+- the RTL of the block, one module per file (``rtl/``), the reference model
+  and the generator of the reciprocal table (``model/``), the bank's
+  simulation model (``macros/``) and the self-checking testbench (``tb/``);
+- the constraints of the functional and the scan shift modes
+  (``constraints/``);
+- the flow's settings and hooks by stage (``flow/``) for
+  OpenROAD-flow-scripts with the ASAP7 platform, and the own checks and
+  reports (``scripts/``);
+- the sign-off configuration, the locked limits and the open items
+  (``signoff/``);
+- the specification, the interface, the integration notes, the design
+  review and these notes (``doc/``), and the run records (``runs/``).
+
+The hand-off views are built from the routed database and are not part of
+the repository: ``make signoff`` (or the stages up to ``make final`` and
+``make gds``) and then ``make views`` write them into ``build/views``:
+
+- ``bowhead_pcr.gds``, the block's GDS. The track banks are the kit's fake
+  macros, which have no layout, and stand in it as empty cells;
+- ``bowhead_pcr.lef``, the abstract, with the signal pins on their edges
+  and layers, the M8 and M9 supply pins and obstructions over M1 to M7;
+- ``bowhead_pcr_SS.lib``, ``_TT.lib`` and ``_FF.lib``, timing models each
+  written in a session with that corner alone, from the functional SDC
+  without driving cells;
+- ``bowhead_pcr.v`` and ``bowhead_pcr_physical.v``, the final netlist
+  without and with its fill and tap cells;
+- ``bowhead_pcr_SS.spef``, ``_TT.spef`` and ``_FF.spef``;
+- ``sdc/func.sdc`` and ``sdc/shift.sdc``, the constraints of each mode as a
+  top level reads them, with each budget's reference register named and
+  none of the flow's settings.
+
+``make views-compare`` reads the views back as a top level would, one
+corner a session, and compares the port timing with the routed database's;
+``make views-compare-negative`` shows it refusing a view of the wrong
+corner. Section 5 gives their result on run 022's views.
+
+3 Targets
+=========
+
+The following table compares the specification's targets with run 022.
+
+==============================  ==============================  ==========================================
+Target                          Specification                   Run 022
+==============================  ==============================  ==========================================
+Event interval                  88 cycles at most (N = 3)       88
+Latency                         104 cycles at most (N = 3)      103
+Setup at SS, both modes         met                             met, +34.3 ps
+Hold at FF, both modes          met                             met, +5.7 ps
+Core clock skew                 80 ps or less                   67.7 ps at SS, 53.1 ps at FF
+Clock-pin slew at TT            60 ps                           52.9 ps at worst
+Signal slew                     320 ps                          1 pin over at SS, 329.1 ps (section 4)
+SLVT share                      28% at most                     1.89%
+Static IR drop                  3% per rail                     0.65% (VDD), 0.46% (VSS)
+Routing, DRC, LVS               clean                           2 router markers, 1 LVS short (section 4);
+                                                                kit deck clean
+Scan chains                     8, balanced                     8 of 1,116 flops, shift passes
+Control outputs after reset     known                           known after both resets
+Floorplan rules                 section 8 of the specification  all met
+Outline                         313.2 x 62.64 um                313.2 x 62.64 um, 19,618.8 um2
+Cells                           about 50,000                    51,185 at synthesis, 61,633 placed
+Line and branch coverage        90%                             100% and 100%
+Mutants caught, all, control    85% and 70%                     100% (30 of 30), 85.0% (17 of 20)
+==============================  ==============================  ==========================================
+
+The power is 41.2 mW at SS on the testbench's sustained workload, with each
+track bank at its budget of 3 mW. The power, the IR drop and the timing of
+every path to and from a bank rest on the kit's typical-only bank views and
+are estimates.
+
+4 Open items
+============
+
+``signoff/pending`` lists these items with their figures. Each is open.
+
+Short on M2
+  Detailed routing, bounded at five rounds, ended with one marker: a short
+  on M2 between two nets of lane group 1's pair unit 3 at (111.45, 24.98) um.
+  Sign-off's routing and LVS checks both find it. No repair of the routed
+  database ran. The router left 6 to 12 markers in runs 015 and 018, in
+  other places, so the markers change from build to build.
+
+Corner spacing on M4
+  Sign-off's router check finds one M4 corner spacing between lane group
+  1's ``sum_pt[14]`` and ``net16396`` at (79.28, 58.88) um, which the
+  router's own check did not report.
+
+Slew at the clock root's input
+  The clock pin drives the 154 um trunk to the root buffer at the strip's
+  middle with no repeater, so the slew there rests on the chip's driver
+  (the constraints' BUFx4): 329.1 ps at SS, against 320 ps, in both modes
+  (305.3 ps at TT, 295.0 ps at FF). Run 018 read it under the limit. The
+  flow change that puts a repeater beside the pin is not part of release
+  1.0 (run 025).
+
+The following are not misses of a target, but a user of the block should
+know them:
+
+- The mean ``axi_clk`` arrival is about 62 ps before the mean ``clk``
+  arrival at SS and TT and 66 ps at FF (integration notes, section 3.2).
+  The paths between the clocks meet.
+- Three control mutants survive the bench (109, 110 and 111); the run 010
+  record gives why each is left.
+- The timing models carry no OCV derate and one clock-to-output for each
+  output transition, from the late analysis; section 5 gives their
+  differences from the block's own timing.
+- ``make ci`` takes about 30 minutes on 3 cores (commit ce5a170, which
+  changes only the specification after db44228) and 27 on 8 (commit
+  f807d31), against the 20 minutes that the requirements aim at.
+
+5 Views against the block
+=========================
+
+``make views-compare`` passes on run 022's views at SS, TT and FF: every
+input's setup and hold time, every output's clock-to-output and the clock
+latencies of the Liberty models agree with the routed block, timed as the
+models describe it, within 1.8 ps. The abstract's pins lie on their edges
+and layers, and ``make views-compare-negative`` refuses the FF model at SS.
+Against the block as signed off, with its 5% derates and its early
+clock-to-output, the models are optimistic by up to 37 ps at the inputs
+and the outputs' latest change, and by up to 70 ps at the outputs'
+earliest change, at SS (24 and 37 ps at FF). The scan outputs read about
+53 ps early in the models at every corner and are not judged, since they
+carry shift data alone at 10 ns. A top level that times with the models
+must allow for these gaps; the run 022 record gives them by port group and
+corner, and run 021 their causes.

@@ -8,87 +8,89 @@ sends one 64-bit photon word for each accepted pair. It is hardened flat in
 ASAP7 at a 943 ps core clock, with N = 3 negative lanes: 12 pair units and
 7 track banks of 128 x 64 bits.
 
-![Placed units, runs 015 and 018](doc/images/bowhead_pcr_place.png)
+![Placed units, run 022](doc/images/bowhead_pcr_place.png)
 
 The picture shows the placed strip (313.2 x 62.64 um) by unit, as
-`make image` draws it from the placement that runs 015 and 018 share. From
-west to east: the register file (red), lane groups 0 and 1 (blue, cyan)
-below their negative banks (orange), the centre (green) with a pair of
-positive banks at each end and the sequencer, cluster buffer, compare units
-and accept loop between them, lane group 2 (blue) and the photon output
-(magenta). `make image-routed` draws the routed layers from the GDS
-(`doc/images/bowhead_pcr_routed.png`, run 018).
+`make image` draws it from run 022's placement. From west to east: the
+register file (red), lane groups 0 and 1 (blue, cyan) below their negative
+banks (orange), the centre (green) with a pair of positive banks at each
+end and the sequencer, cluster buffer, compare units and accept loop
+between them, lane group 2 (blue) and the photon output (magenta).
+`make image-routed` draws the routed layers from the GDS
+(`doc/images/bowhead_pcr_routed.png`, run 022).
 
 ## Status
 
-The design is not signed off, and release 1.0 has not been made. The latest
-sign-off figures come from run 018: run 015's placement (flow of commit
-f62e129), the clock tree of commits e2e095b and 6c29400 (run 017), and the
-grid and everything from global routing on as at commit 468c71d, through
-`signoff run` and the own checks on 11 threads. It is not a `make signoff`
-from a clean checkout. Sign-off ends in SIGNOFF FAIL with 24 checks passing:
-setup meets with +30.4 ps, every clock pin is under 60 ps of slew, LVS and
-the kit deck are clean, and IR drop is 0.65% and 0.46%. What remains is one
-scan input that misses hold at FF by 0.35 ps, 6 router markers (two M3
-spacings to supply stacks and one register file wire end on M2), and the
-core clock skew of 108.0 ps at SS (70.8 ps at FF) against 80 ps. See
-`runs/018-single-cut-stacks-routed.rst`.
+Release 1.0 is commit db44228. Its release run, run 022, is `make signoff`
+as one command on a clean clone of that commit, on 12 threads, and every
+figure below comes from it unless another run is named. The block is not
+signed off: sign-off ends in SIGNOFF FAIL with 23 checks passing. Setup
+meets with +34.3 ps and hold with +5.7 ps at FF in both modes, the core
+clock skew meets at 67.7 ps at SS and 53.1 ps at FF, IR drop is 0.65% and
+0.46%, the kit deck is clean, and every own check passes. Three misses
+remain:
+
+- one short on M2 between two nets of lane group 1's pair unit 3, the one
+  marker that detailed routing left, which sign-off's LVS finds as well;
+- one M4 corner spacing in lane group 1, which sign-off's router check
+  finds and the router's did not;
+- 329.1 ps of slew at SS at the clock root buffer's input, against
+  320 ps, at the end of the 154 um trunk that the chip's driver drives from
+  the clock pin (305.3 ps at TT).
+
+The slack check also failed on the hold rows of the earlier pending list,
+under which nothing fails now; the list was rewritten from run 022. See
+`runs/022-release-1.0.rst` and the release notes in
+`doc/release_notes.rst`.
 
 `signoff/pending` lists each open item with its figure:
 
 ```
-bowhead_pcr:slack:hold/func/FF               -0.35 ps on 1 of 18,493 endpoints, scan_in[2] ...
-bowhead_pcr:slack:hold/shift/FF              -0.35 ps, the same scan_in[2] path as in func (run 018)
-bowhead_pcr:routing:rules/Metal_Spacing/M3   2 signal wires too close to VSS shapes of the supply via stacks ...
-bowhead_pcr:routing:rules/Lef58SpacingEndOfLine/M2  a wire end of the register file ...
-bowhead_pcr:routing:rules/Lef58EolKeepOut/M2 the same register file wire end ...
-clock_skew                                   108.0 ps at SS and 70.8 ps at FF against 80 ps (run 018) ...
+bowhead_pcr:routing:rules/Short/M2           one M2 short between two nets of lane group 1's pair unit 3 ...
+bowhead_pcr:routing:shorts                   the same M2 short as rules/Short/M2 (run 022)
+bowhead_pcr:routing:rules/Corner_Spacing/M4  one M4 corner spacing between lane group 1's sum_pt[14] and net16396 ...
+bowhead_pcr:lvs:shorts                       the same M2 short as the routing rows (run 022)
+bowhead_pcr:electrical:slew/func/SS          329.1 ps at the clock root buffer's input against 320 ps at SS ...
+bowhead_pcr:electrical:slew/shift/SS         the same clock root input as in func, 329.1 ps (run 022)
 ```
 
-The skew is the open item with the longest history (107.0 ps in run 015,
-108.0 ps in run 018). The trim on a first global route sets the branches,
-but the repairs after it move them again (runs 019 and 020), so the routed
-skew stays where it was. The clock gates are ICGx5 from commit 8cf0ba4,
-which lowers the insertion delay by about 45 ps at SS on global routes
-(run 019); that tree has not been routed in detail yet.
-
-The following table compares the targets with the measured results. Coverage
-and mutants passed again in run 018; their percentages are run 015's, on the
-same RTL.
+The following table compares the targets with the measured results of
+run 022 at commit db44228. Coverage and mutants passed in run 022; their
+percentages are the same as run 015's, on the same RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Event interval | 88 cycles at most (I at N = 3) | 88 | run 018, bench workload |
-| Latency | 104 cycles at most (I + 16 at N = 3) | 103 | run 018, bench workload |
-| Setup, SS, func and shift | met | met, +30.4 ps at worst | run 018 |
-| Hold, FF, func and shift | met | -0.35 ps on one scan input in both modes, all else met | run 018 |
-| Core clock skew | 80 ps or less | 108.0 ps at SS, 70.8 ps at FF | run 018, `make clock-skew` |
-| Clock-pin slew | 60 ps at TT | none over | run 018 |
-| Signal slew | 320 ps | none over | run 018 |
-| SLVT share | 28% at most | 2.64% | run 018, `make vt-share` |
-| Static IR drop | 3% per rail | 0.65% (VDD), 0.46% (VSS) | run 018 |
-| Port budgets | 330, 380, 470, 850 ps | in the SDC, passed by the sdc check; port registers within 31 ps of the mean at SS | run 018 |
-| Routing, DRC, LVS | clean | 6 router markers (M3 spacing to supply stacks, one M2 wire end), no short; LVS and kit deck clean | run 018 |
-| Scan chains | 8, balanced | 8 chains of 1,116 flops, shift passes | run 018, `make scan-shift` |
-| Control outputs after reset | known | known after both resets | run 018, `make x-after-reset` |
-| Floorplan rules | as the specification's section 8 | all met | run 018, `make check-floorplan` |
-| Outline | 313.2 x 62.64 um, fixed (die area 19,618 to 19,620 um2) | 313.2 x 62.64 um, 19,618.8 um2 | run 018 |
-| Cells | about 50,000 | 51,185 at synthesis, 64,679 placed | run 015 |
-| Line and branch coverage | 90% | 100% and 100% | run 015 |
-| Mutants caught | 85% and 70% | 100% (30 of 30) and 85.0% (17 of 20) | run 015 |
+| Event interval | 88 cycles at most (I at N = 3) | 88 | run 022, bench workload |
+| Latency | 104 cycles at most (I + 16 at N = 3) | 103 | run 022, bench workload |
+| Setup, SS, func and shift | met | met, +34.3 ps at worst | run 022 |
+| Hold, FF, func and shift | met | met, +5.7 ps at worst (TT +14.7, SS +26.9) | run 022 |
+| Core clock skew | 80 ps or less | 67.7 ps at SS, 53.1 ps at FF | run 022, `make clock-skew` |
+| Clock-pin slew | 60 ps at TT | none over, 52.9 ps at worst | run 022 |
+| Signal slew | 320 ps | 1 pin over at SS: the clock root's input, 329.1 ps | run 022 |
+| SLVT share | 28% at most | 1.89% | run 022, `make vt-share` |
+| Static IR drop | 3% per rail | 0.65% (VDD), 0.46% (VSS) | run 022 |
+| Port budgets | 330, 380, 470, 850 ps | in the SDC, passed by the sdc check; port registers within 16.1 ps of the mean at SS (sign-off's bound 47.2 ps) | run 022 |
+| Routing, DRC, LVS | clean | 2 router markers (an M2 short, an M4 corner spacing); LVS finds the short; kit deck clean | run 022 |
+| Scan chains | 8, balanced | 8 chains of 1,116 flops, shift passes | run 022, `make scan-shift` |
+| Control outputs after reset | known | known after both resets | run 022, `make x-after-reset` |
+| Floorplan rules | as the specification's section 8 | all met | run 022, `make check-floorplan` |
+| Outline | 313.2 x 62.64 um, fixed (die area 19,618 to 19,620 um2) | 313.2 x 62.64 um, 19,618.8 um2 | run 022 |
+| Cells | about 50,000 | 51,185 at synthesis, 61,633 placed | run 022 |
+| Line and branch coverage | 90% | 100% and 100% | run 022 |
+| Mutants caught | 85% and 70% | 100% (30 of 30) and 85.0% (17 of 20) | run 022 |
 
 The interval and latency goals are the bounds at N = 3, the size that came
 nearest the planned cell count (run 006). The IR, power and bank timing
-figures rest on the kit's typical-only fake bank views and are estimates. The kit deck ran on 45
-of the die's 224 windows, and 115,923 markers in 16 rules that stock blocks
-break too are not judged by it.
+figures rest on the kit's typical-only fake bank views and are estimates.
+The kit deck ran on 45 of the die's 224 windows, and 100,838 markers in 17
+rules that stock blocks break too are not judged by it.
 
 Open items stand in `signoff/pending`, each with its figure. Three control
 mutants survive the bench (109, 110 and 111). Two are judged unobservable
 at the ports and one needs a run of about 268 million cycles, as the run 010
 record explains. A bench deposit into that counter is refused by sign-off's
-design check, as the run 012 record shows. Run records are in `runs/`, with the table in
-`runs/runs.rst`.
+design check, as the run 012 record shows. Run records are in `runs/`, with
+the table in `runs/runs.rst`.
 
 ### RTL freeze
 
@@ -117,7 +119,8 @@ end of the log is printed when a step fails. At commit 46bce82 it took
 Most of that is the placer's two timing-driven repair passes, which run on
 one thread, so more cores shorten CI little, and the 20 minutes that the
 requirements aim at are not reached. On one core it takes about 53 minutes.
-At commit f807d31 it took 27 minutes on 8 cores with nothing else running.
+At commit f807d31 it took 27 minutes on 8 cores with nothing else running,
+and at commit ce5a170 30 minutes on 3 cores beside a flow run.
 
 `make signoff` rebuilds the level from a clean checkout to GDS and runs
 `signoff run signoff/bowhead_pcr.toml` and the own checks: the scan shift
@@ -125,15 +128,13 @@ through every chain (`make scan-shift`), the four-state simulation after
 reset (`make x-after-reset`), core clock skew on the routed database
 (`make clock-skew`), the SLVT share (`make vt-share`) and the floorplan
 rules (`make check-floorplan`). The sign-off run takes `SIGNOFF_JOBS`
-cores (4 by default) and writes its figures to `runs/signoff.csv`. Run 015
-ran it as one command on 14 threads in 4 hours 57 minutes: synthesis and floorplan
-6.5 minutes, placement 43, the clock tree 21, global routing 27, detailed
-routing 2 hours 14 minutes, fill, the final stage and GDS 9 minutes,
-the sign-off run 42 minutes and the own checks 14 minutes. The clock-tree
-steps added since (runs 016 and 017) route the block globally once more
-inside the clock-tree stage. Run 018 took 19 minutes for global routing and
-2 hours 26 minutes for detailed routing on 11 threads, 41 minutes for the
-sign-off run and 14 for the own checks.
+cores (4 by default) and writes its figures to `runs/signoff.csv`. Run 022
+(release 1.0) ran it as one command with `NUM_CORES=12` in 3 hours
+46 minutes: synthesis and floorplan 4.5 minutes, placement 27, the clock
+tree 16, global routing 17, detailed routing 1 hour 50 minutes, fill, the
+final stage and GDS 8 minutes, the sign-off run 34 minutes and the own
+checks 9.5 minutes. Other runs shared the machine for parts of it. Run 015
+took 4 hours 57 minutes on 14 threads.
 
 The stages are `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`
 and `final`, then `gds`. Each keeps its database under `build/flow`.
@@ -158,7 +159,8 @@ netlists with and without physical cells, SPEF, SDC of each mode) into
 `build/views`. `make views-compare` reads them back as a top level would,
 one corner a session, and compares the port timing with the routed
 database's; `make views-compare-negative` shows it failing on a view of the
-wrong corner. Run 021 did both on run 015's database. `make rom` regenerates
+wrong corner. Run 021 did both on run 015's database, and run 022 on the
+release's. `make rom` regenerates
 `rtl/recip_rom.sv` from the reference model.
 
 Sign-off reads the track banks' Liberty from `build/macros`, a copy of the
@@ -183,5 +185,5 @@ OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys with
 | `flow/` | ORFS configuration and hooks by stage |
 | `scripts/` | own checks, simulations and reports |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `doc/` | specification, interface, integration notes, design review |
+| `doc/` | specification, interface, integration notes, design review, release notes |
 | `runs/` | run table and run records |
