@@ -233,8 +233,14 @@ Pending
 018's routing rows went, and rows came for the M2 short (routing and LVS),
 the M4 corner spacing and the clock root's input slew in both modes. The
 skew row went, since the own check passes. ``signoff run --only
-slack,lvs,routing,electrical`` on run 022's results with the new list
-(its own output folder) is quoted in the section below.
+slack,lvs,routing,electrical`` on run 022's results with the new list, in
+an output folder of its own, took 20 minutes on 3 jobs::
+
+  PASS  slack        36 of 36 items passed, 422 s
+  SIGNOFF PARTIAL bowhead_pcr (not signed off): 1 passed; open: routing, lvs, electrical; not run: ...
+
+Each failing item of routing, lvs and electrical is marked open under its
+row, and no row is left without a failing item.
 
 Not checked
 ===========
