@@ -38,6 +38,7 @@ Run   Commit        Stage reached                 WNS (ps)     TNS (ns)     Hold
 022   db44228       GDS and sign-off, release     +34.3        0            +5.7       0         2      8,613
 023   db44228       global route, clock held      +25.5        0            +10.7      0         n/a    10,639
 024   db44228       global route, clock M5-M7     +5.0         0            -119.4     0         n/a    10,692
+025   5c2d3e9       global route, trunk repeater  -7.1         -0.010       +11.7      0         n/a    10,676
 ====  ============  ============================  ===========  ===========  =========  ========  =====  ============
 
 Run 010's area is the flow's design area at global routing, with banks.
@@ -102,6 +103,11 @@ run 023 holds the clock-tree cells in place through the later
 legalization, and run 024 also routes the clock nets on M5 to M7 alone.
 Each record gives its change in full. Their figures are the flow's at the
 end of global routing, as run 019's.
+
+Run 025 continues run 022's placed database with the tree stage and global
+routing of commit 5c2d3e9 and a repeater on the clock trunk, which was not
+kept; the record gives the change. Its figures are the flow's at the end of
+global routing, as run 019's.
 
 Run 009 is the first to reach GDS. Its slack is sign-off's, from extracted
 parasitics, with hold at FF; its DRC count is the router's markers and the
