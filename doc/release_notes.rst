@@ -115,9 +115,11 @@ Slew at the clock root's input
   The clock pin drives the 154 um trunk to the root buffer at the strip's
   middle with no repeater, so the slew there rests on the chip's driver
   (the constraints' BUFx4): 329.1 ps at SS, against 320 ps, in both modes
-  (305.3 ps at TT, 295.0 ps at FF). Run 018 read it under the limit. The
-  flow change that puts a repeater beside the pin is not part of release
-  1.0 (run 025).
+  (305.3 ps at TT, 295.0 ps at FF). Run 018 read it under the limit. A
+  repeater beside the pin made it worse on global routes (run 025). One
+  half-way along the trunk brought it to 155.1 ps there, but left
+  ``scan_out[7]`` missing setup by 70.7 ps, whose cause was not read (run
+  026). Neither is in the flow.
 
 The following are not misses of a target, but a user of the block should
 know them:

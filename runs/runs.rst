@@ -39,6 +39,7 @@ Run   Commit        Stage reached                 WNS (ps)     TNS (ns)     Hold
 023   db44228       global route, clock held      +25.5        0            +10.7      0         n/a    10,639
 024   db44228       global route, clock M5-M7     +5.0         0            -119.4     0         n/a    10,692
 025   5c2d3e9       global route, trunk repeater  -7.1         -0.010       +11.7      0         n/a    10,676
+026   5c2d3e9       global route, repeater at 78  -70.7        -0.927       +2.4       0         n/a    10,651
 ====  ============  ============================  ===========  ===========  =========  ========  =====  ============
 
 Run 010's area is the flow's design area at global routing, with banks.
@@ -104,9 +105,10 @@ legalization, and run 024 also routes the clock nets on M5 to M7 alone.
 Each record gives its change in full. Their figures are the flow's at the
 end of global routing, as run 019's.
 
-Run 025 continues run 022's placed database with the tree stage and global
-routing of commit 5c2d3e9 and a repeater on the clock trunk, which was not
-kept; the record gives the change. Its figures are the flow's at the end of
+Runs 025 and 026 continue run 022's placed database with the tree stage
+and global routing of commit 5c2d3e9 and a repeater on the clock trunk,
+beside the pin in run 025 and half-way along the trunk in run 026. Neither
+was kept; the records give the change. Its figures are the flow's at the end of
 global routing, as run 019's.
 
 Run 009 is the first to reach GDS. Its slack is sign-off's, from extracted

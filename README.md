@@ -38,6 +38,12 @@ remain:
   320 ps, at the end of the 154 um trunk that the chip's driver drives from
   the clock pin (305.3 ps at TT).
 
+Runs 023 to 026 tried changes to the clock tree at global routing after
+the release run; none was kept, and main's flow is the release's. A
+repeater half-way along the clock trunk (run 026) brought the root's input
+to 155.1 ps on global routes but left `scan_out[7]` 70.7 ps short of setup
+there, which is not yet understood.
+
 The slack check also failed on the hold rows of the earlier pending list,
 under which nothing fails now; the list was rewritten from run 022. See
 `runs/022-release-1.0.rst` and the release notes in
