@@ -117,9 +117,10 @@ Slew at the clock root's input
   (the constraints' BUFx4): 329.1 ps at SS, against 320 ps, in both modes
   (305.3 ps at TT, 295.0 ps at FF). Run 018 read it under the limit. A
   repeater beside the pin made it worse on global routes (run 025). One
-  half-way along the trunk brought it to 155.1 ps there, but left
-  ``scan_out[7]`` missing setup by 70.7 ps, whose cause was not read (run
-  026). Neither is in the flow.
+  half-way along the trunk brought it to 155.1 ps there (run 026); in that
+  run ``scan_out[7]`` missed setup by 70.7 ps on the estimate of its own
+  unbuffered wire across the strip, which the repeater does not enter.
+  Neither is in the flow yet.
 
 The following are not misses of a target, but a user of the block should
 know them:

@@ -39,11 +39,20 @@ the trunk's two nets keep to M4 and above. The latencies fall by about
 Three endpoints miss setup after the stage's repair, the worst
 ``scan_out[7]`` at -70.7 ps (run 022: +124.3 ps at sign-off at SS, its
 worst output). That output's buffer stands beside the chain's last flop at
-the east end and drives the pin on the west edge (run 021). The path was
-not read, so the cause of the miss is not known. The skew on global
-routes is 6 to 10 ps higher than run 022's at both corners, and hold fell
-to +2.4 ps, under the 12 ps margin.
+the east end and drives the pin on the west edge (run 021). The path, read
+on the global routes of both runs at SS::
 
-Not kept: the repeater fixes the slew it was meant for, but the flow is
-not changed until the ``scan_out[7]`` miss and the skew are understood.
-The release's flow stands.
+  run 026   scan_out_buffer_7/Y (BUFx16f)   80.98 fF   wire to the pin  630.29 ps, slew 1896.95 ps   slack -69.79 ps
+  run 022   scan_out_buffer_7/Y (BUFx10)    77.36 fF   wire to the pin  507.90 ps, slew 1524.01 ps   slack +50.73 ps
+
+The miss is the output's own wire, about 300 um across the strip with no
+repeater, whose estimate on global routes moves by 122 ps between the two
+runs; the clock paths of the two reports differ by less than 20 ps at the
+launching register. The trunk repeater does not enter the path. The skew
+on global routes is 6 to 10 ps higher than run 022's at both corners, and
+hold fell to +2.4 ps, under the 12 ps margin.
+
+Not kept in this session: the repeater fixes the slew it was meant for,
+and the ``scan_out[7]`` miss comes from that output's unbuffered wire, a
+weakness that run 021 found, but the change has not been routed
+and the skew rose on global routes. The release's flow stands.

@@ -41,8 +41,9 @@ remain:
 Runs 023 to 026 tried changes to the clock tree at global routing after
 the release run; none was kept, and main's flow is the release's. A
 repeater half-way along the clock trunk (run 026) brought the root's input
-to 155.1 ps on global routes but left `scan_out[7]` 70.7 ps short of setup
-there, which is not yet understood.
+to 155.1 ps on global routes; in that run `scan_out[7]` missed setup by
+70.7 ps there on its own unbuffered wire across the strip, which the
+repeater does not enter, and the change has not been routed.
 
 The slack check also failed on the hold rows of the earlier pending list,
 under which nothing fails now; the list was rewritten from run 022. See
