@@ -12,6 +12,11 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $clock_ports
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 set_load 5 [all_outputs]
 
+# The receiving cells' slew limit holds at the pins too. Without it nothing
+# bounded the wire from an output's last driver to its pin, and run 022's
+# scan outputs reached 1,333 ps at SS over 300 um of unbuffered wire.
+set_max_transition 320 [all_outputs]
+
 # --------------------------------------------------------------------------
 # OCV derates
 # --------------------------------------------------------------------------

@@ -251,6 +251,22 @@ proc place_at {inst anchor} {
   $inst setPlacementStatus PLACED
 }
 
+# An output buffer goes beside its pin, inside the core. Beside the chain's
+# last flop it drove up to 300 um of wire to the west pins, which no slew
+# limit bounded (1,333 ps at SS in run 022). From the flop to the pin the
+# wire then ends on a cell, and the resize step repeats it.
+proc place_at_pin {inst bterm} {
+  set core [[ord::get_db_block] getCoreArea]
+  set pin  [[lindex [$bterm getBPins] 0] getBBox]
+  set width  [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set x [expr {([$pin xMin] + [$pin xMax] - $width) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax] - $height) / 2}]
+  $inst setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}] \
+    [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
+  $inst setPlacementStatus PLACED
+}
+
 set summary {}
 set lockup_count 0
 for {set k 0} {$k < $chain_count} {incr k} {
@@ -290,7 +306,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$k"]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect [lindex $tail_nets $k]
-  place_at $buffer $previous
+  place_at_pin $buffer [$block findBTerm "scan_out\[$k\]"]
 
   lassign [centre [lindex $chain 0]] x_first
   lassign [centre $previous] x_last
