@@ -85,3 +85,28 @@ insert_buffer -net [$clock_net getName] -buffer_cell BUFx16f_ASAP7_75t_L \
   -buffer_name clk_root -net_name clk_centre
 puts [format "cts_prepare: root buffer clk_root at %.2f %.2f um, the middle of the core" \
   [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}]]
+
+# Trunk repeater half-way between the clock pin and the root
+# Without it the chip's driver alone drives the 154 um trunk, and run 022
+# read 329.1 ps of slew at the root's input at SS against 320 ps. Beside the
+# pin (run 025) the repeater still drove the whole length. It goes on the
+# root's input pin, since insert_buffer on the port's net puts the new cell
+# after the root.
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set trunk_x [expr {double($centre_x) / $dbu / 2.0}]
+set root    [[[$block findBTerm clk] getNet] getITerms]
+if {[llength $root] != 1 || ![string match clk_root* [[[lindex $root 0] getInst] getName]]} {
+  error "cts_prepare: the clock pin does not drive the root buffer alone"
+}
+set root [lindex $root 0]
+insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L \
+  -load_pins [list [get_pins "[[$root getInst] getName]/[[$root getMTerm] getName]"]] \
+  -location [list $trunk_x [expr {double($pin_y) / $dbu}]] \
+  -buffer_name clk_trunk -net_name clk_trunk
+set loads [[[$block findBTerm clk] getNet] getITerms]
+if {[llength $loads] != 1 || ![string match clk_trunk* [[[lindex $loads 0] getInst] getName]]} {
+  error "cts_prepare: the clock pin does not drive the trunk repeater alone"
+}
+puts [format "cts_prepare: trunk repeater [[[lindex $loads 0] getInst] getName] at %.2f %.2f um, half-way along the trunk" \
+  $trunk_x [expr {double($pin_y) / $dbu}]]
