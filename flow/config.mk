@@ -140,12 +140,15 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # Detailed routing
 # ==========================================================================
 
-# Rounds 0 to 4 run on every thread and left 10 markers (run 012); the later
-# rounds ran on one thread for 11 minutes each without clearing them. The
-# markers ECO (flow/eco_markers.tcl, make MARKERS_ECO=1) routes the markers'
-# nets again in ECO_MARKER_ROUNDS rounds, and the routed repair's routing
-# has the same bound as the flow's.
-export DETAILED_ROUTE_END_ITERATION ?= 5
+# Three more rounds than run 022, which left one M2 short and was still
+# clearing it (2 markers to 1 in its last round, 20 s). The router stops
+# earlier once no marker is left. On run 012's grid the rounds after the
+# fifth ran on one thread for 11 minutes each and cleared none of its 10
+# markers against supply stacks, which the single-cut grid has since
+# removed. The markers ECO (flow/eco_markers.tcl, make MARKERS_ECO=1)
+# routes the markers' nets again in ECO_MARKER_ROUNDS rounds, and the
+# routed repair's routing has the same bound as the flow's.
+export DETAILED_ROUTE_END_ITERATION ?= 8
 export ECO_MARKER_ROUNDS            ?= 8
 
 # ==========================================================================
