@@ -132,8 +132,8 @@ off with this allowance. In scan shift both clocks come from the tester at
 3.2 Insertion delay
 -------------------
 
-The block's tree for ``clk`` runs from the pin on a trunk to a root buffer at
-the middle of the strip, 0.6 um from it in run 022, and from there on a
+The block's tree for ``clk`` runs from the pin on a trunk, through a repeater
+half-way, to a root buffer at the middle of the strip, 0.6 um from it in run 022, and from there on a
 balanced tree to the registers and the banks' clock pins. ``axi_clk`` clocks
 only the register file beside its pin, through a chain of delay buffers that
 brings its mean arrival close to that of ``clk``.
@@ -200,9 +200,10 @@ functional mode. In scan shift every input and output, the resets included,
 has 30% of the 10 ns tester period on its own clock.
 
 Every input drives one buffer near its pin, and every output is driven from a
-register through a buffer. The constraints drive ``clk`` and ``axi_clk``
-with a BUFx4 and every other input with a BUFx2, and load every output with
-5 fF.
+register through a buffer near its pin. The constraints drive ``clk`` and
+``axi_clk`` with a BUFx4 and every other input with a BUFx2, load every
+output with 5 fF, and limit the slew at every output to 320 ps, the
+receiving cells' limit.
 
 4.2 Port registers
 ------------------

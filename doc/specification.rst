@@ -456,9 +456,9 @@ the clusters on the south edge, the photons on the east edge, and the clocks,
 resets, register port and test pins on the west edge. Signals route on M1 to
 M7. M8 and M9 carry power and form the supply pins.
 
-The core clock enters on the west edge and runs on a common trunk to the
-centre of the strip, where a balanced tree with matched east and west arms
-reaches the registers and the banks' clock pins.
+The core clock enters on the west edge and runs on a common trunk, with one
+repeater half-way, to the centre of the strip, where a balanced tree with
+matched east and west arms reaches the registers and the banks' clock pins.
 
 8.1 Outline
 -----------
@@ -562,7 +562,10 @@ database of this block.
 
 The core clock runs from the west pin on one trunk to a root buffer at the
 middle of the core (BUFx16f), below which the tree builder balances the
-east and west arms. Registers are clustered ten to a leaf within 20 um. The
+east and west arms. A repeater of the same cell stands half-way along the
+trunk, so that the chip's driver and the repeater each drive about 77 um.
+Without it the slew at the root's input reached 329.1 ps at SS in run 022,
+against the 320 ps limit. Registers are clustered ten to a leaf within 20 um. The
 100 clock gates are ICGx5 cells, sized up from synthesis's ICGx1 before the
 tree is built, and each drives a subtree of its own. The track banks' clock
 pins are taken off the tree before it is built and each is fed by its own
