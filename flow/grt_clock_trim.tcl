@@ -155,16 +155,26 @@ set step [lindex $gains [expr {[llength $gains] / 2}]]
 
 # A late bank has no delay buffer ahead of it. Its buffer is fed one stage
 # further up the tree instead, and gets delay buffers if that makes it early.
+# The new feed is taken above any delay buffers there, since a BUFx2 of
+# another branch's delay chain cannot drive the bank's wire: in run 027 the
+# bank buffer of negative bank 0 hung 67 um away on such a chain, whose
+# slew of 90 ps made the 105 registers behind it 80 ps late at SS.
 set lift_of [dict create]
 foreach branch $branches mean $before {
   lassign $branch input sinks kind
   if {$kind ne "bank" || $mean - $median <= $step / 2.0} continue
   set up [[$input getNet] getFirstOutput]
   if {$up eq "NULL" || ![string match BUF* [[[$up getInst] getMaster] getName]]} continue
-  set up [$up getInst]
-  dict set lift_of [[$input getInst] getName] [list [[$up findITerm A] getNet] \
-    [expr {[pin_latency [sta::find_pin "[$up getName]/Y"] clk $corner] -
-           [pin_latency [sta::find_pin "[$up getName]/A"] clk $corner]}]]
+  set start [pin_latency [sta::find_pin "[[$up getInst] getName]/Y"] clk $corner]
+  set feed  [[[$up getInst] findITerm A] getNet]
+  set up    [$feed getFirstOutput]
+  while {$up ne "NULL" && [is_delay_buffer [$up getInst]]} {
+    set feed [[[$up getInst] findITerm A] getNet]
+    set up   [$feed getFirstOutput]
+  }
+  if {$up eq "NULL"} continue
+  set gain [expr {$start - [pin_latency [sta::find_pin "[[$up getInst] getName]/Y"] clk $corner]}]
+  dict set lift_of [[$input getInst] getName] [list $feed $gain]
 }
 
 global_route -start_incremental
@@ -172,7 +182,7 @@ set removed 0
 set added   0
 set lifted  0
 foreach branch $branches mean $before {
-  set input  [lindex $branch 0]
+  lassign $branch input sinks kind
   set excess [expr {$mean - $median}]
   if {[dict exists $lift_of [[$input getInst] getName]]} {
     lassign [dict get $lift_of [[$input getInst] getName]] feed gain
@@ -181,8 +191,9 @@ foreach branch $branches mean $before {
     set excess [expr {$excess - $gain}]
     incr lifted
   }
-  # A late branch loses the delay buffers right ahead of it
-  while {$excess > $step / 2.0} {
+  # A late branch loses the delay buffers right ahead of it. A bank has none
+  # of its own, and those ahead of it belong to another branch.
+  while {$kind ne "bank" && $excess > $step / 2.0} {
     set net    [$input getNet]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![is_delay_buffer [$driver getInst]]} break
