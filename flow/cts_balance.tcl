@@ -44,6 +44,48 @@ proc flops_below {net} {
   return $found
 }
 
+# Flops straight on a net that also feeds buffers get a leaf buffer of their
+# own, of the driver's cell, at their centroid. Delay buffers ahead of such a
+# net's driver would delay every branch below it: in run 027 one flop on a
+# level-4 buffer of the tree gave that buffer three, and the 105 registers
+# of the 11 leaves below it came 80 ps after the bulk at SS.
+set nets [list [[$block findBTerm clk] getNet]]
+set direct_count 0
+while {[llength $nets]} {
+  set net  [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set flop_pins {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match BUF* $master_name]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} { lappend nets $output }
+      incr buffers
+    } elseif {[regexp {^(DFF|SDF)} $master_name]} {
+      lappend flop_pins $iterm
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {![llength $flop_pins] || !$buffers || $driver eq "NULL"} continue
+  set x 0.0
+  set y 0.0
+  foreach iterm $flop_pins {
+    lassign [[$iterm getInst] getLocation] flop_x flop_y
+    set x [expr {$x + $flop_x}]
+    set y [expr {$y + $flop_y}]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell [[[$driver getInst] getMaster] getName] \
+    -load_pins [lmap iterm $flop_pins { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }] \
+    -location [list [expr {$x / [llength $flop_pins] / $dbu}] [expr {$y / [llength $flop_pins] / $dbu}]] \
+    -buffer_name clkleaf_direct -net_name clkleaf_direct
+  incr direct_count [llength $flop_pins]
+}
+puts "cts_balance: $direct_count flops moved off nets that feed buffers onto leaf buffers of their own"
+
 # Each branch is {input iterm, flops}. Gates are found anywhere; leaf buffers
 # only on the ungated tree, by a walk from the clock pin that stops at gates.
 set branches {}
