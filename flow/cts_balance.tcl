@@ -77,14 +77,23 @@ while {[llength $nets]} {
     set x [expr {$x + $flop_x}]
     set y [expr {$y + $flop_y}]
   }
-  set dbu [$block getDbUnitsPerMicron]
-  insert_buffer -buffer_cell [[[$driver getInst] getMaster] getName] \
-    -load_pins [lmap iterm $flop_pins { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }] \
-    -location [list [expr {$x / [llength $flop_pins] / $dbu}] [expr {$y / [llength $flop_pins] / $dbu}]] \
-    -buffer_name clkleaf_direct -net_name clkleaf_direct
-  incr direct_count [llength $flop_pins]
+  # insert_buffer stops on the parasitics state here (EST-0104), so the
+  # buffer and its net are made by odb
+  set name   clkleaf_direct_$direct_count
+  set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] $name]
+  set leaf   [odb::dbNet_create $block ${name}_out]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leaf
+  foreach iterm $flop_pins {
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  $buffer setLocation [expr {int($x / [llength $flop_pins])}] [expr {int($y / [llength $flop_pins])}]
+  $buffer setPlacementStatus PLACED
+  incr direct_count
 }
-puts "cts_balance: $direct_count flops moved off nets that feed buffers onto leaf buffers of their own"
+puts "cts_balance: $direct_count leaf buffers for flops on nets that feed buffers"
 
 # Each branch is {input iterm, flops}. Gates are found anywhere; leaf buffers
 # only on the ungated tree, by a walk from the clock pin that stops at gates.
