@@ -573,11 +573,14 @@ buffer beside the nearest register leaf afterwards. Leaf nets whose
 registers lie on both sides of a bank are split at the bank.
 
 The branches (a clock gate, a leaf buffer of the ungated tree, or a bank's
-buffer) are then brought to a common arrival in two steps. On placement
-parasitics each early branch gets BUFx2 delay buffers ahead of its input
-until it is within half a buffer of the latest. On a first global route,
-each branch far from the median loses or gains delay buffers, and a late
-bank's buffer is fed one stage further up. The following table gives the
+buffer) are then brought to a common arrival in two steps. Flops that the
+tree builder hangs straight on a buffer that also feeds other buffers first
+get a leaf buffer of their own, so that a branch's delay buffers delay its
+own registers alone. On placement parasitics each early branch gets BUFx2
+delay buffers ahead of its input until it is within half a buffer of the
+latest. On a first global route, each branch far from the median loses or
+gains delay buffers, and a late bank's buffer is fed one stage further up,
+above any delay buffers there. The following table gives the
 tree's figures in the release run (run 022), on the global routing stage's
 routes (``scripts/clock_leaves.tcl``) and on the routed and extracted
 database (``make clock-skew``).

@@ -40,6 +40,8 @@ Run   Commit        Stage reached                 WNS (ps)     TNS (ns)     Hold
 024   db44228       global route, clock M5-M7     +5.0         0            -119.4     0         n/a    10,692
 025   5c2d3e9       global route, trunk repeater  -7.1         -0.010       +11.7      0         n/a    10,676
 026   5c2d3e9       global route, repeater at 78  -70.7        -0.927       +2.4       0         n/a    10,651
+027   673a08d       global route, scan outputs    +35.0        0            +12.1      0         n/a    10,674
+028   94292f3       global route, leaf buffers    +32.5        0            +12.3      0         n/a    10,718
 ====  ============  ============================  ===========  ===========  =========  ========  =====  ============
 
 Run 010's area is the flow's design area at global routing, with banks.
@@ -110,6 +112,12 @@ and global routing of commit 5c2d3e9 and a repeater on the clock trunk,
 beside the pin in run 025 and half-way along the trunk in run 026. Neither
 was kept; the records give the change. Its figures are the flow's at the end of
 global routing, as run 019's.
+
+Run 027 is ``make signoff NUM_CORES=12`` on a clean clone of commit 673a08d,
+stopped in detailed routing because the clock skew on global routes had
+risen to 124.2 ps at SS. Run 028 continues its placed database with the
+tree stage and global routing of commit 94292f3, which mends the cause.
+Their figures are the flow's at the end of global routing.
 
 Run 009 is the first to reach GDS. Its slack is sign-off's, from extracted
 parasitics, with hold at FF; its DRC count is the router's markers and the
