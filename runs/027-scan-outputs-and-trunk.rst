@@ -35,8 +35,11 @@ outputs had no slew limit in the constraints. ``flow/scan_stitch.tcl`` now
 places the buffer beside its pin, so the long wire ends on a cell, and the
 resize step of placement repeats it. On run 022's placed database the
 resize step's repair then put three BUFx6f on the wire of ``scan_out[7]``.
-On run 027's placed database no pin is over its slew limit, and the
-outputs' paths on ideal clocks are as follows.
+On run 027's placed database no pin is over its slew limit. The following
+table gives the outputs' data arrival at SS on ideal clocks, so without the
+clock's insertion delay. The 637 ps that commit 762df50 quotes for
+``scan_out[7]`` is run 026's arrival on global routes with the clock tree's
+565 ps in it.
 
 =============  ===================  =====================
 Output         Run 027, placed      Run 022, placed

@@ -46,10 +46,16 @@ hold at FF, flow's estimate            +12.3 ps        +12.1 ps        +11.0 ps
 design area                            10,718 um2      10,674 um2      n/a
 =====================================  ==============  ==============  ==============
 
-The skew on global routes is under the issue's aim of 70 ps at SS for the
-first time, and no pin is over its slew limit at SS. The latest registers
-are the leaves below the clock gates of lane group 1's pair units 2 and 3,
-as in run 022.
+The skew on global routes is the lowest of any run, 12 ps under the 80 ps
+target at SS, and no pin is over its 320 ps slew limit at SS. The latest
+registers are the leaves below the clock gates of lane group 1's pair
+units 2 and 3, as in run 022.
+
+The clock leaf with the slowest pins is the same as in run 022, the net
+``clknet_3_6_0`` below clock gate 2 of lane group 1's pair unit 2 (8
+registers), and its slew rose from 65.7 to 88.0 ps at SS, with 78.1 ps at
+FF. The clock-pin target is 60 ps at TT on the routed database, which run
+029 judges.
 
 Not checked
 ===========

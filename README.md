@@ -145,7 +145,7 @@ took 4 hours 57 minutes on 14 threads.
 
 The stages are `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`
 and `final`, then `gds`. Each keeps its database under `build/flow`.
-`route` is detailed routing, bounded at five rounds, and fill. Two further
+`route` is detailed routing, bounded at eight rounds, and fill. Two further
 steps are left out by default, since each routes in a new router session,
 which on this block goes over the whole block and has added hundreds of
 markers (runs 013 and 014):
