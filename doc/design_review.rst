@@ -133,3 +133,48 @@ C9     The pending list would be wrong        minor     Rewritten from run 018's
 C10    The integration notes' latencies are   minor     Labelled run 015, the hand-off            ``make clock-skew`` on the
        from the ICGx1 tree.                             database, until a routed ICGx5 build.     next routed build
 =====  =====================================  ========  ========================================  ==================================
+
+5 Trunk repeater, leaf buffers and scan outputs
+===============================================
+
+The repeater on the clock trunk, the leaf buffers for flops that hang
+straight on a buffer of the tree, the bank lift of the branch trim, and the
+scan outputs' buffers and slew limit, with runs 027 and 028 and section
+8.3, were read against the requirements and the specification by a
+reviewer who had no part in them. No flow was run for the reading. The
+following table lists the findings and their cover.
+
+=====  =====================================  ========  ========================================  ==================================
+ID     Finding and evidence                   Severity  Outcome                                   Cover
+=====  =====================================  ========  ========================================  ==================================
+D1     The integration notes described the    serious   Sections 3.2 and 4.2 give run 029's       run 029, ``make clock-skew``
+       repeater and the output slew limit,              routed figures, and 4.3 its worst slack.  at each corner
+       while their latencies were release
+       1.0's. On global routes the latency
+       moved 32 to 42 ps earlier at SS.
+D2     Section 8.3's table was run 022's,     minor     The table gives run 029's figures.        run 029
+       and no routed run of the new tree
+       had shown its skew.
+D3     The trim handles a late leaf before    minor     Open. No case in the logs of runs 027     none yet
+       a late bank on the same delay                    to 029.
+       buffer's net, so the leaf loses only
+       one delay buffer while the bank is
+       still on that net.
+D4     The routed repair destroys a removed   minor     Open. The routed repair is off by         none yet
+       delay buffer's net without checking              default and is listed with its other
+       for other loads, so a bank that the              fault.
+       trim did not lift would lose its
+       clock.
+D5     The leaf-buffer pass counts buffers    minor     Open. The tree builder kept the clock     none yet
+       only, so a net with flops and a                  gates on a tree of their own in every
+       clock gate is left alone, and the                run so far.
+       leaf's delay buffers would delay the
+       gate's subtree too.
+D6     The trunk repeater is not kept off     minor     Open. It clears negative bank 1's halo    the fixed outline
+       the banks.                                       by about 3 um on the fixed outline.
+D7     Run records: an aim figure that the    minor     Both records corrected.                   none needed
+       specification does not give, the
+       slowest clock leaf not named, and
+       the scan table's figures not called
+       ideal-clock arrivals.
+=====  =====================================  ========  ========================================  ==================================

@@ -23,10 +23,13 @@ edge. The block's signal wires and its supply grid take the layers from M1
 to M9 over its whole area, so chip nets must be routed around the block and
 not over it.
 
-The figures in these notes come from run 022, the release run of release
-1.0: the build of commit db44228 (RTL of commit 32be869) from a clean
-checkout through sign-off, unless another run is named. Run 022 did not
-sign off, and its three open misses are listed in the release notes.
+The clock latencies and port registers of sections 3.2 and 4.2 come from
+run 029, the build of commit 94292f3 with the trunk repeater and the
+outputs' slew limit. The other figures come from run 022, the release run
+of release 1.0 (commit db44228, RTL of commit 32be869), unless another run
+is named. Neither run signed off. Run 029's two open misses, a hold miss
+of 17.1 ps at FF on one internal path and 72.0 ps of clock-pin slew at TT
+on two registers, lie inside the block.
 
 2 Signal pins
 =============
@@ -133,36 +136,40 @@ off with this allowance. In scan shift both clocks come from the tester at
 -------------------
 
 The block's tree for ``clk`` runs from the pin on a trunk, through a repeater
-half-way, to a root buffer at the middle of the strip, 0.6 um from it in run 022, and from there on a
-balanced tree to the registers and the banks' clock pins. ``axi_clk`` clocks
-only the register file beside its pin, through a chain of delay buffers that
-brings its mean arrival close to that of ``clk``.
+half-way, to a root buffer at the middle of the strip, 0.6 um from it in run
+029, and from there on a balanced tree to the registers and the banks' clock
+pins. ``axi_clk`` clocks only the register file beside its pin, through a
+chain of delay buffers that brings its mean arrival close to that of
+``clk``.
 
 The following table gives the latency in ps from each clock pin to the
-registers' clock pins, read on run 022's routed database at each corner with
+registers' clock pins, read on run 029's routed database at each corner with
 ``scripts/clock_skew.tcl``, the script of ``make clock-skew``. A latency is
 the mean of the early and the late arrival, so it carries no OCV derate. The
-``axi_clk`` figures leave out ``scan_lockup_0_0``, a scan lockup latch that
-opens on the falling edge, which the script counts in at 541.3 ps at SS,
-370.0 ps at TT and 278.7 ps at FF.
+``axi_clk`` maximum is that of ``scan_lockup_0_0``, a scan lockup latch
+that opens on the falling edge, and is left out of the table: 540.2 ps at
+SS, 369.3 ps at TT and 278.2 ps at FF.
 
-======  =======  =======  =======  =======  =======  =======  ===============
-Corner  clk      clk      clk      axi_clk  axi_clk  axi_clk  clk at banks
-        min      mean     max      min      mean     max      min to max
-======  =======  =======  =======  =======  =======  =======  ===============
-SS      509.4    526.9    574.3    462.7    464.8    467.1    506.6 to 532.0
-TT      388.5    405.3    445.2    341.7    343.6    345.8    391.6 to 409.0
-FF      320.8    337.1    374.0    269.3    271.2    273.4    326.5 to 339.9
-======  =======  =======  =======  =======  =======  =======  ===============
+======  =======  =======  =======  =======  =======  ===============
+Corner  clk      clk      clk      axi_clk  axi_clk  clk at banks
+        min      mean     max      min      mean     min to max
+======  =======  =======  =======  =======  =======  ===============
+SS      463.8    488.2    530.3    461.0    463.8    476.2 to 498.7
+TT      349.9    370.4    407.1    340.4    342.7    360.2 to 380.8
+FF      283.6    303.1    337.7    268.4    270.4    293.8 to 312.9
+======  =======  =======  =======  =======  =======  ===============
 
-The mean ``axi_clk`` arrival is 62.1 ps before the mean ``clk`` arrival at
-SS, 61.7 ps before it at TT and 65.9 ps before it at FF. The tree stage
+The mean ``axi_clk`` arrival is 24.4 ps before the mean ``clk`` arrival at
+SS, 27.7 ps before it at TT and 32.7 ps before it at FF. The tree stage
 matches the two means on placement parasitics, and the ``clk`` tree's
-branch trim and its routed wires then made it later (run 022). These
-differences lie inside the block and are covered by its own timing, so the
-20 ps allowance of section 3.1 applies at the pins alone. The core clock
-skew is 67.7 ps at SS, 56.7 ps at TT and 53.1 ps at FF, within the
-specification's 80 ps.
+branch trim and its routed wires then made it later. These differences lie
+inside the block and are covered by its own timing, so the 20 ps allowance
+of section 3.1 applies at the pins alone. The core clock skew is 66.5 ps at
+SS, 57.2 ps at TT and 54.1 ps at FF, within the specification's 80 ps.
+Against release 1.0 (run 022) the mean ``clk`` latency is 38.7 ps shorter
+at SS, 34.9 ps at TT and 34.0 ps at FF. About 20 ps of it came from the
+trunk repeater, which sharpens the root's input (run 026, on global
+routes), and the rest was not separated.
 
 The chip's tree should reach each clock pin earlier than the registers of
 the neighbouring blocks by the block's mean insertion delay at each corner,
@@ -210,19 +217,19 @@ receiving cells' limit.
 
 The following table gives how far the first registers behind each port
 group sit from the mean arrival of their clock, as ``scripts/clock_skew.tcl``
-read them on run 022's database. A positive figure is a later clock.
+read them on run 029's database. A positive figure is a later clock.
 
 ===========  ==========  ================  ================  ================
 Ports        Registers   SS (ps)           TT (ps)           FF (ps)
 ===========  ==========  ================  ================  ================
-track_*      132         -16.1 to +12.3    -11.9 to +9.1     -10.4 to +6.6
-cluster_*    40          -10.7 to +5.1     -7.8 to +3.5      -6.9 to +1.7
-photon_*     66          -14.8 to -0.4     -9.6 to +0.9      -7.1 to +1.1
-s_axi_*      39          -2.0 to +1.9      -1.4 to +2.1      -1.2 to +2.2
+track_*      132         -24.3 to +13.2    -19.7 to +9.4     -17.1 to +8.8
+cluster_*    40          -17.2 to +0.3     -14.3 to +2.6     -13.2 to +3.0
+photon_*     66          -21.7 to -2.1     -16.9 to -2.0     -14.4 to -1.6
+s_axi_*      39          -1.9 to +2.3      -1.3 to +2.3      -1.0 to +2.4
 ===========  ==========  ================  ================  ================
 
-Sign-off's own check of the port registers passed at every corner, with the
-worst ``clk`` port register 16.1 ps from the mean at SS against 47.2 ps.
+Sign-off's own check of the port registers passed at every corner in run
+029, with the worst ``clk`` port register 24.3 ps from the mean at SS.
 
 4.3 Slack left for flat timing
 ------------------------------
@@ -230,7 +237,7 @@ worst ``clk`` port register 16.1 ps from the mean at SS against 47.2 ps.
 The chip times the block flat. The slack that sign-off left in the block is
 the room for any difference between the chip's timing and the block's, such
 as the clock phase at the pins, the parasitics at the boundary or the
-derates. The following table gives sign-off's worst slack of all endpoints,
+derates. The following table gives run 022's worst slack of all endpoints,
 output ports included, in each mode and corner, from extracted parasitics
 with 5% OCV.
 
@@ -251,9 +258,14 @@ same in both modes, from lane group 1's held positive track to a register
 of its pair unit 3, inside the block. The photon outputs keep +28.5 ps of
 hold at FF against their minimum output delay.
 
+In run 029 the worst figures are +19.0 ps of setup at SS and -17.1 ps of
+hold at FF (+0.5 ps at TT), the hold miss on one path inside the block
+that is listed as open.
+
 The chip's flat timing of six copies was seen elsewhere to read hold inside
-a block a few ps worse than the block alone. The block keeps +5.7 ps at FF;
-a flat analysis of the chip should confirm that this is enough. The flow
+a block a few ps worse than the block alone. Run 022 kept +5.7 ps at FF;
+a flat analysis of the chip should confirm that the block's figure is
+enough. The flow
 repairs hold with a margin of 12 ps, and 10 ps more on the input ports
 (specification, section 8.2).
 

@@ -580,30 +580,34 @@ own registers alone. On placement parasitics each early branch gets BUFx2
 delay buffers ahead of its input until it is within half a buffer of the
 latest. On a first global route, each branch far from the median loses or
 gains delay buffers, and a late bank's buffer is fed one stage further up,
-above any delay buffers there. The following table gives the
-tree's figures in the release run (run 022), on the global routing stage's
-routes (``scripts/clock_leaves.tcl``) and on the routed and extracted
-database (``make clock-skew``).
+above any delay buffers there. The following table gives the tree's
+figures in run 029, on the global routing stage's routes
+(``scripts/clock_leaves.tcl``) and on the routed and extracted database
+(``make clock-skew``).
 
 ==================================  ===================  ===================
 Quantity                            Global routes        Routed
 ==================================  ===================  ===================
 Clock gates                         100, ICGx5           100, ICGx5
-Delay buffers                       728 BUFx2            728 BUFx2
-Register latency at SS, with banks  531.4 to 609.0 ps    506.6 to 574.3 ps
-Skew at SS                          77.6 ps              67.7 ps
-Skew at FF                          58.7 ps              53.1 ps
-Clock pins over 60 ps at TT         not read             none, 52.9 ps
+Delay buffers                       730 BUFx2            730 BUFx2
+Register latency at SS, with banks  499.5 to 567.2 ps    463.8 to 530.3 ps
+Skew at SS                          67.7 ps              66.5 ps
+Skew at FF                          56.2 ps              54.1 ps
+Clock-pin slew at TT, worst         not read             72.0 ps
 ==================================  ===================  ===================
 
-The skew target of 80 ps is met at both corners on the routed database.
-The latest branches on the global routes are the leaves below the clock
-gates of lane group 1's pair units 2 and 3; the same branches were the
-earliest in runs 019 and 023 from run 015's placement, so these branches
-move most from one route to the next. Holding the tree's cells in place
-through the later legalization (run 023) and routing the clock nets on
-M5 to M7 alone (run 024) both made the skew worse on global routes and
-were not kept.
+The skew target of 80 ps is met at both corners on the routed database, as
+in run 022 (67.7 ps at SS, 53.1 ps at FF). The latest branches on the
+global routes are the leaves below the clock gates of lane group 1's pair
+units 2 and 3, as in run 022; the same branches were the earliest in runs
+019 and 023 from run 015's placement, so these branches move most from one
+route to the next. Holding the tree's cells in place through the later
+legalization (run 023) and routing the clock nets on M5 to M7 alone (run
+024) both made the skew worse on global routes and were not kept. The
+clock-pin slew at TT is over the 60 ps target in run 029 (run 022:
+52.9 ps), at the leaf below clock gate 2 of lane group 1's pair unit 2,
+whose slew on global routes rose from 65.7 ps at SS in run 022 to 88.0 ps
+with the same driver and sinks.
 
 8.4 Supply grid
 ---------------

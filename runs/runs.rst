@@ -42,6 +42,7 @@ Run   Commit        Stage reached                 WNS (ps)     TNS (ns)     Hold
 026   5c2d3e9       global route, repeater at 78  -70.7        -0.927       +2.4       0         n/a    10,651
 027   673a08d       global route, scan outputs    +35.0        0            +12.1      0         n/a    10,674
 028   94292f3       global route, leaf buffers    +32.5        0            +12.3      0         n/a    10,718
+029   94292f3       GDS and sign-off              +19.0        0            -17.1      0         0      8,673
 ====  ============  ============================  ===========  ===========  =========  ========  =====  ============
 
 Run 010's area is the flow's design area at global routing, with banks.
@@ -118,6 +119,11 @@ stopped in detailed routing because the clock skew on global routes had
 risen to 124.2 ps at SS. Run 028 continues its placed database with the
 tree stage and global routing of commit 94292f3, which mends the cause.
 Their figures are the flow's at the end of global routing.
+
+Run 029 is ``make signoff NUM_CORES=12`` as one command on a clean clone of
+commit 94292f3, brought to commit 97b77b7 (documents and the pending list
+only) before its sign-off run. Its figures are sign-off's, as run 022's;
+the DRC count is sign-off's router check.
 
 Run 009 is the first to reach GDS. Its slack is sign-off's, from extracted
 parasitics, with hold at FF; its DRC count is the router's markers and the

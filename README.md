@@ -8,89 +8,85 @@ sends one 64-bit photon word for each accepted pair. It is hardened flat in
 ASAP7 at a 943 ps core clock, with N = 3 negative lanes: 12 pair units and
 7 track banks of 128 x 64 bits.
 
-![Placed units, run 022](doc/images/bowhead_pcr_place.png)
+![Placed units, run 029](doc/images/bowhead_pcr_place.png)
 
 The picture shows the placed strip (313.2 x 62.64 um) by unit, as
-`make image` draws it from run 022's placement. From west to east: the
+`make image` draws it from run 029's placement. From west to east: the
 register file (red), lane groups 0 and 1 (blue, cyan) below their negative
 banks (orange), the centre (green) with a pair of positive banks at each
 end and the sequencer, cluster buffer, compare units and accept loop
 between them, lane group 2 (blue) and the photon output (magenta).
 `make image-routed` draws the routed layers from the GDS
-(`doc/images/bowhead_pcr_routed.png`, run 022).
+(`doc/images/bowhead_pcr_routed.png`, run 029).
 
 ## Status
 
-Release 1.0 is commit db44228. Its release run, run 022, is `make signoff`
-as one command on a clean clone of that commit, on 12 threads, and every
-figure below comes from it unless another run is named. The block is not
-signed off: sign-off ends in SIGNOFF FAIL with 23 checks passing. Setup
-meets with +34.3 ps and hold with +5.7 ps at FF in both modes, the core
-clock skew meets at 67.7 ps at SS and 53.1 ps at FF, IR drop is 0.65% and
-0.46%, the kit deck is clean, and every own check passes. Three misses
-remain:
+The figures below come from run 029, `make signoff` as one command on 12
+threads on a clean clone of commit 94292f3, brought to commit 97b77b7
+before its sign-off run began (that commit changes documents and the
+pending list only), unless another run is named. The block is not signed
+off: sign-off ends in SIGNOFF FAIL with 25 checks passing. Routing, LVS,
+the kit deck and the electrical checks are clean, setup meets with
++19.0 ps at SS, the core clock skew is 66.5 ps at SS and 54.1 ps at FF,
+IR drop is 0.65%, and every own check passes. Two misses remain:
 
-- one short on M2 between two nets of lane group 1's pair unit 3, the one
-  marker that detailed routing left, which sign-off's LVS finds as well;
-- one M4 corner spacing in lane group 1, which sign-off's router check
-  finds and the router's did not;
-- 329.1 ps of slew at SS at the clock root buffer's input, against
-  320 ps, at the end of the 154 um trunk that the chip's driver drives from
-  the clock pin (305.3 ps at TT).
+- hold at FF misses by 17.1 ps on one endpoint, in both modes, from the
+  configuration snapshot to lane group 1's window register, between two
+  clock-gate branches that the routed clock put 29 ps further apart than
+  the flow's estimate on global routes;
+- 2 clock pins read 72.0 ps of slew at TT against 60 ps, on the leaf below
+  clock gate 2 of lane group 1's pair unit 2.
 
-Runs 023 to 026 tried changes to the clock tree at global routing after
-the release run; none was kept, and main's flow is the release's. A
-repeater half-way along the clock trunk (run 026) brought the root's input
-to 155.1 ps on global routes; in that run `scan_out[7]` missed setup by
-70.7 ps there on its own unbuffered wire across the strip, which the
-repeater does not enter, and the change has not been routed.
+Run 029 closes the three misses of release 1.0 (run 022): the router left
+no marker after seven rounds, sign-off's router check and LVS find no
+short or spacing error, and the repeater half-way along the clock trunk
+brought the root's input under its slew limit. It also carries the scan
+outputs' buffers beside their pins under a 320 ps output slew limit (run
+027) and the clock tree fixes of run 028. See `runs/029-make-signoff.rst`.
 
-The slack check also failed on the hold rows of the earlier pending list,
-under which nothing fails now; the list was rewritten from run 022. See
-`runs/022-release-1.0.rst` and the release notes in
-`doc/release_notes.rst`.
+Release 1.0 is commit db44228 and its release run is run 022; the release
+notes in `doc/release_notes.rst` describe it, and its hand-off views are
+the last that were built.
 
 `signoff/pending` lists each open item with its figure:
 
 ```
-bowhead_pcr:routing:rules/Short/M2           one M2 short between two nets of lane group 1's pair unit 3 ...
-bowhead_pcr:routing:shorts                   the same M2 short as rules/Short/M2 (run 022)
-bowhead_pcr:routing:rules/Corner_Spacing/M4  one M4 corner spacing between lane group 1's sum_pt[14] and net16396 ...
-bowhead_pcr:lvs:shorts                       the same M2 short as the routing rows (run 022)
-bowhead_pcr:electrical:slew/func/SS          329.1 ps at the clock root buffer's input against 320 ps at SS ...
-bowhead_pcr:electrical:slew/shift/SS         the same clock root input as in func, 329.1 ps (run 022)
+bowhead_pcr:slack:hold/func/FF   -17.1 ps at FF on one endpoint, u_config_snapshot/snapshot_radius_min[5] ...
+bowhead_pcr:slack:hold/shift/FF  the same endpoint as in func, -17.1 ps at FF (run 029)
+bowhead_pcr:clocks:slew/func/TT  72.0 ps at TT on 2 clock pins against 60 ps ...
+bowhead_pcr:clocks:slew/shift/TT the same 2 clock pins as in func, 72.0 ps at TT (run 029)
 ```
 
 The following table compares the targets with the measured results of
-run 022 at commit db44228. Coverage and mutants passed in run 022; their
-percentages are the same as run 015's, on the same RTL.
+run 029. Coverage and mutants passed in run 029, with the percentages of
+run 015, on the same RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Event interval | 88 cycles at most (I at N = 3) | 88 | run 022, bench workload |
-| Latency | 104 cycles at most (I + 16 at N = 3) | 103 | run 022, bench workload |
-| Setup, SS, func and shift | met | met, +34.3 ps at worst | run 022 |
-| Hold, FF, func and shift | met | met, +5.7 ps at worst (TT +14.7, SS +26.9) | run 022 |
-| Core clock skew | 80 ps or less | 67.7 ps at SS, 53.1 ps at FF | run 022, `make clock-skew` |
-| Clock-pin slew | 60 ps at TT | none over, 52.9 ps at worst | run 022 |
-| Signal slew | 320 ps | 1 pin over at SS: the clock root's input, 329.1 ps | run 022 |
-| SLVT share | 28% at most | 1.89% | run 022, `make vt-share` |
-| Static IR drop | 3% per rail | 0.65% (VDD), 0.46% (VSS) | run 022 |
-| Port budgets | 330, 380, 470, 850 ps | in the SDC, passed by the sdc check; port registers within 16.1 ps of the mean at SS (sign-off's bound 47.2 ps) | run 022 |
-| Routing, DRC, LVS | clean | 2 router markers (an M2 short, an M4 corner spacing); LVS finds the short; kit deck clean | run 022 |
-| Scan chains | 8, balanced | 8 chains of 1,116 flops, shift passes | run 022, `make scan-shift` |
-| Control outputs after reset | known | known after both resets | run 022, `make x-after-reset` |
-| Floorplan rules | as the specification's section 8 | all met | run 022, `make check-floorplan` |
-| Outline | 313.2 x 62.64 um, fixed (die area 19,618 to 19,620 um2) | 313.2 x 62.64 um, 19,618.8 um2 | run 022 |
-| Cells | about 50,000 | 51,185 at synthesis, 61,633 placed | run 022 |
-| Line and branch coverage | 90% | 100% and 100% | run 022 |
-| Mutants caught | 85% and 70% | 100% (30 of 30) and 85.0% (17 of 20) | run 022 |
+| Event interval | 88 cycles at most (I at N = 3) | 88 | run 029, bench workload |
+| Latency | 104 cycles at most (I + 16 at N = 3) | 103 | run 029, bench workload |
+| Setup, SS, func and shift | met | met, +19.0 ps at worst | run 029 |
+| Hold, FF, func and shift | met | missed, -17.1 ps on 1 endpoint (TT +0.5, SS +24.2) | run 029 |
+| Core clock skew | 80 ps or less | 66.5 ps at SS, 54.1 ps at FF | run 029, `make clock-skew` |
+| Clock-pin slew | 60 ps at TT | 2 pins over, 72.0 ps at worst | run 029 |
+| Signal slew | 320 ps | none over, outputs included | run 029 |
+| SLVT share | 28% at most | 2.62% | run 029, `make vt-share` |
+| Static IR drop | 3% per rail | 0.65% | run 029 |
+| Port budgets | 330, 380, 470, 850 ps | in the SDC, passed by the sdc check; port registers within 24.3 ps of the mean at SS | run 029 |
+| Routing, DRC, LVS | clean | clean: no router marker, kit deck clean, LVS clean | run 029 |
+| Scan chains | 8, balanced | 8 chains of 1,116 flops, shift passes | run 029, `make scan-shift` |
+| Control outputs after reset | known | known after both resets | run 029, `make x-after-reset` |
+| Floorplan rules | as the specification's section 8 | all met | run 029, `make check-floorplan` |
+| Outline | 313.2 x 62.64 um, fixed (die area 19,618 to 19,620 um2) | 313.2 x 62.64 um, 19,618.8 um2 | run 029 |
+| Cells | about 50,000 | 51,185 at synthesis, 62,247 placed | run 029 |
+| Line and branch coverage | 90% | 100% and 100% | run 029 |
+| Mutants caught | 85% and 70% | 100% and 85.0% | run 029 |
 
 The interval and latency goals are the bounds at N = 3, the size that came
 nearest the planned cell count (run 006). The IR, power and bank timing
 figures rest on the kit's typical-only fake bank views and are estimates.
-The kit deck ran on 45 of the die's 224 windows, and 100,838 markers in 17
-rules that stock blocks break too are not judged by it.
+The kit deck ran on 45 of the die's 224 windows, and 100,536 markers in 16
+rules that stock blocks break too are not judged by it (run 029).
 
 Open items stand in `signoff/pending`, each with its figure. Three control
 mutants survive the bench (109, 110 and 111). Two are judged unobservable
@@ -135,13 +131,13 @@ through every chain (`make scan-shift`), the four-state simulation after
 reset (`make x-after-reset`), core clock skew on the routed database
 (`make clock-skew`), the SLVT share (`make vt-share`) and the floorplan
 rules (`make check-floorplan`). The sign-off run takes `SIGNOFF_JOBS`
-cores (4 by default) and writes its figures to `runs/signoff.csv`. Run 022
-(release 1.0) ran it as one command with `NUM_CORES=12` in 3 hours
-46 minutes: synthesis and floorplan 4.5 minutes, placement 27, the clock
-tree 16, global routing 17, detailed routing 1 hour 50 minutes, fill, the
-final stage and GDS 8 minutes, the sign-off run 34 minutes and the own
-checks 9.5 minutes. Other runs shared the machine for parts of it. Run 015
-took 4 hours 57 minutes on 14 threads.
+cores (4 by default) and writes its figures to `runs/signoff.csv`. Run 029
+ran it as one command with `NUM_CORES=12` and reached the sign-off verdict
+in 4 hours: synthesis and floorplan 5.3 minutes, placement 31, the clock
+tree 14, global routing 18, detailed routing 2 hours 10 minutes, fill, the
+final stage and GDS 8.5 minutes and the sign-off run 32 minutes, with the
+own checks after it. A CI run shared the machine during detailed routing.
+Run 022 (release 1.0) took 3 hours 46 minutes in all.
 
 The stages are `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`
 and `final`, then `gds`. Each keeps its database under `build/flow`.
