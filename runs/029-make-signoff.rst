@@ -33,7 +33,7 @@ global routing                      18 min        17 min
 detailed routing                    2 h 10 min    1 h 50 min
 fill, final stage, GDS              8.5 min       8 min
 sign-off run, 4 jobs                32 min        34 min
-own checks                          see below     9.5 min
+own checks                          8 min         9.5 min
 to the sign-off verdict             4 h 0 min     3 h 36 min
 ==================================  ============  ============
 
@@ -109,8 +109,9 @@ unit 2 (8 registers, one BUFx8), the slowest leaf on global routes in run
 Own checks
 ==========
 
-All five pass, run on the routed database while the sign-off run ran,
-with the make's own run of them after it::
+All five pass, in the make's own run of them after the sign-off run, which
+ended at 11:30 (4 hours 9 minutes in all); the same checks run beside the
+sign-off run gave the same lines::
 
   scan_shift: PASS, 8 chains, 8928 scan flops
   x_after_reset: PASS, control outputs known from 2.50 ns (core) and 4.50 ns (AXI) to 40.25 ns, 41 cycles
@@ -127,8 +128,11 @@ Pending
 =======
 
 ``signoff/pending`` was written from this run: a row for each of the two
-hold items and the two clock-slew items. It was not read again by a
-sign-off run in this session.
+hold items and the two clock-slew items. ``signoff run --only slack,clocks``
+on run 029's results with the new list, in an output folder of its own on 8
+jobs, read both checks as OPEN, each failing item under its row::
+
+  SIGNOFF PARTIAL bowhead_pcr (not signed off): 0 passed; open: slack, clocks; not run: ...
 
 Not checked
 ===========
