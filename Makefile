@@ -83,8 +83,10 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_TCL)
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/grt_layers.tcl
 	$(ORFS_LAYOUT) do-5_1_grt
 
-# Detailed routing for DETAILED_ROUTE_END_ITERATION rounds, fill, and the
-# router's database stands.
+# Detailed routing for DETAILED_ROUTE_END_ITERATION rounds and fill give the
+# router's database, kept as 5_3_route_before_eco.odb. The routed repair
+# then makes 5_route.odb from it, so that a change to flow/eco_extract.tcl,
+# eco_timing.tcl or eco_route.tcl redoes the repair alone.
 #
 # MARKERS_ECO=1 routes again the nets that the router's last markers name
 # (flow/eco_markers.tcl) before the fill. It is left out by default: each
@@ -94,14 +96,19 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/grt_layers.tcl
 # threads), and both stopped on a pin without access point that no marker
 # named. Run 014's last router marker is not among sign-off's.
 #
-# ROUTED_REPAIR=1 runs the timing repair on the routed database after the
-# fill (flow/eco_timing.tcl, then flow/eco_route.tcl). It routes in a new
-# router session as well, has not yet run through on a routed database of
-# this block, and is left out by default.
+# ROUTED_REPAIR=1, the default, runs the routed repair: parasitics extracted
+# from the routed database (flow/eco_extract.tcl), hold buffers and clock
+# leaf splits where the three corners call for them (flow/eco_timing.tcl,
+# a session for each mode), then detailed routing of the edited nets
+# (flow/eco_route.tcl). Where nothing calls for an edit, the router's
+# database stands. ROUTED_REPAIR=0 takes it as it is, and is not tracked:
+# after a change of the setting, remove 5_route.odb.
 MARKERS_ECO   ?= 0
-ROUTED_REPAIR ?= 0
+ROUTED_REPAIR ?= 1
+ECO_TCL       := flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_route.tcl flow/route_retry.tcl \
+                 flow/grt_layers.tcl
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/eco_markers.tcl flow/route_retry.tcl
+$(RESULTS)/5_3_route_before_eco.odb: $(RESULTS)/5_1_grt.odb flow/eco_markers.tcl flow/route_retry.tcl
 	$(ORFS_LAYOUT) do-5_2_route
 	mv $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb
 	if [ "$(MARKERS_ECO)" = 1 ]; then $(MAKE) --no-print-directory eco-markers; \
@@ -122,22 +129,30 @@ eco-markers:
 	done; echo "eco-markers: three attempts failed"; exit 1
 	$(MAKE) --no-print-directory route-finish
 
-# Fill and the routed database, then the routed repair where it is asked for
+# Fill and the router's database
 route-finish:
 	$(ORFS_LAYOUT) do-5_3_fillcell do-5_route do-5_route.sdc
-	cp $(RESULTS)/5_route.odb $(RESULTS)/5_3_route_before_eco.odb
-	if [ "$(ROUTED_REPAIR)" = 1 ]; then $(MAKE) --no-print-directory eco; \
-	else echo "routed repair left out (ROUTED_REPAIR=$(ROUTED_REPAIR))"; fi
+	mv $(RESULTS)/5_route.odb $(RESULTS)/5_3_route_before_eco.odb
 
-# The repair alone, again from the routed database before it. Its detailed
-# routing gets three attempts, each in a new session, where the router stops
-# on a pin without access point (flow/eco_route.tcl).
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_route_before_eco.odb $(ECO_TCL)
+	if [ "$(ROUTED_REPAIR)" = 1 ]; then $(MAKE) --no-print-directory eco; \
+	else echo "routed repair left out (ROUTED_REPAIR=$(ROUTED_REPAIR))"; \
+	  cp $(RESULTS)/5_3_route_before_eco.odb $(RESULTS)/5_route.odb; fi
+
+# The repair alone, again from the router's database. Its detailed routing
+# gets three attempts, each in a new session, where the router stops on a
+# pin without access point (flow/eco_route.tcl).
 eco:
+	@test -f $(RESULTS)/5_3_route_before_eco.odb || { echo "no router database, run make route"; exit 1; }
 	$(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(MAKE) --no-print-directory eco-route
+	$(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl ECO_MODE=shift RUN_LOG_NAME_STEM=5_4_eco_shift
+	$(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl ECO_MODE=func RUN_LOG_NAME_STEM=5_4_eco
+	if [ -f $(RESULTS)/5_4_eco_none ]; then cp $(RESULTS)/5_3_route_before_eco.odb $(RESULTS)/5_route.odb; \
+	else $(MAKE) --no-print-directory eco-route; fi
 
 eco-route:
+	@test $(RESULTS)/5_4_eco_placed.odb -nt $(RESULTS)/5_3_route_before_eco.odb || \
+	  { echo "no repaired database newer than the router's, run make eco"; exit 1; }
 	@for attempt in 1 2 3; do \
 	  if $(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl ECO_ATTEMPT=$$attempt \
 	       RUN_LOG_NAME_STEM=5_4_eco_route_$$attempt; then exit 0; fi; \

@@ -548,14 +548,21 @@ loop's half select, whose 300 loads cost 0.6 ns at SS. The sink cluster
 replaces the tree builder's own 50 um clusters, whose routed leaves put
 118 ps of slew on clock pins at TT in run 009.
 
-No repair runs after detailed routing by default, so the routed result is
-what these margins leave. The routed repair (``ROUTED_REPAIR=1``) and the
-markers ECO (``MARKERS_ECO=1``) are off, because each routes in a new router
-session, which on this block went over the whole block and added hundreds of
-markers (runs 013 and 014). The routed repair, when asked for, repairs on
-extracted parasitics with 8 ps of setup and hold margin, 10% of slew margin
-and 5% of capacitance margin. It has not yet run through on a routed
-database of this block.
+After detailed routing and fill, the routed repair works on parasitics
+extracted from the routed database, with the platform's cut resistances,
+and times both mode files at SS, TT and FF. A clock leaf whose pins exceed
+55 ps of slew at TT, 5 ps inside the target, is split. The pins over that
+figure, with the sinks of the leaf that lie nearer to them than to its
+driver, move to a copy of the driver that is fed from the driver's input
+net and placed at their centroid. Every data pin is given 10 ps of hold at
+each corner in both modes, so that the chip's flat timing finds hold slack
+left in the block. A pin short of it gets up to three hold buffers
+(HB1xp67 to HB4xp67) in series, and no buffer may take the pin's setup
+slack under 10 ps. The edited nets, and the signal nets of the cells beside
+each new cell, are then routed again in a new router session. The repair
+runs by default, and ``ROUTED_REPAIR=0`` leaves it out. The markers ECO
+(``MARKERS_ECO=1``) stays off, because its router session added hundreds of
+markers on this block (runs 013 and 014).
 
 8.3 Clock tree
 --------------

@@ -37,6 +37,15 @@ set route_log $::env(LOG_DIR)/5_4_eco_route_detail_$attempt.log
 route_or_retry eco_route [concat -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 $route_args] \
   $route_log $retry_db
 
+# Markers go to sign-off's routing check; the count is given here
+set markers 0
+set report [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+foreach line [split [read $report] \n] {
+  if {[string match "violation type:*" [string trim $line]]} { incr markers }
+}
+close $report
+puts "eco_route: $markers markers left by the router"
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -1,49 +1,195 @@
 # ==========================================================================
-# eco_timing.tcl : timing and slew repair on the routed database
+# eco_timing.tcl : hold and clock-pin slew repair on the routed database
 # ==========================================================================
 
 # Runs inside the flow's environment (its make target 'run') on the routed
-# database, which the Makefile keeps as 5_3_route_before_eco.odb. It writes
-# the repaired and globally routed database 5_4_eco_placed.odb, which
-# flow/eco_route.tcl routes in detail.
+# and filled database 5_3_route_before_eco.odb, with the parasitics of
+# flow/eco_extract.tcl, at the three corners that sign-off reads. The
+# session with ECO_MODE=shift only lists the pins that miss the hold margin
+# in shift mode. The session with ECO_MODE=func makes every edit and writes
+# 5_4_eco_placed.odb for flow/eco_route.tcl, or 5_4_eco_none when nothing
+# called for one. Any pin left under an aim fails the session.
 source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set results $::env(RESULTS_DIR)
+
+proc eco_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  return $default
+}
+set mode         [eco_setting ECO_MODE func]
+set hold_margin  [eco_setting ECO_HOLD_MARGIN 10.0]
+set setup_margin [eco_setting ECO_SETUP_MARGIN 10.0]
+set slew_target  [eco_setting ECO_CLOCK_SLEW 55.0]
+set shift_list   $results/5_4_eco_shift_hold.tcl
+set none_flag    $results/5_4_eco_none
+if {$mode ni {func shift}} { error "eco_timing: ECO_MODE is $mode, not func or shift" }
+
+# --------------------------------------------------------------------------
+# Corners, database, parasitics and constraints
+# --------------------------------------------------------------------------
+
+# The kit's ICG arcs pass a clock edge only when ENA or SE is unknown, so
+# with test_mode held at 1 in shift mode the gated registers would go
+# untimed. The sequential libraries are read from run-time copies without
+# that condition.
+proc ungated_copy {lib} {
+  global results
+  if {![string match *_SEQ_* [file tail $lib]]} { return $lib }
+  set in [open $lib rb]
+  set text [read $in]
+  close $in
+  if {[string match *.gz $lib]} { set text [zlib gunzip $text] }
+  set count [regsub -all -line {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\s*$} $text {} text]
+  if {$count == 0} { error "eco_timing: no ICG condition found in $lib" }
+  file mkdir $results/eco_liberty
+  set copy $results/eco_liberty/[regsub {\.gz$} [file tail $lib] {}]
+  set out [open $copy w]
+  puts -nonewline $out $text
+  close $out
+  return $copy
+}
+
+set scenes {slow typical fast}
+define_corners {*}$scenes
+foreach {scene files} [list slow $::env(WC_NLDM_LIB_FILES) typical $::env(TC_NLDM_LIB_FILES) \
+                            fast $::env(BC_NLDM_LIB_FILES)] {
+  foreach lib [concat $files $::env(ADDITIONAL_LIBS)] { read_liberty -corner $scene [ungated_copy $lib] }
+}
 read_db $results/5_3_route_before_eco.odb
-read_sdc $results/5_route.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
 
-# A net named like a cell would not map back from the SPEF
+# As in flow/eco_extract.tcl: a net named like a cell would not map back
+# from the SPEF
 foreach net [$block getNets] {
   if {[$block findInst [$net getName]] ne "NULL"} { $net rename "[$net getName]_out" }
 }
 
+set spef $results/5_3_route_before_eco.spef
+if {![file exists $spef] || [file mtime $spef] < [file mtime $results/5_3_route_before_eco.odb]} {
+  error "eco_timing: $spef is missing or older than the database, run flow/eco_extract.tcl first"
+}
+foreach scene $scenes { read_spef -corner $scene $spef }
+
+# Port budgets follow the built tree (see flow/post_cts.tcl). The mode
+# files sit side by side.
+set ::clock_tree_built 1
+source [file join [file dirname $::env(BOWHEAD_SDC)] $mode.sdc]
+set_propagated_clock [all_clocks]
+
 # --------------------------------------------------------------------------
-# Parasitics
+# Measures
 # --------------------------------------------------------------------------
 
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $results/5_3_route_before_eco.spef
+# Slew at one corner, the worse of rise and fall, in ps
+proc pin_slew {pin scene} {
+  set vertex [lindex [$pin vertices] 0]
+  set worst 0.0
+  foreach rf {rise fall} {
+    set value [sta::Vertex_slew_scenes_string $vertex $rf [list [sta::find_scene $scene]] max 0 4]
+    if {![string is double -strict $value]} { error "eco_timing: no slew at $scene for [get_full_name $pin]: $value" }
+    set worst [expr {max($worst, $value)}]
+  }
+  return $worst
 }
 
-puts "eco_timing: before repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -violators -format end
+# Worst slack over the corners of the paths to one pin, in ps, or "" where
+# no path is timed
+proc pin_slack {pin side} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $side -to $pin -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+proc worst_slack {side scene} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+# Latest rising clock arrival over the corners (the slow one), in ps
+proc pin_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+proc clock_pins {} {
+  set pins [all_registers -clock_pins]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend pins [sta::find_pin "[$inst getName]/CLK"]
+    }
+  }
+  return $pins
+}
+
+proc report_state {label} {
+  global scenes slew_target
+  puts "eco_timing: $label"
+  foreach scene $scenes {
+    puts [format "  %-8s setup %8.1f ps   hold %8.1f ps" $scene \
+      [worst_slack max $scene] [worst_slack min $scene]]
+  }
+  set worst 0.0
+  set over 0
+  foreach pin [clock_pins] {
+    set slew [pin_slew $pin typical]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $slew_target} { incr over }
+  }
+  puts [format "  clock pin slew at typical %.1f ps, %d pins over %.1f ps" $worst $over $slew_target]
+}
+
+proc hold_endpoints {margin} {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -slack_max $margin \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[lsearch -exact $endpoints $pin] < 0} { lappend endpoints $pin }
+  }
+  return $endpoints
+}
+
+report_state "$mode mode before the edits"
 
 # --------------------------------------------------------------------------
-# Routing changes
+# Shift mode list
 # --------------------------------------------------------------------------
 
-# Cells and connections before the repair, to find what it moved. A cell's
-# flavours share one footprint, so a flavour swap changes no wire.
+if {$mode eq "shift"} {
+  set listed {}
+  foreach pin [hold_endpoints $hold_margin] {
+    set slack [pin_slack $pin min]
+    lappend listed [list [get_full_name $pin] $slack]
+    puts [format "eco_timing: shift mode %-80s hold %6.1f ps" [get_full_name $pin] $slack]
+  }
+  set out [open $shift_list w]
+  puts $out "# Written by flow/eco_timing.tcl: shift mode pins under $hold_margin ps of hold"
+  puts $out [list set shift_hold $listed]
+  close $out
+  puts "eco_timing: [llength $listed] pins under $hold_margin ps of hold in shift mode"
+  exit
+}
+
+if {![file exists $shift_list] || [file mtime $shift_list] < [file mtime $spef]} {
+  error "eco_timing: $shift_list is missing or older than the parasitics, run the shift mode session first"
+}
+source $shift_list
+file delete -force $none_flag $results/5_4_eco_placed.odb
+
+# --------------------------------------------------------------------------
+# Routing state before the edits
+# --------------------------------------------------------------------------
+
+# A cell's flavours share one footprint, so a flavour swap changes no wire
 proc footprint {inst} {
   return [regsub {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] {}]
 }
@@ -70,235 +216,291 @@ remove_fillers
 set cells_before [placement_state $block]
 set nets_before  [connection_state $block]
 
+# Global routing of the edited nets keeps the flow's layers and reserves
+source $::env(FASTROUTE_TCL)
+source [file dirname [info script]]/grt_layers.tcl
 global_route -start_incremental
-
-# --------------------------------------------------------------------------
-# Clock branch trim
-# --------------------------------------------------------------------------
-
-# The tree's delay buffers were set on placement parasitics. A branch whose
-# registers now arrive later than the median by more than half a buffer's
-# delay loses the delay buffers right ahead of its input.
-source [file dirname [info script]]/clock_latency.tcl
-
-proc registers_below {inst} {
-  set found {}
-  set insts [list $inst]
-  while {[llength $insts]} {
-    set inst  [lindex $insts 0]
-    set insts [lrange $insts 1 end]
-    set output [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-    foreach load [[$output getNet] getITerms] {
-      if {![$load isInputSignal]} continue
-      set cell   [$load getInst]
-      set master [[$cell getMaster] getName]
-      if {[regexp {^(BUF|ICG)} $master]} {
-        lappend insts $cell
-      } elseif {[regexp {^(DFF|SDF)} $master]} {
-        lappend found [sta::find_pin "[$cell getName]/CLK"]
-      }
-    }
-  }
-  return $found
-}
-
-proc mean_latency {pins} {
-  set values {}
-  foreach pin $pins {
-    set latency [pin_latency $pin clk slow]
-    if {$latency ne ""} { lappend values $latency }
-  }
-  if {![llength $values]} { return "" }
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-}
-
-proc is_delay_buffer {inst} {
-  return [regexp {(^|/)clkskew_\d+$} [$inst getName]]
-}
-
-set branch_inputs {}
-foreach inst [$block getInsts] {
-  if {![is_delay_buffer $inst]} continue
-  foreach load [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$load isInputSignal] && ![is_delay_buffer [$load getInst]]} { lappend branch_inputs $load }
-  }
-}
-
-set register_latencies {}
-foreach pin [all_registers -clock_pins] {
-  set latency [pin_latency $pin clk slow]
-  if {$latency ne ""} { lappend register_latencies $latency }
-}
-set register_latencies [lsort -real $register_latencies]
-set median [lindex $register_latencies [expr {[llength $register_latencies] / 2}]]
-puts [format "eco_timing: clk registers %.1f to %.1f ps at SS, median %.1f ps" \
-  [lindex $register_latencies 0] [lindex $register_latencies end] $median]
-
-set trimmed 0
-foreach input $branch_inputs {
-  set mean [mean_latency [registers_below [$input getInst]]]
-  if {$mean eq ""} continue
-  set excess [expr {$mean - $median}]
-  while {1} {
-    set driver [[$input getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![is_delay_buffer [$driver getInst]]} break
-    set buffer [$driver getInst]
-    set gain [expr {[pin_latency [sta::find_pin "[$buffer getName]/Y"] clk slow] -
-                    [pin_latency [sta::find_pin "[$buffer getName]/A"] clk slow]}]
-    if {$excess < $gain / 2.0} break
-    set net  [$input getNet]
-    set feed [[$buffer findITerm A] getNet]
-    $input disconnect
-    $input connect $feed
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
-    set excess [expr {$excess - $gain}]
-    incr trimmed
-  }
-}
-puts "eco_timing: $trimmed clock delay buffers taken out"
-
-# Arrivals are found again only once timing is updated
-report_worst_slack -max
-set register_latencies {}
-foreach pin [all_registers -clock_pins] {
-  set latency [pin_latency $pin clk slow]
-  if {$latency ne ""} { lappend register_latencies $latency }
-}
-set register_latencies [lsort -real $register_latencies]
-puts [format "eco_timing: clk registers %.1f to %.1f ps at SS after the trim" \
-  [lindex $register_latencies 0] [lindex $register_latencies end]]
 
 # --------------------------------------------------------------------------
 # Clock leaf split
 # --------------------------------------------------------------------------
 
-# A leaf net whose routed wire gives a register clock pin more than 60 ps of
-# slew at SS gets a copy of its driver, fed from the same net and placed
-# among the half of the registers that lies away from the driver
-set split 0
-set split_nets [dict create]
-foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max] <= 60.0} continue
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  set clock_iterm [$inst findITerm CLK]
-  if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} continue
-  dict set split_nets [[$clock_iterm getNet] getName] [$clock_iterm getNet]
+set leaf_masters {}
+foreach name {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12} {
+  set master [$db findMaster ${name}_ASAP7_75t_L]
+  if {$master eq "NULL"} { error "eco_timing: no cell ${name}_ASAP7_75t_L" }
+  lappend leaf_masters $master
 }
-dict for {name net} $split_nets {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set leaf [$driver getInst]
-  if {![string match BUF* [[$leaf getMaster] getName]]} continue
-  set sinks {}
-  set xs {}
-  set ys {}
+
+# A pin's own place, since a macro's origin is far from its pins
+proc iterm_um {iterm} {
+  global dbu
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc centroid {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [iterm_um $iterm] px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+proc sta_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc net_sinks {net} {
+  set iterms {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lappend sinks $iterm
-    lassign [[$iterm getInst] getLocation] sink_x sink_y
-    lappend xs $sink_x
-    lappend ys $sink_y
+    if {[$iterm isInputSignal]} { lappend iterms $iterm }
   }
-  if {[llength $sinks] < 2} continue
+  return $iterms
+}
 
-  # Halves along the longer side of the sinks' box
-  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set axis   [expr {$width >= $height ? 0 : 1}]
-  set keyed  [lmap iterm $sinks { list [lindex [[$iterm getInst] getLocation] $axis] $iterm }]
-  set keyed [lsort -integer -index 0 $keyed]
-  set half [expr {[llength $keyed] / 2}]
-  set driver_at [lindex [$leaf getLocation] $axis]
-  set near_low [expr {abs($driver_at - [lindex $keyed 0 0]) < abs($driver_at - [lindex $keyed end 0])}]
-  set far [expr {$near_low ? [lrange $keyed $half end] : [lrange $keyed 0 [expr {$half - 1}]]}]
-
-  set x 0
-  set y 0
-  foreach entry $far {
-    lassign [[[lindex $entry 1] getInst] getLocation] sink_x sink_y
-    incr x $sink_x
-    incr y $sink_y
+# Data pins of the registers on the moved clock pins, for their setup
+proc data_pins {iterms} {
+  set pins {}
+  foreach iterm $iterms {
+    foreach data [[$iterm getInst] getITerms] {
+      if {![$data isInputSignal] || $data eq $iterm} continue
+      set net [$data getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      lappend pins [sta_pin $data]
+    }
   }
-  set copy [odb::dbInst_create $block [$leaf getMaster] [$leaf getName]_split]
-  $copy setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+  return $pins
+}
+
+set over_nets [dict create]
+foreach pin [clock_pins] {
+  if {[pin_slew $pin typical] <= $slew_target} continue
+  dict lappend over_nets [[[sta::sta_to_db_pin $pin] getNet] getName] [sta::sta_to_db_pin $pin]
+}
+
+# Mean register clock arrival at the slow corner
+set register_pins [all_registers -clock_pins]
+set mean_arrival 0.0
+foreach pin $register_pins { set mean_arrival [expr {$mean_arrival + [pin_arrival $pin]}] }
+set mean_arrival [expr {$mean_arrival / [llength $register_pins]}]
+
+# The pins over the target move, with every sink nearer to their centroid
+# than to the driver, to a copy of the driver fed from the driver's input
+# net. The moved pins lose the long wire and arrive earlier. Of the buffers
+# that keep every pin of both nets within the target and the moved
+# registers' setup above the margin, the one that brings them closest to
+# the mean register arrival is kept.
+set splits 0
+dict for {name over_iterms} $over_nets {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    error "eco_timing: clock net $name is over the slew target and has no buffer as its driver"
+  }
+  set leaf [$driver getInst]
+  set leaf_at [iterm_um $driver]
+  set centre [centroid $over_iterms]
+  set moved $over_iterms
+  foreach iterm [net_sinks $net] {
+    if {$iterm in $moved} continue
+    set at [iterm_um $iterm]
+    if {[distance $at $centre] < [distance $at $leaf_at]} { lappend moved $iterm }
+  }
+  if {[llength $moved] == [llength [net_sinks $net]]} {
+    error "eco_timing: clock net $name would lose every sink to the split"
+  }
+  set centre [centroid $moved]
+  set moved_pins [lmap iterm $moved { sta_pin $iterm }]
+  set setup_pins [data_pins $moved]
+  set arrival_before 0.0
+  foreach pin $moved_pins { set arrival_before [expr {$arrival_before + [pin_arrival $pin]}] }
+  set arrival_before [expr {$arrival_before / [llength $moved_pins]}]
+  puts "eco_timing: $name, sinks to move: [join [lmap pin $moved_pins { get_full_name $pin }] {, }]"
+
+  set copy [odb::dbInst_create $block [$leaf getMaster] "[$leaf getName]_eco_split"]
+  $copy setLocation [expr {round([lindex $centre 0] * $dbu)}] [expr {round([lindex $centre 1] * $dbu)}]
   $copy setPlacementStatus PLACED
-  set copy_net [odb::dbNet_create $block [$net getName]_split]
+  set copy_net [odb::dbNet_create $block "${name}_eco_split"]
   $copy_net setSigType CLOCK
   [$copy findITerm A] connect [[$leaf findITerm A] getNet]
   [$copy findITerm Y] connect $copy_net
-  foreach entry $far {
-    set iterm [lindex $entry 1]
+  foreach iterm $moved {
     $iterm disconnect
     $iterm connect $copy_net
   }
-  incr split
-}
-global_connect
-puts "eco_timing: $split clock leaf nets split"
 
-# --------------------------------------------------------------------------
-# Flavour swaps
-# --------------------------------------------------------------------------
-
-# Each LVT cell on a failing setup path at the slow corner takes its SLVT
-# twin first, which keeps footprint, pins and wires
-for {set round 1} {$round <= 6} {incr round} {
-  set swapped 0
-  foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 \
-                  -group_path_count 2000 -endpoint_path_count 1] {
-    foreach point [get_property $path points] {
-      set pin_name [get_full_name [get_property $point pin]]
-      set slash [string last / $pin_name]
-      if {$slash < 0} continue
-      set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} continue
-      set name [[$inst getMaster] getName]
-      if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin_name]} continue
-      if {[string match *DFF* $name] || [string match ICG* $name] || [string match SDF* $name]} continue
-      set twin [$db findMaster $twin_name]
-      if {$twin eq "NULL"} continue
-      $inst swapMaster $twin
-      incr swapped
+  set chosen ""
+  set best ""
+  set all_pins [lmap iterm [concat [net_sinks $net] [net_sinks $copy_net]] { sta_pin $iterm }]
+  foreach master $leaf_masters {
+    $copy swapMaster $master
+    set worst_slew 0.0
+    foreach pin $all_pins { set worst_slew [expr {max($worst_slew, [pin_slew $pin typical])}] }
+    set arrival 0.0
+    foreach pin $moved_pins { set arrival [expr {$arrival + [pin_arrival $pin]}] }
+    set arrival [expr {$arrival / [llength $moved_pins]}]
+    set setup ""
+    foreach pin $setup_pins {
+      set slack [pin_slack $pin max]
+      if {$slack ne "" && ($setup eq "" || $slack < $setup)} { set setup $slack }
+    }
+    puts [format "eco_timing: %s with %s: clock pin slew %.1f ps, moved pins at %.1f ps (were %.1f, mean %.1f), their setup %s ps" \
+      $name [$master getName] $worst_slew $arrival $arrival_before $mean_arrival \
+      [expr {$setup eq "" ? "untimed" : [format %.1f $setup]}]]
+    if {$worst_slew > $slew_target || ($setup ne "" && $setup < $setup_margin)} continue
+    if {$best eq "" || abs($arrival - $mean_arrival) < $best} {
+      set best [expr {abs($arrival - $mean_arrival)}]
+      set chosen $master
     }
   }
-  puts "eco_timing: round $round, $swapped cells swapped to SLVT"
-  if {$swapped == 0} break
+  if {$chosen eq ""} { error "eco_timing: no buffer brings clock net $name within $slew_target ps with setup kept" }
+  $copy swapMaster $chosen
+  puts [format "eco_timing: %s split, %d sinks moved to %s (%s) at (%.2f, %.2f)" $name \
+    [llength $moved] [$copy getName] [$chosen getName] {*}$centre]
+  incr splits
 }
-
-puts "eco_timing: after the flavour swaps"
-report_worst_slack -max
-report_worst_slack -min
+global_connect
+puts "eco_timing: $splits clock leaf nets split"
 
 # --------------------------------------------------------------------------
-# Resizer repair
+# Hold buffers
 # --------------------------------------------------------------------------
 
-repair_design -slew_margin 10 -cap_margin 5
-repair_timing -setup -setup_margin 8 -verbose
-repair_timing -hold -hold_margin 8 -verbose
-
-puts "eco_timing: after the resizer"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-
-# The reset pins need a port buffer, and the resizer takes out buffers
-foreach name {rst_n axi_rst_n} {
-  set net [[$block findBTerm $name] getNet]
-  set buffered 0
-  foreach iterm [$net getITerms] {
-    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { set buffered 1 }
-  }
-  if {!$buffered} {
-    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L \
-      -buffer_name ${name}_buffer -net_name ${name}_buffered
-    puts "eco_timing: port buffer added on $name"
-  }
+set hold_masters {}
+foreach name {HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
+  set master [$db findMaster ${name}_ASAP7_75t_L]
+  if {$master eq "NULL"} { error "eco_timing: no cell ${name}_ASAP7_75t_L" }
+  lappend hold_masters $master
 }
 
-# Only new and resized cells move in legalisation
+# Delay of the buffers that this session put ahead of a pin, at the fast
+# corner
+proc added_delay {pin} {
+  set delay 0.0
+  set iterm [sta::sta_to_db_pin $pin]
+  while {1} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match *eco_hold_* [[$driver getInst] getName]]} break
+    set buffer [$driver getInst]
+    set input [sta::find_pin "[$buffer getName]/A"]
+    set output [sta::find_pin "[$buffer getName]/Y"]
+    set delay [expr {$delay + min([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
+                                   [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+    set iterm [$buffer findITerm A]
+  }
+  return $delay
+}
+
+# A pin with no hold check in functional mode meets it
+proc hold_met {pin} {
+  global hold_margin
+  set slack [pin_slack $pin min]
+  return [expr {$slack eq "" || $slack >= $hold_margin}]
+}
+
+# Buffers go in series ahead of the pin, each the smallest that reaches the
+# aim or else the largest that keeps setup. The aim is the functional mode's
+# hold slack, or the shift mode's less its deficit where that is larger.
+set inserted 0
+proc repair_hold {pin shift_deficit} {
+  global hold_margin setup_margin hold_masters block inserted
+  set pin_name [get_full_name $pin]
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set iterm [sta::sta_to_db_pin $pin]
+  set hold_before  [pin_slack $pin min]
+  set setup_before [pin_slack $pin max]
+  set aim_met {expr {[hold_met $pin] && [added_delay $pin] >= $shift_deficit}}
+
+  for {set stage 1} {$stage <= 3 && ![eval $aim_met]} {incr stage} {
+    set old_driver [[$iterm getNet] getFirstOutput]
+    incr inserted
+    set buffer_name eco_hold_$inserted
+    insert_buffer -load_pins [list $pin_name] -buffer_cell [[lindex $hold_masters 0] getName] \
+      -buffer_name $buffer_name -net_name eco_hold_net_$inserted
+    set driver [[$iterm getNet] getFirstOutput]
+    # insert_buffer appends a number of its own to the name
+    if {$driver eq "NULL" || $driver eq $old_driver || ![string match *eco_hold_* [[$driver getInst] getName]]} {
+      error "eco_timing: insert_buffer made no $buffer_name ahead of $pin_name\
+        (driver [expr {$driver eq "NULL" ? "none" : [[$driver getInst] getName]}])"
+    }
+    set buffer [$driver getInst]
+    lassign [iterm_um $iterm] x y
+    $buffer setLocation [expr {round($x * [$block getDbUnitsPerMicron])}] [expr {round($y * [$block getDbUnitsPerMicron])}]
+    $buffer setPlacementStatus PLACED
+
+    set kept ""
+    foreach master $hold_masters {
+      $buffer swapMaster $master
+      set setup [pin_slack $pin max]
+      if {$setup ne "" && $setup < $setup_margin} break
+      set kept $master
+      if {[eval $aim_met]} break
+    }
+    if {$kept eq ""} {
+      error "eco_timing: $pin_name cannot meet $hold_margin ps of hold with $setup_margin ps of setup"
+    }
+    $buffer swapMaster $kept
+    if {$kept ne [lindex $hold_masters end] && ![eval $aim_met]} break
+  }
+  set hold  [pin_slack $pin min]
+  set setup [pin_slack $pin max]
+  puts [format "eco_timing: %-80s hold %6s -> %6s ps, setup %7s -> %7s ps, %.1f ps added at fast" \
+    $pin_name {*}[lmap value [list $hold_before $hold $setup_before $setup] {
+      expr {$value eq "" ? "none" : [format %.1f $value]} }] [added_delay $pin]]
+  return [eval $aim_met]
+}
+
+set left {}
+set endpoints [hold_endpoints $hold_margin]
+puts "eco_timing: [llength $endpoints] pins under $hold_margin ps of hold in functional mode, [llength $shift_hold] in shift mode"
+foreach pin $endpoints {
+  if {[$pin is_top_level_port]} {
+    lappend left "[get_full_name $pin] (port, [format %.1f [pin_slack $pin min]] ps)"
+    continue
+  }
+  if {![repair_hold $pin 0.0]} { lappend left [get_full_name $pin] }
+}
+
+# Shift mode's pins, timed before the edits, take the delay that they lack
+foreach entry $shift_hold {
+  lassign $entry pin_name slack
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL"} { error "eco_timing: no pin $pin_name from the shift mode list" }
+  if {[$pin is_top_level_port]} { lappend left "$pin_name (port, shift mode)"; continue }
+  set deficit [expr {$hold_margin - $slack}]
+  if {[added_delay $pin] >= $deficit} continue
+  if {![repair_hold $pin $deficit]} { lappend left "$pin_name (shift mode)" }
+}
+global_connect
+puts "eco_timing: $inserted hold buffers inserted"
+
+report_state "functional mode after the edits"
+foreach pin [clock_pins] {
+  if {[pin_slew $pin typical] > $slew_target} { lappend left "[get_full_name $pin] (clock slew)" }
+}
+if {[llength $left]} {
+  error "eco_timing: [llength $left] pins left under their aim: [join $left {, }]"
+}
+if {$splits == 0 && $inserted == 0} {
+  close [open $none_flag w]
+  puts "eco_timing: no edit called for"
+  exit
+}
+
+# --------------------------------------------------------------------------
+# Legalisation and wires to route again
+# --------------------------------------------------------------------------
+
+# Only new cells move in legalisation
 set unchanged {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -312,12 +514,13 @@ detailed_placement
 foreach inst $unchanged { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# Wires of every net whose pins changed, moved or were resized
-proc touch_nets {inst} {
+proc touch_nets {inst with_clock} {
   upvar touched touched
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {!$with_clock && [$net getSigType] eq "CLOCK"} continue
+    dict set touched [$net getName] $net
   }
 }
 
@@ -328,15 +531,16 @@ foreach inst [$block getInsts] {
   set now [list [footprint $inst] [$inst getLocation] [$inst getOrient]]
   if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} continue
   lappend changed $inst
-  touch_nets $inst
+  touch_nets $inst 1
 }
 
 # A routed pin beside a new cell can lose its access point, which stops the
-# router (DRT-1231), so the nets of the cells beside each changed cell are
-# routed again too
-set dbu    [$block getDbUnitsPerMicron]
-set reach  [expr {round(0.5 * $dbu)}]
-set rows   [dict create]
+# router (DRT-1231), so the signal nets of the cells beside each changed
+# cell are routed again too. Their clock nets keep their wires, so that no
+# leaf's slew moves unseen; flow/route_retry.tcl deals with any clock pin
+# that still loses its access.
+set reach [expr {round(0.5 * $dbu)}]
+set rows  [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "CORE"} continue
   set box [$inst getBBox]
@@ -350,7 +554,7 @@ foreach inst $changed {
     foreach entry [dict get $rows $y] {
       lassign $entry x0 x1 other
       if {$x1 < [$box xMin] - $reach || $x0 > [$box xMax] + $reach} continue
-      touch_nets $other
+      touch_nets $other 0
       incr neighbours
     }
   }
@@ -373,5 +577,3 @@ puts "eco_timing: [dict size $touched] nets changed, wires of $destroyed destroy
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 orfs_write_db $results/5_4_eco_placed.odb
-
-# flow/eco_route.tcl routes the result in a session of its own

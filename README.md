@@ -141,21 +141,21 @@ Run 022 (release 1.0) took 3 hours 46 minutes in all.
 
 The stages are `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`
 and `final`, then `gds`. Each keeps its database under `build/flow`.
-`route` is detailed routing, bounded at eight rounds, and fill. Two further
-steps are left out by default, since each routes in a new router session,
-which on this block goes over the whole block and has added hundreds of
-markers (runs 013 and 014):
+`route` is detailed routing, bounded at eight rounds, fill, and the routed
+repair. The repair (`make eco` alone) extracts the routed database
+(`flow/eco_extract.tcl`), times both modes at SS, TT and FF, and splits
+clock leaves whose pins exceed 55 ps of slew at TT and puts hold buffers
+ahead of data pins with under 10 ps of hold (`flow/eco_timing.tcl`).
+`flow/eco_route.tcl` then routes the edited nets in a new router session,
+which goes over the whole block, with up to three attempts where the router
+stops on a pin without access point (`make eco-route` alone). Where nothing
+calls for an edit, the router's database stands. `make route
+ROUTED_REPAIR=0` leaves the repair out.
 
-- `make route MARKERS_ECO=1` adds the markers ECO of `flow/eco_markers.tcl`
-  (`make eco-markers` alone) before the fill, which routes again the nets
-  that the router's last markers name.
-- `make route ROUTED_REPAIR=1` adds the routed repair of
-  `flow/eco_timing.tcl` (`make eco` alone) after the fill, which trims clock
-  delay buffers, splits slow clock leaves and runs the resizer's slew, setup
-  and hold repair on extracted parasitics. `flow/eco_route.tcl` then routes
-  the changed nets again, in a new session for each of up to three attempts
-  where the router stops on a pin without access point (`make eco-route`
-  alone). It has not yet run through on a routed database of this block.
+`make route MARKERS_ECO=1` adds the markers ECO of `flow/eco_markers.tcl`
+(`make eco-markers` alone) before the fill, which routes again the nets
+that the router's last markers name. It is left out by default, since on
+this block its router session added hundreds of markers (runs 013 and 014).
 
 `make views` writes the hand-off views (GDS, LEF, Liberty at SS, TT and FF,
 netlists with and without physical cells, SPEF, SDC of each mode) into
