@@ -96,15 +96,18 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/grt_layers.tcl
 # threads), and both stopped on a pin without access point that no marker
 # named. Run 014's last router marker is not among sign-off's.
 #
-# ROUTED_REPAIR=1, the default, runs the routed repair: parasitics extracted
-# from the routed database (flow/eco_extract.tcl), hold buffers and clock
-# leaf splits where the three corners call for them (flow/eco_timing.tcl,
-# a session for each mode), then detailed routing of the edited nets
-# (flow/eco_route.tcl). Where nothing calls for an edit, the router's
-# database stands. ROUTED_REPAIR=0 takes it as it is, and is not tracked:
-# after a change of the setting, remove 5_route.odb.
+# ROUTED_REPAIR=1 runs the routed repair: parasitics extracted from the
+# routed database (flow/eco_extract.tcl), hold buffers and clock leaf splits
+# where the three corners call for them (flow/eco_timing.tcl, a session for
+# each mode), then detailed routing of the edited nets (flow/eco_route.tcl).
+# Where nothing calls for an edit, the router's database stands. It is left
+# out by default, because its router session did not converge on this
+# block: in run 030 it went over the whole block from about 1,880 markers
+# to 901 in two rounds (about 30 minutes each on 12 threads), and stopped on
+# a pin without access point in the third round of both attempts. The setting
+# is not tracked: after a change of it, remove 5_route.odb.
 MARKERS_ECO   ?= 0
-ROUTED_REPAIR ?= 1
+ROUTED_REPAIR ?= 0
 ECO_TCL       := flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_route.tcl flow/route_retry.tcl \
                  flow/grt_layers.tcl
 

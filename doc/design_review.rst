@@ -160,9 +160,9 @@ D3     The trim handles a late leaf before    minor     Open. No case in the log
        buffer's net, so the leaf loses only
        one delay buffer while the bank is
        still on that net.
-D4     The routed repair destroys a removed   minor     Open. The routed repair is off by         none yet
-       delay buffer's net without checking              default and is listed with its other
-       for other loads, so a bank that the              fault.
+D4     The routed repair destroys a removed   minor     Closed. The rewritten routed repair       none needed
+       delay buffer's net without checking              (section 6) removes no delay buffer.
+       for other loads, so a bank that the
        trim did not lift would lose its
        clock.
 D5     The leaf-buffer pass counts buffers    minor     Open. The tree builder kept the clock     none yet
@@ -177,4 +177,65 @@ D7     Run records: an aim figure that the    minor     Both records corrected. 
        slowest clock leaf not named, and
        the scan table's figures not called
        ideal-clock arrivals.
+=====  =====================================  ========  ========================================  ==================================
+
+6 Routed repair
+===============
+
+The rewritten routed repair (``flow/eco_timing.tcl``, ``flow/eco_extract.tcl``
+and the Makefile's route rules), with its first trial on run 029's routed
+database, was read against the requirements and the specification by a
+reviewer who had no part in it. No flow was run for the reading. The
+following table lists the findings and their cover.
+
+=====  =====================================  ========  ========================================  ==================================
+ID     Finding and evidence                   Severity  Outcome                                   Cover
+=====  =====================================  ========  ========================================  ==================================
+E1     The repair judges its edits before     serious   Open. The 10 ps aim is meant to absorb    none yet: run 030's routing
+       its own routing, with no wire on the             the rerouting, and sign-off would time    stopped before a result
+       new nets, and nothing times the                  the routed result in both modes, but no
+       result after it.                                 routed result exists yet.
+E2     The split moves registers about        serious   Each buffer tried for the split is        run 030, functional session log
+       34 ps earlier and checks none of the             judged on the setup of the moved
+       setup of the paths they capture;                 registers' data pins as well, and the
+       their launched paths then need hold              moved sinks are named. The hold step
+       buffers.                                         follows the split and repairs the paths
+                                                        they launch.
+E3     Shift mode is never timed in the       serious   A shift mode session lists its pins       run 030: 11 shift mode pins, the
+       flow, so paths that test_mode opens              under the aim, and the functional         worst at -17.1 ps as in sign-off
+       are never repaired.                              session gives them the delay they lack.
+                                                        The trial showed that the kit's ICG
+                                                        arcs leave gated registers untimed with
+                                                        test_mode at 1 (3 pins listed instead
+                                                        of 11), so the session reads
+                                                        sequential libraries without that
+                                                        condition.
+E4     With the repair on by default, every   serious   The repair is off by default again,       run 030, ``5_4_eco_route_detail_1.log``
+       build starts a new router session,               since its routing did not converge        and ``_2.log``
+       and its markers are never counted.               (run 030). Where no edit is called for,
+                                                        the router's database stands. The
+                                                        router's markers are counted in the
+                                                        log, and sign-off's routing check
+                                                        judges them.
+E5     The neighbour rule routes again the    minor     Clock nets of unchanged cells keep        ``flow/eco_timing.tcl``
+       clock leaves of the registers beside             their wires.
+       each hold buffer.
+E6     Macro pins are located by the          minor     Pins are located by their own shapes,     ``flow/eco_timing.tcl``
+       macro's origin, and a split could                and a split that would take every sink
+       take a bank's only sink.                         stops the stage.
+E7     Some failures are silent or            minor     The pins over the target always move,     ``flow/eco_timing.tcl``
+       misleading: moved sinks not named,               ports are reported with their slack, and
+       an empty moved set, ports failed                 a second buffer follows only where the
+       without their slack, a second buffer             largest fell short.
+       after a setup stop.
+E8     The hold buffer check would accept a   minor     The pin's driver is compared before and   ``flow/eco_timing.tcl``
+       buffer that the repair did not make.             after the insertion.
+E9     The Makefile comment and rules         minor     Comment corrected. The router's           ``make eco-route`` refuses an old
+       disagree, and a stale database could             database is moved out of 5_route.odb,     repaired database
+       be routed.                                       and ``eco-route`` refuses a repaired
+                                                        database older than the router's. A
+                                                        change of ``ROUTED_REPAIR`` is not
+                                                        tracked, as the Makefile states.
+E10    The documents describe the old         minor     Section 8.2, the README and D4 describe   none needed
+       repair.                                          the new one, and run 030 has a record.
 =====  =====================================  ========  ========================================  ==================================

@@ -559,10 +559,16 @@ each corner in both modes, so that the chip's flat timing finds hold slack
 left in the block. A pin short of it gets up to three hold buffers
 (HB1xp67 to HB4xp67) in series, and no buffer may take the pin's setup
 slack under 10 ps. The edited nets, and the signal nets of the cells beside
-each new cell, are then routed again in a new router session. The repair
-runs by default, and ``ROUTED_REPAIR=0`` leaves it out. The markers ECO
-(``MARKERS_ECO=1``) stays off, because its router session added hundreds of
-markers on this block (runs 013 and 014).
+each new cell, are then routed again in a new router session.
+
+The repair is off by default (``ROUTED_REPAIR=1`` turns it on), and so is
+the markers ECO (``MARKERS_ECO=1``), because a new router session on this
+block goes over the whole block and adds markers of its own. In run 030 the
+repair's edits on run 029's routed database met their aims before routing,
+but its routing started from about 1,880 markers, reached 901 after two
+rounds, and stopped on a pin without access point in the third round of
+both attempts. The routed result is therefore what the margins of the
+table leave.
 
 8.3 Clock tree
 --------------

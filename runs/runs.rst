@@ -43,6 +43,7 @@ Run   Commit        Stage reached                 WNS (ps)     TNS (ns)     Hold
 027   673a08d       global route, scan outputs    +35.0        0            +12.1      0         n/a    10,674
 028   94292f3       global route, leaf buffers    +32.5        0            +12.3      0         n/a    10,718
 029   94292f3       GDS and sign-off              +19.0        0            -17.1      0         0      8,673
+030   09ed6f9       routed repair (stopped)       +19.0        0            +10.0      0         901    n/a
 ====  ============  ============================  ===========  ===========  =========  ========  =====  ============
 
 Run 010's area is the flow's design area at global routing, with banks.
@@ -77,6 +78,12 @@ Run 015 is ``make signoff NUM_CORES=14`` as one command on a clean clone of
 commit f62e129, from synthesis to the own checks. Its figures are
 sign-off's, as run 014's; hold is the worst of both modes at every corner
 (shift at FF), and the DRC count is sign-off's router check.
+
+Run 030 is the routed repair of commit 09ed6f9 on a copy of run 029's
+router database. Its slack is the repair's own timing after the edits, on
+extracted parasitics with no wire on the new nets; its DRC count is the
+router's markers after the second of three rounds, where both attempts
+stopped on a pin without access point.
 
 Runs 016 and 017 continue run 015's placed database with the clock-tree
 steps of commit e2e095b, run 017 with the trim's bank branches and its fix
@@ -124,6 +131,12 @@ Run 029 is ``make signoff NUM_CORES=12`` as one command on a clean clone of
 commit 94292f3, brought to commit 97b77b7 (documents and the pending list
 only) before its sign-off run. Its figures are sign-off's, as run 022's;
 the DRC count is sign-off's router check.
+
+Run 030 is the routed repair of commit 09ed6f9 on a copy of run 029's
+router database. Its slack is the repair's own timing after the edits, on
+extracted parasitics with no wire on the new nets; its DRC count is the
+router's markers after the second of three rounds, where both attempts
+stopped on a pin without access point.
 
 Run 009 is the first to reach GDS. Its slack is sign-off's, from extracted
 parasitics, with hold at FF; its DRC count is the router's markers and the

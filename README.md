@@ -37,6 +37,13 @@ IR drop is 0.65%, and every own check passes. Two misses remain:
 - 2 clock pins read 72.0 ps of slew at TT against 60 ps, on the leaf below
   clock gate 2 of lane group 1's pair unit 2.
 
+Run 030 tried the routed repair on run 029's database. Its 15 new cells
+(14 hold buffers and a split of the slow clock leaf) met both misses' aims
+before routing, but the router's new session went over the whole block,
+reached 901 markers after two rounds and stopped on a pin without access
+point in both attempts, so the misses stand and the repair is left out by
+default (`runs/030-routed-repair.rst`).
+
 Run 029 closes the three misses of release 1.0 (run 022): the router left
 no marker after seven rounds, sign-off's router check and LVS find no
 short or spacing error, and the repeater half-way along the clock trunk
@@ -141,21 +148,23 @@ Run 022 (release 1.0) took 3 hours 46 minutes in all.
 
 The stages are `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`
 and `final`, then `gds`. Each keeps its database under `build/flow`.
-`route` is detailed routing, bounded at eight rounds, fill, and the routed
-repair. The repair (`make eco` alone) extracts the routed database
-(`flow/eco_extract.tcl`), times both modes at SS, TT and FF, and splits
-clock leaves whose pins exceed 55 ps of slew at TT and puts hold buffers
-ahead of data pins with under 10 ps of hold (`flow/eco_timing.tcl`).
-`flow/eco_route.tcl` then routes the edited nets in a new router session,
-which goes over the whole block, with up to three attempts where the router
-stops on a pin without access point (`make eco-route` alone). Where nothing
-calls for an edit, the router's database stands. `make route
-ROUTED_REPAIR=0` leaves the repair out.
+`route` is detailed routing, bounded at eight rounds, and fill. Two further
+steps are left out by default, since each routes in a new router session,
+which on this block goes over the whole block and has added hundreds of
+markers (runs 013, 014 and 030):
 
-`make route MARKERS_ECO=1` adds the markers ECO of `flow/eco_markers.tcl`
-(`make eco-markers` alone) before the fill, which routes again the nets
-that the router's last markers name. It is left out by default, since on
-this block its router session added hundreds of markers (runs 013 and 014).
+- `make route ROUTED_REPAIR=1` adds the routed repair (`make eco` alone).
+  It extracts the routed database (`flow/eco_extract.tcl`), times both
+  modes at SS, TT and FF, splits clock leaves whose pins exceed 55 ps of
+  slew at TT, and puts hold buffers ahead of data pins with under 10 ps of
+  hold (`flow/eco_timing.tcl`). `flow/eco_route.tcl` then routes the edited
+  nets, with up to three attempts where the router stops on a pin without
+  access point (`make eco-route` alone). On run 029's database the edits
+  met their aims, but the routing stopped on a pin without access point in
+  the third round of both attempts (run 030).
+- `make route MARKERS_ECO=1` adds the markers ECO of `flow/eco_markers.tcl`
+  (`make eco-markers` alone) before the fill, which routes again the nets
+  that the router's last markers name.
 
 `make views` writes the hand-off views (GDS, LEF, Liberty at SS, TT and FF,
 netlists with and without physical cells, SPEF, SDC of each mode) into
