@@ -130,4 +130,7 @@ Not checked
 
 No routed result of the edits exists, so sign-off, the own checks and the
 skew after the split were not run. The cause of round 0's markers on
-untouched nets was not found.
+untouched nets was not found. One trial aimed at it: ``detailed_route
+-no_pin_access`` on the repaired database, which would keep the access
+points stored at global routing (203,838 pins carry one), aborted at once
+in the router's guide processing (``coverPins``), before any round.
