@@ -80,8 +80,23 @@ CTS_TCL := flow/cts_prepare.tcl flow/cts_leaf_split.tcl flow/cts_balance.tcl flo
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_TCL)
 	$(ORFS_LAYOUT) do-cts
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/grt_layers.tcl
+# The flow's global routing and repair give 5_1_grt_flow.odb. The repair at
+# global routing (flow/eco_timing.tcl with ECO_STAGE=grt, a session for
+# each mode) then times it at the three corners that sign-off reads, on the
+# global routes, splits clock leaves over the slew aim, puts hold buffers
+# ahead of pins under the hold margin and writes 5_1_grt.odb, which
+# detailed routing reads.
+GRT_REPAIR_TCL := flow/eco_timing.tcl flow/grt_layers.tcl
+
+$(RESULTS)/5_1_grt_flow.odb: $(RESULTS)/4_cts.odb flow/grt_layers.tcl
 	$(ORFS_LAYOUT) do-5_1_grt
+	mv $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_flow.odb
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/5_1_grt_flow.odb $(GRT_REPAIR_TCL)
+	$(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl ECO_STAGE=grt ECO_MODE=shift \
+	  RUN_LOG_NAME_STEM=5_1_grt_repair_shift
+	$(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl ECO_STAGE=grt ECO_MODE=func \
+	  RUN_LOG_NAME_STEM=5_1_grt_repair
 
 # Detailed routing for DETAILED_ROUTE_END_ITERATION rounds and fill give the
 # router's database, kept as 5_3_route_before_eco.odb. The routed repair
@@ -148,8 +163,10 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_3_route_before_eco.odb $(ECO_TCL)
 eco:
 	@test -f $(RESULTS)/5_3_route_before_eco.odb || { echo "no router database, run make route"; exit 1; }
 	$(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl ECO_MODE=shift RUN_LOG_NAME_STEM=5_4_eco_shift
-	$(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl ECO_MODE=func RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl ECO_STAGE=route ECO_MODE=shift \
+	  RUN_LOG_NAME_STEM=5_4_eco_shift
+	$(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl ECO_STAGE=route ECO_MODE=func \
+	  RUN_LOG_NAME_STEM=5_4_eco
 	if [ -f $(RESULTS)/5_4_eco_none ]; then cp $(RESULTS)/5_3_route_before_eco.odb $(RESULTS)/5_route.odb; \
 	else $(MAKE) --no-print-directory eco-route; fi
 

@@ -1,14 +1,31 @@
 # ==========================================================================
-# eco_timing.tcl : hold and clock-pin slew repair on the routed database
+# eco_timing.tcl : hold and clock-pin slew repair at the three corners
 # ==========================================================================
 
-# Runs inside the flow's environment (its make target 'run') on the routed
-# and filled database 5_3_route_before_eco.odb, with the parasitics of
-# flow/eco_extract.tcl, at the three corners that sign-off reads. The
-# session with ECO_MODE=shift only lists the pins that miss the hold margin
-# in shift mode. The session with ECO_MODE=func makes every edit and writes
-# 5_4_eco_placed.odb for flow/eco_route.tcl, or 5_4_eco_none when nothing
-# called for one. Any pin left under an aim fails the session.
+# Runs inside the flow's environment (its make target 'run') at one of two
+# stages, with the three corners that sign-off reads:
+#
+#   ECO_STAGE=grt    on the flow's globally routed database
+#                    5_1_grt_flow.odb, with global-route parasitics, ahead
+#                    of detailed routing. It writes 5_1_grt.odb. The flow's
+#                    own repair times slow and fast only, and its last
+#                    estimate of the stage can differ from the one that it
+#                    repaired on (run 029: +11.7 ps of hold at the repair's
+#                    end, -19.5 ps in the stage's closing estimate and
+#                    -17.1 ps at sign-off, on one endpoint).
+#   ECO_STAGE=route  on the routed and filled database
+#                    5_3_route_before_eco.odb, with the parasitics of
+#                    flow/eco_extract.tcl. It writes 5_4_eco_placed.odb for
+#                    flow/eco_route.tcl, or the flag 5_4_eco_none when
+#                    nothing called for an edit.
+#
+# The session with ECO_MODE=shift only lists the pins that miss the hold
+# margin in shift mode. The session with ECO_MODE=func makes every edit. At
+# the routed stage any pin left under an aim fails the session. At global
+# routing the edits are made in up to ECO_ROUNDS rounds, each timed again
+# on the new global routes, and the session fails on a pin left under the
+# limits themselves (hold below 0 at any corner, clock-pin slew over
+# ECO_SLEW_LIMIT at TT).
 source $::env(SCRIPTS_DIR)/util.tcl
 
 set results $::env(RESULTS_DIR)
@@ -17,13 +34,31 @@ proc eco_setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
   return $default
 }
+# The hold margin at global routing is the flow's own (HOLD_SLACK_MARGIN)
+set stage        [eco_setting ECO_STAGE route]
 set mode         [eco_setting ECO_MODE func]
-set hold_margin  [eco_setting ECO_HOLD_MARGIN 10.0]
+set hold_margin  [eco_setting ECO_HOLD_MARGIN \
+                   [expr {$stage eq "grt" ? [eco_setting HOLD_SLACK_MARGIN 12.0] : 10.0}]]
 set setup_margin [eco_setting ECO_SETUP_MARGIN 10.0]
 set slew_target  [eco_setting ECO_CLOCK_SLEW 55.0]
-set shift_list   $results/5_4_eco_shift_hold.tcl
-set none_flag    $results/5_4_eco_none
+set slew_limit   [eco_setting ECO_SLEW_LIMIT 60.0]
 if {$mode ni {func shift}} { error "eco_timing: ECO_MODE is $mode, not func or shift" }
+if {$stage eq "grt"} {
+  set input      $results/5_1_grt_flow.odb
+  set output     $results/5_1_grt.odb
+  set shift_list $results/5_1_grt_shift_hold.tcl
+  set none_flag  ""
+  set rounds     [eco_setting ECO_ROUNDS 3]
+} elseif {$stage eq "route"} {
+  set input      $results/5_3_route_before_eco.odb
+  set output     $results/5_4_eco_placed.odb
+  set shift_list $results/5_4_eco_shift_hold.tcl
+  set none_flag  $results/5_4_eco_none
+  set rounds     1
+} else {
+  error "eco_timing: ECO_STAGE is $stage, not grt or route"
+}
+if {![file exists $input]} { error "eco_timing: no database $input" }
 
 # --------------------------------------------------------------------------
 # Corners, database, parasitics and constraints
@@ -56,29 +91,36 @@ foreach {scene files} [list slow $::env(WC_NLDM_LIB_FILES) typical $::env(TC_NLD
                             fast $::env(BC_NLDM_LIB_FILES)] {
   foreach lib [concat $files $::env(ADDITIONAL_LIBS)] { read_liberty -corner $scene [ungated_copy $lib] }
 }
-read_db $results/5_3_route_before_eco.odb
+read_db $input
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
-# As in flow/eco_extract.tcl: a net named like a cell would not map back
-# from the SPEF
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} { $net rename "[$net getName]_out" }
+if {$stage eq "route"} {
+  # As in flow/eco_extract.tcl: a net named like a cell would not map back
+  # from the SPEF
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} { $net rename "[$net getName]_out" }
+  }
+  set spef $results/5_3_route_before_eco.spef
+  if {![file exists $spef] || [file mtime $spef] < [file mtime $input]} {
+    error "eco_timing: $spef is missing or older than the database, run flow/eco_extract.tcl first"
+  }
+  foreach scene $scenes { read_spef -corner $scene $spef }
+  set parasitics_source $spef
+} else {
+  # The platform's layer and via resistances, as the flow's own estimate
+  source $::env(SET_RC_TCL)
+  set parasitics_source $input
 }
-
-set spef $results/5_3_route_before_eco.spef
-if {![file exists $spef] || [file mtime $spef] < [file mtime $results/5_3_route_before_eco.odb]} {
-  error "eco_timing: $spef is missing or older than the database, run flow/eco_extract.tcl first"
-}
-foreach scene $scenes { read_spef -corner $scene $spef }
 
 # Port budgets follow the built tree (see flow/post_cts.tcl). The mode
 # files sit side by side.
 set ::clock_tree_built 1
 source [file join [file dirname $::env(BOWHEAD_SDC)] $mode.sdc]
 set_propagated_clock [all_clocks]
+if {$stage eq "grt"} { estimate_parasitics -global_routing }
 
 # --------------------------------------------------------------------------
 # Measures
@@ -179,11 +221,12 @@ if {$mode eq "shift"} {
   exit
 }
 
-if {![file exists $shift_list] || [file mtime $shift_list] < [file mtime $spef]} {
+if {![file exists $shift_list] || [file mtime $shift_list] < [file mtime $parasitics_source]} {
   error "eco_timing: $shift_list is missing or older than the parasitics, run the shift mode session first"
 }
 source $shift_list
-file delete -force $none_flag $results/5_4_eco_placed.odb
+file delete -force $output
+if {$none_flag ne ""} { file delete -force $none_flag }
 
 # --------------------------------------------------------------------------
 # Routing state before the edits
@@ -212,14 +255,14 @@ proc connection_state {block} {
   return $state
 }
 
-remove_fillers
+if {$stage eq "route"} { remove_fillers }
 set cells_before [placement_state $block]
 set nets_before  [connection_state $block]
 
 # Global routing of the edited nets keeps the flow's layers and reserves
 source $::env(FASTROUTE_TCL)
 source [file dirname [info script]]/grt_layers.tcl
-global_route -start_incremental
+
 
 # --------------------------------------------------------------------------
 # Clock leaf split
@@ -281,95 +324,7 @@ proc data_pins {iterms} {
   return $pins
 }
 
-set over_nets [dict create]
-foreach pin [clock_pins] {
-  if {[pin_slew $pin typical] <= $slew_target} continue
-  dict lappend over_nets [[[sta::sta_to_db_pin $pin] getNet] getName] [sta::sta_to_db_pin $pin]
-}
 
-# Mean register clock arrival at the slow corner
-set register_pins [all_registers -clock_pins]
-set mean_arrival 0.0
-foreach pin $register_pins { set mean_arrival [expr {$mean_arrival + [pin_arrival $pin]}] }
-set mean_arrival [expr {$mean_arrival / [llength $register_pins]}]
-
-# The pins over the target move, with every sink nearer to their centroid
-# than to the driver, to a copy of the driver fed from the driver's input
-# net. The moved pins lose the long wire and arrive earlier. Of the buffers
-# that keep every pin of both nets within the target and the moved
-# registers' setup above the margin, the one that brings them closest to
-# the mean register arrival is kept.
-set splits 0
-dict for {name over_iterms} $over_nets {
-  set net [$block findNet $name]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    error "eco_timing: clock net $name is over the slew target and has no buffer as its driver"
-  }
-  set leaf [$driver getInst]
-  set leaf_at [iterm_um $driver]
-  set centre [centroid $over_iterms]
-  set moved $over_iterms
-  foreach iterm [net_sinks $net] {
-    if {$iterm in $moved} continue
-    set at [iterm_um $iterm]
-    if {[distance $at $centre] < [distance $at $leaf_at]} { lappend moved $iterm }
-  }
-  if {[llength $moved] == [llength [net_sinks $net]]} {
-    error "eco_timing: clock net $name would lose every sink to the split"
-  }
-  set centre [centroid $moved]
-  set moved_pins [lmap iterm $moved { sta_pin $iterm }]
-  set setup_pins [data_pins $moved]
-  set arrival_before 0.0
-  foreach pin $moved_pins { set arrival_before [expr {$arrival_before + [pin_arrival $pin]}] }
-  set arrival_before [expr {$arrival_before / [llength $moved_pins]}]
-  puts "eco_timing: $name, sinks to move: [join [lmap pin $moved_pins { get_full_name $pin }] {, }]"
-
-  set copy [odb::dbInst_create $block [$leaf getMaster] "[$leaf getName]_eco_split"]
-  $copy setLocation [expr {round([lindex $centre 0] * $dbu)}] [expr {round([lindex $centre 1] * $dbu)}]
-  $copy setPlacementStatus PLACED
-  set copy_net [odb::dbNet_create $block "${name}_eco_split"]
-  $copy_net setSigType CLOCK
-  [$copy findITerm A] connect [[$leaf findITerm A] getNet]
-  [$copy findITerm Y] connect $copy_net
-  foreach iterm $moved {
-    $iterm disconnect
-    $iterm connect $copy_net
-  }
-
-  set chosen ""
-  set best ""
-  set all_pins [lmap iterm [concat [net_sinks $net] [net_sinks $copy_net]] { sta_pin $iterm }]
-  foreach master $leaf_masters {
-    $copy swapMaster $master
-    set worst_slew 0.0
-    foreach pin $all_pins { set worst_slew [expr {max($worst_slew, [pin_slew $pin typical])}] }
-    set arrival 0.0
-    foreach pin $moved_pins { set arrival [expr {$arrival + [pin_arrival $pin]}] }
-    set arrival [expr {$arrival / [llength $moved_pins]}]
-    set setup ""
-    foreach pin $setup_pins {
-      set slack [pin_slack $pin max]
-      if {$slack ne "" && ($setup eq "" || $slack < $setup)} { set setup $slack }
-    }
-    puts [format "eco_timing: %s with %s: clock pin slew %.1f ps, moved pins at %.1f ps (were %.1f, mean %.1f), their setup %s ps" \
-      $name [$master getName] $worst_slew $arrival $arrival_before $mean_arrival \
-      [expr {$setup eq "" ? "untimed" : [format %.1f $setup]}]]
-    if {$worst_slew > $slew_target || ($setup ne "" && $setup < $setup_margin)} continue
-    if {$best eq "" || abs($arrival - $mean_arrival) < $best} {
-      set best [expr {abs($arrival - $mean_arrival)}]
-      set chosen $master
-    }
-  }
-  if {$chosen eq ""} { error "eco_timing: no buffer brings clock net $name within $slew_target ps with setup kept" }
-  $copy swapMaster $chosen
-  puts [format "eco_timing: %s split, %d sinks moved to %s (%s) at (%.2f, %.2f)" $name \
-    [llength $moved] [$copy getName] [$chosen getName] {*}$centre]
-  incr splits
-}
-global_connect
-puts "eco_timing: $splits clock leaf nets split"
 
 # --------------------------------------------------------------------------
 # Hold buffers
@@ -421,18 +376,20 @@ proc repair_hold {pin shift_deficit} {
   set aim_met {expr {[hold_met $pin] && [added_delay $pin] >= $shift_deficit}}
 
   for {set stage 1} {$stage <= 3 && ![eval $aim_met]} {incr stage} {
-    set old_driver [[$iterm getNet] getFirstOutput]
+    # The buffer is made in the database itself. The resizer's
+    # insert_buffer stops with EST-0104 once the parasitics come from
+    # global routes loaded with the database.
     incr inserted
-    set buffer_name eco_hold_$inserted
-    insert_buffer -load_pins [list $pin_name] -buffer_cell [[lindex $hold_masters 0] getName] \
-      -buffer_name $buffer_name -net_name eco_hold_net_$inserted
-    set driver [[$iterm getNet] getFirstOutput]
-    # insert_buffer appends a number of its own to the name
-    if {$driver eq "NULL" || $driver eq $old_driver || ![string match *eco_hold_* [[$driver getInst] getName]]} {
-      error "eco_timing: insert_buffer made no $buffer_name ahead of $pin_name\
-        (driver [expr {$driver eq "NULL" ? "none" : [[$driver getInst] getName]}])"
+    set net [$iterm getNet]
+    set buffer [odb::dbInst_create $block [lindex $hold_masters 0] eco_hold_$inserted]
+    set buffer_net [odb::dbNet_create $block eco_hold_net_$inserted]
+    if {$buffer eq "NULL" || $buffer_net eq "NULL"} {
+      error "eco_timing: no new cell eco_hold_$inserted or net eco_hold_net_$inserted ahead of $pin_name"
     }
-    set buffer [$driver getInst]
+    $iterm disconnect
+    $iterm connect $buffer_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffer_net
     lassign [iterm_um $iterm] x y
     $buffer setLocation [expr {round($x * [$block getDbUnitsPerMicron])}] [expr {round($y * [$block getDbUnitsPerMicron])}]
     $buffer setPlacementStatus PLACED
@@ -459,121 +416,266 @@ proc repair_hold {pin shift_deficit} {
   return [eval $aim_met]
 }
 
-set left {}
-set endpoints [hold_endpoints $hold_margin]
-puts "eco_timing: [llength $endpoints] pins under $hold_margin ps of hold in functional mode, [llength $shift_hold] in shift mode"
-foreach pin $endpoints {
-  if {[$pin is_top_level_port]} {
-    lappend left "[get_full_name $pin] (port, [format %.1f [pin_slack $pin min]] ps)"
-    continue
-  }
-  if {![repair_hold $pin 0.0]} { lappend left [get_full_name $pin] }
-}
-
-# Shift mode's pins, timed before the edits, take the delay that they lack
-foreach entry $shift_hold {
-  lassign $entry pin_name slack
-  set pin [sta::find_pin $pin_name]
-  if {$pin eq "NULL"} { error "eco_timing: no pin $pin_name from the shift mode list" }
-  if {[$pin is_top_level_port]} { lappend left "$pin_name (port, shift mode)"; continue }
-  set deficit [expr {$hold_margin - $slack}]
-  if {[added_delay $pin] >= $deficit} continue
-  if {![repair_hold $pin $deficit]} { lappend left "$pin_name (shift mode)" }
-}
-global_connect
-puts "eco_timing: $inserted hold buffers inserted"
-
-report_state "functional mode after the edits"
-foreach pin [clock_pins] {
-  if {[pin_slew $pin typical] > $slew_target} { lappend left "[get_full_name $pin] (clock slew)" }
-}
-if {[llength $left]} {
-  error "eco_timing: [llength $left] pins left under their aim: [join $left {, }]"
-}
-if {$splits == 0 && $inserted == 0} {
-  close [open $none_flag w]
-  puts "eco_timing: no edit called for"
-  exit
-}
 
 # --------------------------------------------------------------------------
-# Legalisation and wires to route again
+# Rounds of edits
 # --------------------------------------------------------------------------
 
-# Only new cells move in legalisation
-set unchanged {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name]} continue
-  if {[lindex [dict get $cells_before $name] 0] ne [footprint $inst]} continue
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend unchanged $inst
-}
-detailed_placement
-foreach inst $unchanged { $inst setPlacementStatus PLACED }
-check_placement -verbose
+set splits 0
+for {set round 1} {$round <= $rounds} {incr round} {
+  global_route -start_incremental
+  set splits_before   $splits
+  set inserted_before $inserted
 
-proc touch_nets {inst with_clock} {
-  upvar touched touched
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    if {!$with_clock && [$net getSigType] eq "CLOCK"} continue
-    dict set touched [$net getName] $net
+  set over_nets [dict create]
+  foreach pin [clock_pins] {
+    if {[pin_slew $pin typical] <= $slew_target} continue
+    dict lappend over_nets [[[sta::sta_to_db_pin $pin] getNet] getName] [sta::sta_to_db_pin $pin]
   }
-}
 
-set touched [dict create]
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [footprint $inst] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} continue
-  lappend changed $inst
-  touch_nets $inst 1
-}
+  # Mean register clock arrival at the slow corner
+  set register_pins [all_registers -clock_pins]
+  set mean_arrival 0.0
+  foreach pin $register_pins { set mean_arrival [expr {$mean_arrival + [pin_arrival $pin]}] }
+  set mean_arrival [expr {$mean_arrival / [llength $register_pins]}]
 
-# A routed pin beside a new cell can lose its access point, which stops the
-# router (DRT-1231), so the signal nets of the cells beside each changed
-# cell are routed again too. Their clock nets keep their wires, so that no
-# leaf's slew moves unseen; flow/route_retry.tcl deals with any clock pin
-# that still loses its access.
-set reach [expr {round(0.5 * $dbu)}]
-set rows  [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE"} continue
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set neighbours 0
-foreach inst $changed {
-  set box [$inst getBBox]
-  foreach y [list [$box yMin] [expr {2 * [$box yMin] - [$box yMax]}] [$box yMax]] {
-    if {![dict exists $rows $y]} continue
-    foreach entry [dict get $rows $y] {
-      lassign $entry x0 x1 other
-      if {$x1 < [$box xMin] - $reach || $x0 > [$box xMax] + $reach} continue
-      touch_nets $other 0
-      incr neighbours
+  # The pins over the target move, with every sink nearer to their centroid
+  # than to the driver, to a copy of the driver fed from the driver's input
+  # net. The moved pins lose the long wire and arrive earlier. Of the buffers
+  # that keep every pin of both nets within the target and the moved
+  # registers' setup above the margin, the one that brings them closest to
+  # the mean register arrival is kept.
+  dict for {name over_iterms} $over_nets {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      error "eco_timing: clock net $name is over the slew target and has no buffer as its driver"
     }
-  }
-}
-puts "eco_timing: [llength $changed] cells changed, $neighbours cells beside them"
-dict for {name state} [connection_state $block] {
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $state} {
-    dict set touched $name [$block findNet $name]
-  }
-}
-set destroyed 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "eco_timing: [dict size $touched] nets changed, wires of $destroyed destroyed"
+    set leaf [$driver getInst]
+    set leaf_at [iterm_um $driver]
+    set centre [centroid $over_iterms]
+    set moved $over_iterms
+    foreach iterm [net_sinks $net] {
+      if {$iterm in $moved} continue
+      set at [iterm_um $iterm]
+      if {[distance $at $centre] < [distance $at $leaf_at]} { lappend moved $iterm }
+    }
+    if {[llength $moved] == [llength [net_sinks $net]]} {
+      error "eco_timing: clock net $name would lose every sink to the split"
+    }
+    set centre [centroid $moved]
+    set moved_pins [lmap iterm $moved { sta_pin $iterm }]
+    set setup_pins [data_pins $moved]
+    set arrival_before 0.0
+    foreach pin $moved_pins { set arrival_before [expr {$arrival_before + [pin_arrival $pin]}] }
+    set arrival_before [expr {$arrival_before / [llength $moved_pins]}]
+    puts "eco_timing: $name, sinks to move: [join [lmap pin $moved_pins { get_full_name $pin }] {, }]"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-orfs_write_db $results/5_4_eco_placed.odb
+    set suffix [expr {$round == 1 ? "_eco_split" : "_eco_split$round"}]
+    set copy [odb::dbInst_create $block [$leaf getMaster] "[$leaf getName]$suffix"]
+    $copy setLocation [expr {round([lindex $centre 0] * $dbu)}] [expr {round([lindex $centre 1] * $dbu)}]
+    $copy setPlacementStatus PLACED
+    set copy_net [odb::dbNet_create $block "${name}$suffix"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+
+    set chosen ""
+    set best ""
+    set all_pins [lmap iterm [concat [net_sinks $net] [net_sinks $copy_net]] { sta_pin $iterm }]
+    foreach master $leaf_masters {
+      $copy swapMaster $master
+      set worst_slew 0.0
+      foreach pin $all_pins { set worst_slew [expr {max($worst_slew, [pin_slew $pin typical])}] }
+      set arrival 0.0
+      foreach pin $moved_pins { set arrival [expr {$arrival + [pin_arrival $pin]}] }
+      set arrival [expr {$arrival / [llength $moved_pins]}]
+      set setup ""
+      foreach pin $setup_pins {
+        set slack [pin_slack $pin max]
+        if {$slack ne "" && ($setup eq "" || $slack < $setup)} { set setup $slack }
+      }
+      puts [format "eco_timing: %s with %s: clock pin slew %.1f ps, moved pins at %.1f ps (were %.1f, mean %.1f), their setup %s ps" \
+        $name [$master getName] $worst_slew $arrival $arrival_before $mean_arrival \
+        [expr {$setup eq "" ? "untimed" : [format %.1f $setup]}]]
+      if {$worst_slew > $slew_target || ($setup ne "" && $setup < $setup_margin)} continue
+      if {$best eq "" || abs($arrival - $mean_arrival) < $best} {
+        set best [expr {abs($arrival - $mean_arrival)}]
+        set chosen $master
+      }
+    }
+    if {$chosen eq ""} { error "eco_timing: no buffer brings clock net $name within $slew_target ps with setup kept" }
+    $copy swapMaster $chosen
+    puts [format "eco_timing: %s split, %d sinks moved to %s (%s) at (%.2f, %.2f)" $name \
+      [llength $moved] [$copy getName] [$chosen getName] {*}$centre]
+    incr splits
+  }
+  global_connect
+  puts "eco_timing: $splits clock leaf nets split"
+
+  set left {}
+  set endpoints [hold_endpoints $hold_margin]
+  puts "eco_timing: [llength $endpoints] pins under $hold_margin ps of hold in functional mode, [llength $shift_hold] in shift mode"
+  foreach pin $endpoints {
+    if {[$pin is_top_level_port]} {
+      lappend left "[get_full_name $pin] (port, [format %.1f [pin_slack $pin min]] ps)"
+      continue
+    }
+    if {![repair_hold $pin 0.0]} { lappend left [get_full_name $pin] }
+  }
+
+  # Shift mode's pins, timed before the edits, take the delay that they lack
+  foreach entry $shift_hold {
+    lassign $entry pin_name slack
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL"} { error "eco_timing: no pin $pin_name from the shift mode list" }
+    if {[$pin is_top_level_port]} { lappend left "$pin_name (port, shift mode)"; continue }
+    set deficit [expr {$hold_margin - $slack}]
+    if {[added_delay $pin] >= $deficit} continue
+    if {![repair_hold $pin $deficit]} { lappend left "$pin_name (shift mode)" }
+  }
+  global_connect
+  puts "eco_timing: $inserted hold buffers inserted"
+
+  report_state "functional mode after the edits of round $round"
+  foreach pin [clock_pins] {
+    if {[pin_slew $pin typical] > $slew_target} { lappend left "[get_full_name $pin] (clock slew)" }
+  }
+  if {[llength $left]} {
+    if {$stage eq "route"} {
+      error "eco_timing: [llength $left] pins left under their aim: [join $left {, }]"
+    }
+    puts "eco_timing: round $round left [llength $left] pins under their aim: [join $left {, }]"
+  }
+  if {$splits == $splits_before && $inserted == $inserted_before} {
+    if {$stage eq "route"} {
+      close [open $none_flag w]
+      puts "eco_timing: no edit called for"
+      exit
+    }
+    global_route -end_incremental
+    puts "eco_timing: round $round, no edit called for"
+    break
+  }
+
+  # --------------------------------------------------------------------------
+  # Legalisation and wires to route again
+  # --------------------------------------------------------------------------
+
+  # Only new cells move in legalisation
+  set unchanged {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} continue
+    if {[lindex [dict get $cells_before $name] 0] ne [footprint $inst]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend unchanged $inst
+  }
+  detailed_placement
+  foreach inst $unchanged { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+
+  # At global routing no net has wires yet
+  if {$stage eq "route"} {
+    proc touch_nets {inst with_clock} {
+      upvar touched touched
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        if {!$with_clock && [$net getSigType] eq "CLOCK"} continue
+        dict set touched [$net getName] $net
+      }
+    }
+
+    set touched [dict create]
+    set changed {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      set now [list [footprint $inst] [$inst getLocation] [$inst getOrient]]
+      if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} continue
+      lappend changed $inst
+      touch_nets $inst 1
+    }
+
+    # A routed pin beside a new cell can lose its access point, which stops the
+    # router (DRT-1231), so the signal nets of the cells beside each changed
+    # cell are routed again too. Their clock nets keep their wires, so that no
+    # leaf's slew moves unseen; flow/route_retry.tcl deals with any clock pin
+    # that still loses its access.
+    set reach [expr {round(0.5 * $dbu)}]
+    set rows  [dict create]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] ne "CORE"} continue
+      set box [$inst getBBox]
+      dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+    set neighbours 0
+    foreach inst $changed {
+      set box [$inst getBBox]
+      foreach y [list [$box yMin] [expr {2 * [$box yMin] - [$box yMax]}] [$box yMax]] {
+        if {![dict exists $rows $y]} continue
+        foreach entry [dict get $rows $y] {
+          lassign $entry x0 x1 other
+          if {$x1 < [$box xMin] - $reach || $x0 > [$box xMax] + $reach} continue
+          touch_nets $other 0
+          incr neighbours
+        }
+      }
+    }
+    puts "eco_timing: [llength $changed] cells changed, $neighbours cells beside them"
+    dict for {name state} [connection_state $block] {
+      if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $state} {
+        dict set touched $name [$block findNet $name]
+      }
+    }
+    set destroyed 0
+    dict for {name net} $touched {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+      }
+    }
+    puts "eco_timing: [dict size $touched] nets changed, wires of $destroyed destroyed"
+  }
+
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$stage.rpt
+  if {$stage eq "route"} break
+
+  # The edited nets now have global routes of their own: time again
+  estimate_parasitics -global_routing
+  report_state "functional mode on the global routes of round $round"
+  set open_pins [llength [hold_endpoints $hold_margin]]
+  foreach pin [clock_pins] {
+    if {[pin_slew $pin typical] > $slew_target} { incr open_pins }
+  }
+  if {$open_pins == 0} break
+  puts "eco_timing: $open_pins pins under their aim after round $round"
+}
+
+# --------------------------------------------------------------------------
+# Verdict at global routing and the database
+# --------------------------------------------------------------------------
+
+if {$stage eq "grt"} {
+  set failed {}
+  foreach scene $scenes {
+    set worst [worst_slack min $scene]
+    if {$worst ne "" && $worst < 0} { lappend failed [format "hold %.1f ps at %s" $worst $scene] }
+  }
+  foreach pin [clock_pins] {
+    set slew [pin_slew $pin typical]
+    if {$slew > $slew_limit} { lappend failed [format "%s clock slew %.1f ps at typical" [get_full_name $pin] $slew] }
+  }
+  set under [hold_endpoints $hold_margin]
+  puts "eco_timing: $splits clock leaf splits and $inserted hold buffers in all,\
+    [llength $under] pins under $hold_margin ps of hold left"
+  foreach pin $under { puts [format "eco_timing:   %-80s hold %6.1f ps" [get_full_name $pin] [pin_slack $pin min]] }
+  if {[llength $failed]} { error "eco_timing: limits missed at global routing: [join $failed {; }]" }
+}
+orfs_write_db $output
