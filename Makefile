@@ -81,11 +81,12 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_TCL)
 	$(ORFS_LAYOUT) do-cts
 
 # The flow's global routing and repair give 5_1_grt_flow.odb. The repair at
-# global routing (flow/eco_timing.tcl with ECO_STAGE=grt, a session for
-# each mode) then times it at the three corners that sign-off reads, on the
-# global routes, splits clock leaves over the slew aim, puts hold buffers
-# ahead of pins under the hold margin and writes 5_1_grt.odb, which
-# detailed routing reads.
+# global routing (flow/eco_timing.tcl with ECO_STAGE=grt) then times it at
+# the three corners that sign-off reads, on the global routes. A shift mode
+# session lists its pins under the hold margin, the functional session
+# splits clock leaves over the slew aim, puts hold buffers ahead of pins
+# under the hold margin and writes 5_1_grt.odb, which detailed routing
+# reads, and a last shift mode session fails on any hold below 0 in it.
 GRT_REPAIR_TCL := flow/eco_timing.tcl flow/grt_layers.tcl
 
 $(RESULTS)/5_1_grt_flow.odb: $(RESULTS)/4_cts.odb flow/grt_layers.tcl
@@ -97,11 +98,15 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/5_1_grt_flow.odb $(GRT_REPAIR_TCL)
 	  RUN_LOG_NAME_STEM=5_1_grt_repair_shift
 	$(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl ECO_STAGE=grt ECO_MODE=func \
 	  RUN_LOG_NAME_STEM=5_1_grt_repair
+	$(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl ECO_STAGE=grt ECO_MODE=shift ECO_CHECK=1 \
+	  RUN_LOG_NAME_STEM=5_1_grt_repair_check
 
 # Detailed routing for DETAILED_ROUTE_END_ITERATION rounds and fill give the
 # router's database, kept as 5_3_route_before_eco.odb. The routed repair
-# then makes 5_route.odb from it, so that a change to flow/eco_extract.tcl,
-# eco_timing.tcl or eco_route.tcl redoes the repair alone.
+# then makes 5_route.odb from it, so that a change to flow/eco_extract.tcl
+# or eco_route.tcl redoes the repair alone. flow/eco_timing.tcl serves the
+# repair at global routing too, so a change to it redoes that repair and
+# detailed routing.
 #
 # MARKERS_ECO=1 routes again the nets that the router's last markers name
 # (flow/eco_markers.tcl) before the fill. It is left out by default: each

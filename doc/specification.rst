@@ -548,27 +548,38 @@ loop's half select, whose 300 loads cost 0.6 ns at SS. The sink cluster
 replaces the tree builder's own 50 um clusters, whose routed leaves put
 118 ps of slew on clock pins at TT in run 009.
 
-After detailed routing and fill, the routed repair works on parasitics
-extracted from the routed database, with the platform's cut resistances,
-and times both mode files at SS, TT and FF. A clock leaf whose pins exceed
-55 ps of slew at TT, 5 ps inside the target, is split. The pins over that
-figure, with the sinks of the leaf that lie nearer to them than to its
-driver, move to a copy of the driver that is fed from the driver's input
-net and placed at their centroid. Every data pin is given 10 ps of hold at
-each corner in both modes, so that the chip's flat timing finds hold slack
-left in the block. A pin short of it gets up to three hold buffers
-(HB1xp67 to HB4xp67) in series, and no buffer may take the pin's setup
-slack under 10 ps. The edited nets, and the signal nets of the cells beside
-each new cell, are then routed again in a new router session.
+The flow's own repair times the slow and fast corners with one merged set
+of constraints, and the stage's closing estimate can differ from the one it
+repaired on. In run 029 its hold repair ended at +11.7 ps, the closing
+estimate of the stage read -19.5 ps at FF on one endpoint, and sign-off read
+-17.1 ps there after routing. The block is therefore repaired once more
+after global routing and before detailed routing (``flow/eco_timing.tcl``).
+The repair estimates parasitics on the global routes with the platform's
+layer and via resistances and times both mode files at SS, TT and FF.
 
-The repair is off by default (``ROUTED_REPAIR=1`` turns it on), and so is
-the markers ECO (``MARKERS_ECO=1``), because a new router session on this
-block goes over the whole block and adds markers of its own. In run 030 the
-repair's edits on run 029's routed database met their aims before routing,
-but its routing started from about 1,880 markers, reached 901 after two
-rounds, and stopped on a pin without access point in the third round of
-both attempts. The routed result is therefore what the margins of the
-table leave.
+A clock leaf whose pins exceed 55 ps of slew at TT, 5 ps inside the target,
+is split. The pins over that figure move to a copy of the leaf's driver,
+together with the sinks that lie nearer to them than to the driver. The
+copy is fed from the driver's input net and placed at the moved pins'
+centroid, and of the buffer sizes that keep every pin of both nets within
+55 ps and the moved registers' setup above 10 ps, the one that brings them
+closest to the mean register arrival is kept. Every data pin is then given
+the hold margin of the table at each corner in both modes. A pin short of
+it gets up to three hold buffers (HB1xp67 to HB4xp67) in series, and no
+buffer may take the pin's setup slack under 10 ps. The new cells are
+legalized with every other cell held in place, the edited nets are routed
+globally, and the block is timed again on the new routes, in up to three
+rounds. The stage fails if hold below 0 at any corner or a clock-pin slew
+over 60 ps at TT is left.
+
+The same script can run on the routed database (the routed repair,
+``ROUTED_REPAIR=1``), with parasitics extracted from the routed wires and
+10 ps of hold as its aim. It is off by default, and so is the markers ECO
+(``MARKERS_ECO=1``), because a new router session on this block goes over
+the whole block and adds markers of its own. In run 030 the routed repair's
+edits on run 029's routed database met their aims before routing, but its
+routing started from about 1,880 markers, reached 901 after two rounds, and
+stopped on a pin without access point in the third round of both attempts.
 
 8.3 Clock tree
 --------------

@@ -2,30 +2,22 @@
 # eco_timing.tcl : hold and clock-pin slew repair at the three corners
 # ==========================================================================
 
-# Runs inside the flow's environment (its make target 'run') at one of two
-# stages, with the three corners that sign-off reads:
+# Runs in the flow's environment (its make target 'run') with the three
+# corners that sign-off reads. ECO_STAGE=grt works on the globally routed
+# database 5_1_grt_flow.odb with global-route parasitics and writes
+# 5_1_grt.odb. The flow's own repair there times slow and fast only, and
+# the stage's closing estimate can differ from the one it repaired on (run
+# 029: +11.7 ps of hold at the repair's end, -19.5 ps at the stage's close,
+# -17.1 ps at sign-off). ECO_STAGE=route works on the routed database with
+# the parasitics of flow/eco_extract.tcl and writes 5_4_eco_placed.odb for
+# flow/eco_route.tcl, or the flag 5_4_eco_none.
 #
-#   ECO_STAGE=grt    on the flow's globally routed database
-#                    5_1_grt_flow.odb, with global-route parasitics, ahead
-#                    of detailed routing. It writes 5_1_grt.odb. The flow's
-#                    own repair times slow and fast only, and its last
-#                    estimate of the stage can differ from the one that it
-#                    repaired on (run 029: +11.7 ps of hold at the repair's
-#                    end, -19.5 ps in the stage's closing estimate and
-#                    -17.1 ps at sign-off, on one endpoint).
-#   ECO_STAGE=route  on the routed and filled database
-#                    5_3_route_before_eco.odb, with the parasitics of
-#                    flow/eco_extract.tcl. It writes 5_4_eco_placed.odb for
-#                    flow/eco_route.tcl, or the flag 5_4_eco_none when
-#                    nothing called for an edit.
-#
-# The session with ECO_MODE=shift only lists the pins that miss the hold
-# margin in shift mode. The session with ECO_MODE=func makes every edit. At
-# the routed stage any pin left under an aim fails the session. At global
-# routing the edits are made in up to ECO_ROUNDS rounds, each timed again
-# on the new global routes, and the session fails on a pin left under the
-# limits themselves (hold below 0 at any corner, clock-pin slew over
-# ECO_SLEW_LIMIT at TT).
+# ECO_MODE=shift lists the shift mode pins under the hold margin, and
+# ECO_MODE=func makes the edits. At global routing the edits take up to
+# ECO_ROUNDS rounds, each timed again on new global routes, and the session
+# fails on hold below 0, on setup below 0 made worse by the edits, or on
+# clock-pin slew over ECO_SLEW_LIMIT at TT. At the routed stage any pin left
+# under its aim fails the session.
 source $::env(SCRIPTS_DIR)/util.tcl
 
 set results $::env(RESULTS_DIR)
@@ -49,14 +41,24 @@ if {$stage eq "grt"} {
   set shift_list $results/5_1_grt_shift_hold.tcl
   set none_flag  ""
   set rounds     [eco_setting ECO_ROUNDS 3]
+  set prefix     grt
 } elseif {$stage eq "route"} {
   set input      $results/5_3_route_before_eco.odb
   set output     $results/5_4_eco_placed.odb
   set shift_list $results/5_4_eco_shift_hold.tcl
   set none_flag  $results/5_4_eco_none
   set rounds     1
+  set prefix     eco
 } else {
   error "eco_timing: ECO_STAGE is $stage, not grt or route"
+}
+
+# ECO_CHECK=1 times the repaired database in shift mode and fails on any
+# hold below 0, since the edits are made in functional mode
+set check [eco_setting ECO_CHECK 0]
+if {$check} {
+  if {$stage ne "grt" || $mode ne "shift"} { error "eco_timing: ECO_CHECK is for ECO_STAGE=grt and ECO_MODE=shift" }
+  set input $output
 }
 if {![file exists $input]} { error "eco_timing: no database $input" }
 
@@ -92,6 +94,10 @@ foreach {scene files} [list slow $::env(WC_NLDM_LIB_FILES) typical $::env(TC_NLD
   foreach lib [concat $files $::env(ADDITIONAL_LIBS)] { read_liberty -corner $scene [ungated_copy $lib] }
 }
 read_db $input
+
+# Global routing of the edited nets keeps the flow's layers and reserves
+source $::env(FASTROUTE_TCL)
+source [file dirname [info script]]/grt_layers.tcl
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -200,11 +206,27 @@ proc hold_endpoints {margin} {
   return $endpoints
 }
 
-report_state "$mode mode before the edits"
+report_state "$mode mode [expr {$check ? {after the repair} : {before the edits}}]"
+set setup_start [dict create]
+foreach scene $scenes { dict set setup_start $scene [worst_slack max $scene] }
 
 # --------------------------------------------------------------------------
 # Shift mode list
 # --------------------------------------------------------------------------
+
+if {$mode eq "shift" && $check} {
+  set failed {}
+  foreach scene $scenes {
+    set worst [worst_slack min $scene]
+    if {$worst ne "" && $worst < 0} { lappend failed [format "hold %.1f ps at %s" $worst $scene] }
+  }
+  foreach pin [hold_endpoints 0.0] {
+    puts [format "eco_timing: shift mode %-80s hold %6.1f ps" [get_full_name $pin] [pin_slack $pin min]]
+  }
+  if {[llength $failed]} { error "eco_timing: shift mode after the repair: [join $failed {; }]" }
+  puts "eco_timing: shift mode after the repair meets hold at every corner"
+  exit
+}
 
 if {$mode eq "shift"} {
   set listed {}
@@ -258,10 +280,6 @@ proc connection_state {block} {
 if {$stage eq "route"} { remove_fillers }
 set cells_before [placement_state $block]
 set nets_before  [connection_state $block]
-
-# Global routing of the edited nets keeps the flow's layers and reserves
-source $::env(FASTROUTE_TCL)
-source [file dirname [info script]]/grt_layers.tcl
 
 
 # --------------------------------------------------------------------------
@@ -340,11 +358,12 @@ foreach name {HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
 # Delay of the buffers that this session put ahead of a pin, at the fast
 # corner
 proc added_delay {pin} {
+  global prefix
   set delay 0.0
   set iterm [sta::sta_to_db_pin $pin]
   while {1} {
     set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![string match *eco_hold_* [[$driver getInst] getName]]} break
+    if {$driver eq "NULL" || ![string match ${prefix}_hold_* [[$driver getInst] getName]]} break
     set buffer [$driver getInst]
     set input [sta::find_pin "[$buffer getName]/A"]
     set output [sta::find_pin "[$buffer getName]/Y"]
@@ -353,6 +372,20 @@ proc added_delay {pin} {
     set iterm [$buffer findITerm A]
   }
   return $delay
+}
+
+# Hold buffers of this stage in series ahead of a pin
+proc hold_chain {pin} {
+  global prefix
+  set count 0
+  set iterm [sta::sta_to_db_pin $pin]
+  while {1} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ${prefix}_hold_* [[$driver getInst] getName]]} break
+    incr count
+    set iterm [[$driver getInst] findITerm A]
+  }
+  return $count
 }
 
 # A pin with no hold check in functional mode meets it
@@ -367,7 +400,7 @@ proc hold_met {pin} {
 # hold slack, or the shift mode's less its deficit where that is larger.
 set inserted 0
 proc repair_hold {pin shift_deficit} {
-  global hold_margin setup_margin hold_masters block inserted
+  global hold_margin setup_margin hold_masters block inserted prefix
   set pin_name [get_full_name $pin]
   set inst [sta::sta_to_db_inst [$pin instance]]
   set iterm [sta::sta_to_db_pin $pin]
@@ -375,16 +408,16 @@ proc repair_hold {pin shift_deficit} {
   set setup_before [pin_slack $pin max]
   set aim_met {expr {[hold_met $pin] && [added_delay $pin] >= $shift_deficit}}
 
-  for {set stage 1} {$stage <= 3 && ![eval $aim_met]} {incr stage} {
+  for {set count [hold_chain $pin]} {$count < 3 && ![eval $aim_met]} {incr count} {
     # The buffer is made in the database itself. The resizer's
     # insert_buffer stops with EST-0104 once the parasitics come from
     # global routes loaded with the database.
     incr inserted
     set net [$iterm getNet]
-    set buffer [odb::dbInst_create $block [lindex $hold_masters 0] eco_hold_$inserted]
-    set buffer_net [odb::dbNet_create $block eco_hold_net_$inserted]
+    set buffer [odb::dbInst_create $block [lindex $hold_masters 0] ${prefix}_hold_$inserted]
+    set buffer_net [odb::dbNet_create $block ${prefix}_hold_net_$inserted]
     if {$buffer eq "NULL" || $buffer_net eq "NULL"} {
-      error "eco_timing: no new cell eco_hold_$inserted or net eco_hold_net_$inserted ahead of $pin_name"
+      error "eco_timing: no new cell ${prefix}_hold_$inserted or net ${prefix}_hold_net_$inserted ahead of $pin_name"
     }
     $iterm disconnect
     $iterm connect $buffer_net
@@ -402,8 +435,15 @@ proc repair_hold {pin shift_deficit} {
       set kept $master
       if {[eval $aim_met]} break
     }
+    # A pin whose setup cannot take the buffer keeps what it has
     if {$kept eq ""} {
-      error "eco_timing: $pin_name cannot meet $hold_margin ps of hold with $setup_margin ps of setup"
+      $iterm disconnect
+      $iterm connect $net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $buffer_net
+      incr inserted -1
+      puts "eco_timing: $pin_name takes no further hold buffer with $setup_margin ps of setup"
+      break
     }
     $buffer swapMaster $kept
     if {$kept ne [lindex $hold_masters end] && ![eval $aim_met]} break
@@ -421,15 +461,21 @@ proc repair_hold {pin shift_deficit} {
 # Rounds of edits
 # --------------------------------------------------------------------------
 
+# A pin that an edit cannot bring to its aim is given up, so that later
+# rounds leave it alone, and is reported
 set splits 0
+set given_up [dict create]
 for {set round 1} {$round <= $rounds} {incr round} {
   global_route -start_incremental
   set splits_before   $splits
   set inserted_before $inserted
+  set placed_before   [placement_state $block]
+  set left {}
 
   set over_nets [dict create]
   foreach pin [clock_pins] {
     if {[pin_slew $pin typical] <= $slew_target} continue
+    if {[dict exists $given_up [get_full_name $pin]]} continue
     dict lappend over_nets [[[sta::sta_to_db_pin $pin] getNet] getName] [sta::sta_to_db_pin $pin]
   }
 
@@ -449,7 +495,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set net [$block findNet $name]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      error "eco_timing: clock net $name is over the slew target and has no buffer as its driver"
+      foreach iterm $over_iterms { dict set given_up [get_full_name [sta_pin $iterm]] 1 }
+      lappend left "$name (clock net over the slew target without a buffer as its driver)"
+      continue
     }
     set leaf [$driver getInst]
     set leaf_at [iterm_um $driver]
@@ -461,7 +509,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
       if {[distance $at $centre] < [distance $at $leaf_at]} { lappend moved $iterm }
     }
     if {[llength $moved] == [llength [net_sinks $net]]} {
-      error "eco_timing: clock net $name would lose every sink to the split"
+      foreach iterm $over_iterms { dict set given_up [get_full_name [sta_pin $iterm]] 1 }
+      lappend left "$name (a split would take every sink)"
+      continue
     }
     set centre [centroid $moved]
     set moved_pins [lmap iterm $moved { sta_pin $iterm }]
@@ -471,11 +521,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set arrival_before [expr {$arrival_before / [llength $moved_pins]}]
     puts "eco_timing: $name, sinks to move: [join [lmap pin $moved_pins { get_full_name $pin }] {, }]"
 
-    set suffix [expr {$round == 1 ? "_eco_split" : "_eco_split$round"}]
+    set suffix [expr {$round == 1 ? "_${prefix}_split" : "_${prefix}_split$round"}]
     set copy [odb::dbInst_create $block [$leaf getMaster] "[$leaf getName]$suffix"]
+    set copy_net [odb::dbNet_create $block "${name}$suffix"]
+    if {$copy eq "NULL" || $copy_net eq "NULL"} { error "eco_timing: no new cell or net named [$leaf getName]$suffix" }
     $copy setLocation [expr {round([lindex $centre 0] * $dbu)}] [expr {round([lindex $centre 1] * $dbu)}]
     $copy setPlacementStatus PLACED
-    set copy_net [odb::dbNet_create $block "${name}$suffix"]
     $copy_net setSigType CLOCK
     [$copy findITerm A] connect [[$leaf findITerm A] getNet]
     [$copy findITerm Y] connect $copy_net
@@ -508,7 +559,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
         set chosen $master
       }
     }
-    if {$chosen eq ""} { error "eco_timing: no buffer brings clock net $name within $slew_target ps with setup kept" }
+    if {$chosen eq ""} {
+      foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      odb::dbInst_destroy $copy
+      odb::dbNet_destroy $copy_net
+      foreach iterm $over_iterms { dict set given_up [get_full_name [sta_pin $iterm]] 1 }
+      lappend left "$name (no buffer brings the split within $slew_target ps with setup kept)"
+      continue
+    }
     $copy swapMaster $chosen
     puts [format "eco_timing: %s split, %d sinks moved to %s (%s) at (%.2f, %.2f)" $name \
       [llength $moved] [$copy getName] [$chosen getName] {*}$centre]
@@ -517,7 +578,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
   global_connect
   puts "eco_timing: $splits clock leaf nets split"
 
-  set left {}
   set endpoints [hold_endpoints $hold_margin]
   puts "eco_timing: [llength $endpoints] pins under $hold_margin ps of hold in functional mode, [llength $shift_hold] in shift mode"
   foreach pin $endpoints {
@@ -525,7 +585,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
       lappend left "[get_full_name $pin] (port, [format %.1f [pin_slack $pin min]] ps)"
       continue
     }
-    if {![repair_hold $pin 0.0]} { lappend left [get_full_name $pin] }
+    if {[dict exists $given_up [get_full_name $pin]]} continue
+    if {![repair_hold $pin 0.0]} {
+      lappend left [get_full_name $pin]
+      dict set given_up [get_full_name $pin] 1
+    }
   }
 
   # Shift mode's pins, timed before the edits, take the delay that they lack
@@ -535,8 +599,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
     if {$pin eq "NULL"} { error "eco_timing: no pin $pin_name from the shift mode list" }
     if {[$pin is_top_level_port]} { lappend left "$pin_name (port, shift mode)"; continue }
     set deficit [expr {$hold_margin - $slack}]
-    if {[added_delay $pin] >= $deficit} continue
-    if {![repair_hold $pin $deficit]} { lappend left "$pin_name (shift mode)" }
+    if {[added_delay $pin] >= $deficit || [dict exists $given_up $pin_name]} continue
+    if {![repair_hold $pin $deficit]} {
+      lappend left "$pin_name (shift mode)"
+      dict set given_up $pin_name 1
+    }
   }
   global_connect
   puts "eco_timing: $inserted hold buffers inserted"
@@ -570,8 +637,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set unchanged {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $cells_before $name]} continue
-    if {[lindex [dict get $cells_before $name] 0] ne [footprint $inst]} continue
+    if {![dict exists $placed_before $name]} continue
+    if {[lindex [dict get $placed_before $name] 0] ne [footprint $inst]} continue
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED
     lappend unchanged $inst
@@ -650,9 +717,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # The edited nets now have global routes of their own: time again
   estimate_parasitics -global_routing
   report_state "functional mode on the global routes of round $round"
-  set open_pins [llength [hold_endpoints $hold_margin]]
+  set open_pins 0
+  foreach pin [hold_endpoints $hold_margin] {
+    if {![dict exists $given_up [get_full_name $pin]]} { incr open_pins }
+  }
   foreach pin [clock_pins] {
-    if {[pin_slew $pin typical] > $slew_target} { incr open_pins }
+    if {[pin_slew $pin typical] > $slew_target && ![dict exists $given_up [get_full_name $pin]]} { incr open_pins }
   }
   if {$open_pins == 0} break
   puts "eco_timing: $open_pins pins under their aim after round $round"
@@ -667,6 +737,12 @@ if {$stage eq "grt"} {
   foreach scene $scenes {
     set worst [worst_slack min $scene]
     if {$worst ne "" && $worst < 0} { lappend failed [format "hold %.1f ps at %s" $worst $scene] }
+    set setup [worst_slack max $scene]
+    set start [dict get $setup_start $scene]
+    puts [format "eco_timing: setup at %s %.1f ps before the edits, %.1f ps after" $scene $start $setup]
+    if {$setup < 0 && $setup < $start - 1.0} {
+      lappend failed [format "setup %.1f ps at %s, %.1f ps before the edits" $setup $scene $start]
+    }
   }
   foreach pin [clock_pins] {
     set slew [pin_slew $pin typical]
