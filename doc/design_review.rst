@@ -239,3 +239,66 @@ E9     The Makefile comment and rules         minor     Comment corrected. The r
 E10    The documents describe the old         minor     Section 8.2, the README and D4 describe   none needed
        repair.                                          the new one, and run 030 has a record.
 =====  =====================================  ========  ========================================  ==================================
+
+7 Repair at global routing
+==========================
+
+The repair at global routing (``flow/eco_timing.tcl`` with ``ECO_STAGE=grt``
+and the Makefile's global routing rules), with the logs of its first trial
+on run 029's global-routing database, was read against the requirements and
+the specification by a reviewer who had no part in it. No flow was run for
+the reading. The following table lists the findings and their cover. The
+trial sessions named in the cover column are those of run 031's record.
+
+=====  =====================================  ========  ========================================  ==================================
+ID     Finding and evidence                   Severity  Outcome                                   Cover
+=====  =====================================  ========  ========================================  ==================================
+G1     The routed repair, run after this      serious   Each stage names its cells with a prefix  ``flow/eco_timing.tcl``. No routed
+       one, would make cells with the same              of its own (``grt_hold_`` and             repair was run on a repaired
+       names and count this stage's hold                ``_grt_split``, ``eco_hold_`` and         database, since it is off by
+       buffers as its own, so a shift mode              ``_eco_split``), counts only its own      default.
+       pin could pass short of its delay.               buffers, and stops where a new cell's
+                                                        name is taken.
+G2     The session stopped on aims rather     serious   A pin that no hold buffer can help        ``flow/eco_timing.tcl``. The trial
+       than limits: a pin given up in one               within the setup margin, or a leaf that   had no such pin.
+       round was tried again in the next,               no split can help, is given up. The edit
+       and a setup stop on it ended the                 is undone, the pin is reported, and
+       stage.                                           later rounds leave it alone. Only the
+                                                        limits fail the session.
+G3     Shift mode is not timed after the      serious   A third session times the repaired        Trial session ``b_check`` (met at
+       edits, so the split's 56 ps earlier              database in shift mode at SS, TT and FF   every corner) and ``b_check_neg``
+       clock on two registers is never read             and fails on hold below 0.                (fails on the unrepaired database
+       in that mode.                                                                              at -19.5 ps).
+G4     Setup is guarded with 10 ps before     serious   The worst setup of each corner is read    Trial session ``b_repair``: setup
+       the new nets have routes and is not              again on the new routes, and the          unchanged at every corner.
+       read again. The specification's                  session fails on setup below 0 made
+       repair margin is 40 ps.                          more than 1 ps worse. The 10 ps guard
+                                                        stays: the 40 ps margin is the flow's
+                                                        repair target, and the routed setup of
+                                                        this block has read about 20 ps better
+                                                        than global routing (run 029: -2.2 ps
+                                                        at SS in sign-off's view at global
+                                                        routing, +19.0 ps at sign-off).
+G5     The Makefile comment says that a       minor     Comment corrected.                        none needed
+       change to ``eco_timing.tcl`` redoes
+       the routed repair alone, while it
+       now redoes detailed routing too.
+G6     Cells of an earlier round are not      minor     The placement is taken again at the       ``flow/eco_timing.tcl``
+       held in place in later rounds.                   start of each round.
+G7     The split chooses its buffer on a      minor     Open. Each round is timed again on the    none. The trial's split read
+       copy net that has no route yet, so               new routes and a leaf still over the aim  42.5 ps on its routes.
+       every size reads the same slew.                  is split again, but a size is never
+                                                        revisited.
+G8     Hold buffers in series are bounded     minor     The buffers of the stage already ahead    ``flow/eco_timing.tcl``
+       per call, not per pin, so a pin in               of a pin are counted, and no pin gets
+       both lists could get up to 18.                   more than three.
+G9     Pins left between 0 ps and the         minor     Left as is. The run record quotes the     run records
+       margin are reported only in the log.             session's list.
+G10    Nothing bounds the clock skew after    minor     Open at this stage. The split's buffer    ``make clock-skew`` on the routed
+       a split.                                         is the size that brings the moved         database
+                                                        registers closest to the mean register
+                                                        arrival, and the own skew check reads
+                                                        the routed result.
+G11    The documents lag the change.          minor     Section 8.2, the README, this section     none needed
+                                                        and run 031's record describe it.
+=====  =====================================  ========  ========================================  ==================================
