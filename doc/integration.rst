@@ -27,9 +27,10 @@ The clock latencies and port registers of sections 3.2 and 4.2 come from
 run 029, the build of commit 94292f3 with the trunk repeater and the
 outputs' slew limit. The other figures come from run 022, the release run
 of release 1.0 (commit db44228, RTL of commit 32be869), unless another run
-is named. Neither run signed off. Run 029's two open misses, a hold miss
-of 17.1 ps at FF on one internal path and 72.0 ps of clock-pin slew at TT
-on two registers, lie inside the block.
+is named. Neither run signed off. Run 031, the build of commit 149af15 with
+the repair at global routing, signed off with the same placement and clock
+tree as run 029. Its mean ``clk`` latency differs from run 029's by under
+2 ps at each corner, and the hand-off views were not rebuilt from it.
 
 2 Signal pins
 =============
@@ -258,14 +259,15 @@ same in both modes, from lane group 1's held positive track to a register
 of its pair unit 3, inside the block. The photon outputs keep +28.5 ps of
 hold at FF against their minimum output delay.
 
-In run 029 the worst figures are +19.0 ps of setup at SS and -17.1 ps of
-hold at FF (+0.5 ps at TT), the hold miss on one path inside the block
-that is listed as open.
+In run 031, which signed off, the worst figures are +17.8 ps of setup at
+SS and +5.9 ps of hold at FF in both modes (+15.4 ps at TT, +25.0 ps at
+SS). The worst hold path at FF runs inside the block, from the
+configuration snapshot to lane group 1's ``cut_dcot_max[5]``.
 
 The chip's flat timing of six copies was seen elsewhere to read hold inside
-a block a few ps worse than the block alone. Run 022 kept +5.7 ps at FF;
-a flat analysis of the chip should confirm that the block's figure is
-enough. The flow
+a block a few ps worse than the block alone. Run 031 keeps +5.9 ps at FF,
+as run 022 kept +5.7 ps; a flat analysis of the chip should confirm that
+the block's figure is enough. The flow
 repairs hold with a margin of 12 ps, and 10 ps more on the input ports
 (specification, section 8.2).
 

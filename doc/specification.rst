@@ -572,6 +572,13 @@ globally, and the block is timed again on the new routes, in up to three
 rounds. The stage fails if hold below 0 at any corner or a clock-pin slew
 over 60 ps at TT is left.
 
+In run 031 the repair split one leaf and placed 64 hold buffers in one
+round. On global routes, hold at FF rose from -19.5 to +12.0 ps and the
+worst clock-pin slew at TT fell from 80.8 to 42.5 ps, with setup unchanged.
+Sign-off then read +5.9 ps of hold at FF and 40.8 ps of clock-pin slew, so
+the routed hold came out about 6 ps under the global-route figure on the
+worst path.
+
 The same script can run on the routed database (the routed repair,
 ``ROUTED_REPAIR=1``), with parasitics extracted from the routed wires and
 10 ps of hold as its aim. It is off by default, and so is the markers ECO

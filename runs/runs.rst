@@ -44,6 +44,7 @@ Run   Commit        Stage reached                 WNS (ps)     TNS (ns)     Hold
 028   94292f3       global route, leaf buffers    +32.5        0            +12.3      0         n/a    10,718
 029   94292f3       GDS and sign-off              +19.0        0            -17.1      0         0      8,673
 030   09ed6f9       routed repair (stopped)       +19.0        0            +10.0      0         901    n/a
+031   149af15       GDS and sign-off, PASS        +17.8        0            +5.9       0         0      8,678
 ====  ============  ============================  ===========  ===========  =========  ========  =====  ============
 
 Run 010's area is the flow's design area at global routing, with banks.
@@ -137,6 +138,11 @@ router database. Its slack is the repair's own timing after the edits, on
 extracted parasitics with no wire on the new nets; its DRC count is the
 router's markers after the second of three rounds, where both attempts
 stopped on a pin without access point.
+
+Run 031 is ``make signoff NUM_CORES=12`` as one command on a clean clone of
+commit 149af15, brought to commit ffc481c (design review and pending list
+only) before its sign-off run, with the repair at global routing. Its
+figures are sign-off's, which ended in SIGNOFF PASS.
 
 Run 009 is the first to reach GDS. Its slack is sign-off's, from extracted
 parasitics, with hold at FF; its DRC count is the router's markers and the

@@ -8,95 +8,75 @@ sends one 64-bit photon word for each accepted pair. It is hardened flat in
 ASAP7 at a 943 ps core clock, with N = 3 negative lanes: 12 pair units and
 7 track banks of 128 x 64 bits.
 
-![Placed units, run 029](doc/images/bowhead_pcr_place.png)
+![Placed units, run 031](doc/images/bowhead_pcr_place.png)
 
 The picture shows the placed strip (313.2 x 62.64 um) by unit, as
-`make image` draws it from run 029's placement. From west to east: the
+`make image` draws it from run 031's placement. From west to east: the
 register file (red), lane groups 0 and 1 (blue, cyan) below their negative
 banks (orange), the centre (green) with a pair of positive banks at each
 end and the sequencer, cluster buffer, compare units and accept loop
 between them, lane group 2 (blue) and the photon output (magenta).
 `make image-routed` draws the routed layers from the GDS
-(`doc/images/bowhead_pcr_routed.png`, run 029).
+(`doc/images/bowhead_pcr_routed.png`, run 031).
 
 ## Status
 
-The figures below come from run 029, `make signoff` as one command on 12
-threads on a clean clone of commit 94292f3, brought to commit 97b77b7
-before its sign-off run began (that commit changes documents and the
-pending list only), unless another run is named. The block is not signed
-off: sign-off ends in SIGNOFF FAIL with 25 checks passing. Routing, LVS,
-the kit deck and the electrical checks are clean, setup meets with
-+19.0 ps at SS, the core clock skew is 66.5 ps at SS and 54.1 ps at FF,
-IR drop is 0.65%, and every own check passes. Two misses remain:
+The block is signed off. The figures below come from run 031,
+`make signoff` as one command on 12 threads on a clean clone of commit
+149af15, brought to commit ffc481c before its sign-off run began (that
+commit changes the design review and the pending list only), unless
+another run is named. Sign-off ended in SIGNOFF PASS with 27 checks
+passing, and every own check passed. Routing, LVS, the kit deck and the
+electrical checks are clean, setup meets with +17.8 ps at SS, hold meets
+with +5.9 ps at FF in both modes, the worst clock-pin slew is 40.8 ps at
+TT, the core clock skew is 64.9 ps at SS and 52.7 ps at FF, and IR drop is
+0.65%.
 
-- hold at FF misses by 17.1 ps on one endpoint, in both modes, from the
-  configuration snapshot to lane group 1's window register, between two
-  clock-gate branches that the routed clock put 29 ps further apart than
-  the flow's estimate on global routes;
-- 2 clock pins read 72.0 ps of slew at TT against 60 ps, on the leaf below
-  clock gate 2 of lane group 1's pair unit 2.
-
-Run 030 tried the routed repair on run 029's database. Its 15 new cells
-(14 hold buffers and a split of the slow clock leaf) met both misses' aims
-before routing, but the router's new session went over the whole block,
-reached 901 markers after two rounds and stopped on a pin without access
-point in both attempts, so the misses stand and the repair is left out by
-default (`runs/030-routed-repair.rst`).
-
-Run 029 closes the three misses of release 1.0 (run 022): the router left
-no marker after seven rounds, sign-off's router check and LVS find no
-short or spacing error, and the repeater half-way along the clock trunk
-brought the root's input under its slew limit. It also carries the scan
-outputs' buffers beside their pins under a 320 ps output slew limit (run
-027) and the clock tree fixes of run 028. See `runs/029-make-signoff.rst`.
+Run 031 adds the repair at global routing (`flow/eco_timing.tcl`), which
+times the globally routed database at SS, TT and FF in both modes, as
+sign-off does, before detailed routing. It closed run 029's two misses, a
+hold miss of 17.1 ps at FF and 72.0 ps of clock-pin slew at TT, with one
+clock leaf split and 64 hold buffers (`runs/031-repair-at-global-routing.rst`).
+Run 030 had tried the same edits on run 029's routed database, where the
+router's new session did not converge (`runs/030-routed-repair.rst`).
 
 Release 1.0 is commit db44228 and its release run is run 022; the release
 notes in `doc/release_notes.rst` describe it, and its hand-off views are
 the last that were built.
 
-`signoff/pending` lists each open item with its figure:
-
-```
-bowhead_pcr:slack:hold/func/FF   -17.1 ps at FF on one endpoint, u_config_snapshot/snapshot_radius_min[5] ...
-bowhead_pcr:slack:hold/shift/FF  the same endpoint as in func, -17.1 ps at FF (run 029)
-bowhead_pcr:clocks:slew/func/TT  72.0 ps at TT on 2 clock pins against 60 ps ...
-bowhead_pcr:clocks:slew/shift/TT the same 2 clock pins as in func, 72.0 ps at TT (run 029)
-```
+`signoff/pending` is empty: no item is open.
 
 The following table compares the targets with the measured results of
-run 029. Coverage and mutants passed in run 029, with the percentages of
-run 015, on the same RTL.
+run 031.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Event interval | 88 cycles at most (I at N = 3) | 88 | run 029, bench workload |
-| Latency | 104 cycles at most (I + 16 at N = 3) | 103 | run 029, bench workload |
-| Setup, SS, func and shift | met | met, +19.0 ps at worst | run 029 |
-| Hold, FF, func and shift | met | missed, -17.1 ps on 1 endpoint (TT +0.5, SS +24.2) | run 029 |
-| Core clock skew | 80 ps or less | 66.5 ps at SS, 54.1 ps at FF | run 029, `make clock-skew` |
-| Clock-pin slew | 60 ps at TT | 2 pins over, 72.0 ps at worst | run 029 |
-| Signal slew | 320 ps | none over, outputs included | run 029 |
-| SLVT share | 28% at most | 2.62% | run 029, `make vt-share` |
-| Static IR drop | 3% per rail | 0.65% | run 029 |
-| Port budgets | 330, 380, 470, 850 ps | in the SDC, passed by the sdc check; port registers within 24.3 ps of the mean at SS | run 029 |
-| Routing, DRC, LVS | clean | clean: no router marker, kit deck clean, LVS clean | run 029 |
-| Scan chains | 8, balanced | 8 chains of 1,116 flops, shift passes | run 029, `make scan-shift` |
-| Control outputs after reset | known | known after both resets | run 029, `make x-after-reset` |
-| Floorplan rules | as the specification's section 8 | all met | run 029, `make check-floorplan` |
-| Outline | 313.2 x 62.64 um, fixed (die area 19,618 to 19,620 um2) | 313.2 x 62.64 um, 19,618.8 um2 | run 029 |
-| Cells | about 50,000 | 51,185 at synthesis, 62,247 placed | run 029 |
-| Line and branch coverage | 90% | 100% and 100% | run 029 |
-| Mutants caught | 85% and 70% | 100% and 85.0% | run 029 |
+| Event interval | 88 cycles at most (I at N = 3) | 88 | run 031, bench workload |
+| Latency | 104 cycles at most (I + 16 at N = 3) | 103 | run 031, bench workload |
+| Setup, SS, func and shift | met | met, +17.8 ps at worst | run 031 |
+| Hold, FF, func and shift | met | met, +5.9 ps at worst (TT +15.4, SS +25.0) | run 031 |
+| Core clock skew | 80 ps or less | 64.9 ps at SS, 52.7 ps at FF | run 031, `make clock-skew` |
+| Clock-pin slew | 60 ps at TT | 40.8 ps at worst | run 031 |
+| Signal slew | 320 ps | none over, outputs included | run 031 |
+| SLVT share | 28% at most | 2.61% | run 031, `make vt-share` |
+| Static IR drop | 3% per rail | 0.65% | run 031 |
+| Port budgets | 330, 380, 470, 850 ps | in the SDC, passed by the sdc check; port registers within 24.1 ps of the mean at SS | run 031 |
+| Routing, DRC, LVS | clean | clean: no router marker, kit deck clean, LVS clean | run 031 |
+| Scan chains | 8, balanced | 8 chains of 1,116 flops, shift passes | run 031, `make scan-shift` |
+| Control outputs after reset | known | known after both resets | run 031, `make x-after-reset` |
+| Floorplan rules | as the specification's section 8 | all met | run 031, `make check-floorplan` |
+| Outline | 313.2 x 62.64 um, fixed (die area 19,618 to 19,620 um2) | 313.2 x 62.64 um, 19,618.8 um2 | run 031 |
+| Cells | about 50,000 | 51,185 at synthesis, 62,312 placed | run 031 |
+| Line and branch coverage | 90% | 100% and 100% | run 031 |
+| Mutants caught | 85% and 70% | 100% and 85.0% | run 031 |
 
 The interval and latency goals are the bounds at N = 3, the size that came
 nearest the planned cell count (run 006). The IR, power and bank timing
 figures rest on the kit's typical-only fake bank views and are estimates.
-The kit deck ran on 45 of the die's 224 windows, and 100,536 markers in 16
-rules that stock blocks break too are not judged by it (run 029).
+The kit deck ran on 45 of the die's 224 windows, and 100,642 markers in 16
+rules that stock blocks break too are not judged by it (run 031).
 
-Open items stand in `signoff/pending`, each with its figure. Three control
-mutants survive the bench (109, 110 and 111). Two are judged unobservable
+Three control mutants survive the bench (109, 110 and 111). Two are judged unobservable
 at the ports and one needs a run of about 268 million cycles, as the run 010
 record explains. A bench deposit into that counter is refused by sign-off's
 design check, as the run 012 record shows. Run records are in `runs/`, with
@@ -138,17 +118,24 @@ through every chain (`make scan-shift`), the four-state simulation after
 reset (`make x-after-reset`), core clock skew on the routed database
 (`make clock-skew`), the SLVT share (`make vt-share`) and the floorplan
 rules (`make check-floorplan`). The sign-off run takes `SIGNOFF_JOBS`
-cores (4 by default) and writes its figures to `runs/signoff.csv`. Run 029
-ran it as one command with `NUM_CORES=12` and reached the sign-off verdict
-in 4 hours: synthesis and floorplan 5.3 minutes, placement 31, the clock
-tree 14, global routing 18, detailed routing 2 hours 10 minutes, fill, the
-final stage and GDS 8.5 minutes and the sign-off run 32 minutes, with the
-own checks after it. A CI run shared the machine during detailed routing.
+cores (4 by default) and writes its figures to `runs/signoff.csv`. Run 031
+ran it as one command with `NUM_CORES=12` and reached the end of the own
+checks in 4 hours 4 minutes: synthesis and floorplan 5 minutes, placement
+26, the clock tree 14, global routing 19 and its repair 4, detailed routing
+2 hours 7 minutes, fill, the final stage and GDS 8, the sign-off run 31 and
+the own checks 10.
 Run 022 (release 1.0) took 3 hours 46 minutes in all.
 
 The stages are `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`
 and `final`, then `gds`. Each keeps its database under `build/flow`.
-`route` is detailed routing, bounded at eight rounds, and fill. Two further
+`grt` is the flow's global routing and repair (`5_1_grt_flow.odb`), then
+the repair at global routing (`flow/eco_timing.tcl` with `ECO_STAGE=grt`),
+which writes `5_1_grt.odb`. It times both modes at SS, TT and FF on the
+global routes, splits clock leaves whose pins exceed 55 ps of slew at TT,
+puts hold buffers ahead of pins with under 12 ps of hold, routes the edits
+globally and times the block again, and fails on hold below 0 in either
+mode or clock-pin slew over 60 ps. `route` is detailed routing, bounded at
+eight rounds, and fill. Two further
 steps are left out by default, since each routes in a new router session,
 which on this block goes over the whole block and has added hundreds of
 markers (runs 013, 014 and 030):
