@@ -139,6 +139,9 @@ $(RESULTS)/5_3_route_before_eco.odb: $(RESULTS)/5_1_grt.odb flow/eco_markers.tcl
 	  cp $(RESULTS)/5_2_route_drt.odb $(RESULTS)/5_2_route.odb && \
 	  $(MAKE) --no-print-directory route-finish; fi
 
+# The router's database before fill, which ECOs start from
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_3_route_before_eco.odb ;
+
 # From the router's database and report again. As in eco-route, up to three
 # attempts, each in a new session, where the router stops on a pin without
 # access point.
@@ -345,17 +348,21 @@ SIGNOFF_OUT := build/signoff/bowhead_pcr
 
 .PHONY: signoff own-checks
 
-# From a clean checkout: the flow to GDS, the sign-off run, then the own
-# scripts. Every own check runs even after another fails, and the target
-# fails if the sign-off run or any own check did.
+# From a clean checkout: the flow to GDS, then ECO 1 on its routed
+# database, the sign-off run of each configuration, then the own scripts on
+# each database. Every step runs even after another fails, and the target
+# fails if any of them did.
 # The sign-off run takes SIGNOFF_JOBS cores (four took 44 minutes in run
 # 014) and writes its figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 4
 
 signoff: gds macro-views
 	status=0; \
+	$(MAKE) --no-print-directory eco1 || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(ECO1_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
 	exit $$status
 
 own-checks:
@@ -363,6 +370,125 @@ own-checks:
 	for check in scan-shift x-after-reset clock-skew vt-share check-floorplan; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
 	done; \
+	exit $$status
+
+# ==========================================================================
+# ECO 1: TRUNCATED flag
+# ==========================================================================
+
+# The frozen design's RTL, model and testbench stay as they are. The ECO's
+# changes are a patch, applied to a copy in build/eco1/src, and its stage
+# edits the frozen design's routed database before fill.
+ECO1         := $(CURDIR)/build/eco1
+ECO1_SOURCE  := $(ECO1)/src
+ECO1_PATCH   := eco/eco1_truncation_flag.patch
+ECO1_WORK    := $(ECO1)/flow
+ECO1_RESULTS := $(ECO1_WORK)/results/asap7/bowhead_pcr/base
+ECO1_LOGS    := $(ECO1_WORK)/logs/asap7/bowhead_pcr/base
+ECO1_REPORTS := $(ECO1_WORK)/reports/asap7/bowhead_pcr/base
+ECO1_LAYOUT   = $(ORFS_LAYOUT) WORK_HOME=$(ECO1_WORK)
+
+.PHONY: eco1 eco1-source eco1-synth eco1-signoff eco1-own-checks
+
+eco1: $(ECO1_RESULTS)/6_final.gds
+
+# Patched copy, and a design file that names it
+eco1-source: $(ECO1_SOURCE)/.patched
+
+$(ECO1_SOURCE)/.patched: $(ECO1_PATCH) design.json $(RTL_SOURCES) $(wildcard model/*.sv tb/*.sv macros/*.sv) \
+                         doc/specification.rst doc/interface.rst
+	rm -rf $(ECO1_SOURCE)
+	mkdir -p $(ECO1_SOURCE)
+	cp -r rtl model tb macros doc $(ECO1_SOURCE)/
+	patch -p1 --no-backup-if-mismatch -d $(ECO1_SOURCE) < $(ECO1_PATCH)
+	sed -E 's#"(rtl|model|tb|macros|doc)/#"build/eco1/src/\1/#' design.json > $(ECO1)/design.json
+	touch $@
+
+# Synthesis with the frozen design's settings
+eco1-synth: $(ECO1_RESULTS)/1_2_yosys.v
+
+$(ECO1_RESULTS)/1_2_yosys.v: $(ECO1_SOURCE)/.patched $(SDC_SOURCES) $(FLOW_SOURCES)
+	$(ORFS_SYNTH) WORK_HOME=$(ECO1_WORK) clean_synth
+	$(ORFS_SYNTH) WORK_HOME=$(ECO1_WORK) \
+	  RTL_FILES="$$(ls $(ECO1_SOURCE)/rtl/*.sv | grep -v /clock_gate.sv | sort | tr '\n' ' ')" synth
+
+# Cones of the new and changed registers, from both netlists flattened
+ECO_LIBERTY := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/, \
+                 asap7sc7p5t_AO_LVT_TT_nldm_211120.lib.gz asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz \
+                 asap7sc7p5t_OA_LVT_TT_nldm_211120.lib.gz asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib \
+                 asap7sc7p5t_SIMPLE_LVT_TT_nldm_211120.lib.gz fakeregfile_128x64.lib)
+ECO_FLATTEN = yosys -q -p "$(foreach lib,$(ECO_LIBERTY),read_liberty -lib $(lib);) read_verilog $(1); \
+                hierarchy -top bowhead_pcr; setattr -mod -unset keep_hierarchy; flatten -separator /; \
+                opt_clean -purge; write_json $(2)"
+
+$(ECO1)/edits.tcl: $(RESULTS)/1_2_yosys.v $(ECO1_RESULTS)/1_2_yosys.v flow/eco_cones.py
+	$(call ECO_FLATTEN,$(RESULTS)/1_2_yosys.v,$(ECO1)/frozen.json)
+	$(call ECO_FLATTEN,$(ECO1_RESULTS)/1_2_yosys.v,$(ECO1)/patched.json)
+	python3 flow/eco_cones.py $(ECO1)/frozen.json $(ECO1)/patched.json $@ $(ECO1)/cones.txt $(ECO_LIBERTY)
+	cat $(ECO1)/cones.txt
+
+# Cones, scan and clock on the frozen routed database before fill
+$(ECO1_RESULTS)/5_2_route_placed.odb: $(RESULTS)/5_2_route.odb $(ECO1)/edits.tcl flow/eco_apply.tcl flow/scan_twins.tcl
+	mkdir -p $(ECO1_RESULTS)
+	$(ECO1_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_2_eco_apply \
+	  ECO_START_ODB=$(RESULTS)/5_2_route.odb ECO_EDITS=$(ECO1)/edits.tcl ECO_OUTPUT_ODB=$@ \
+	  ECO_NETS=$(ECO1)/nets.txt ECO_REPORT=$(ECO1)/apply.txt
+
+# The changed nets alone are routed, in a session where every other net is
+# held as a special net, and their wiring is copied into the database
+ECO1_HELD = ECO_NETS=$(ECO1)/nets.txt ECO_PLACED_ODB=$(ECO1_RESULTS)/5_2_route_placed.odb \
+            ECO_PREPARED_ODB=$(ECO1_RESULTS)/5_2_route_prepared.odb ECO_SCRATCH_DEF=$(ECO1)/scratch.def \
+            ECO_ROUTED_DEF=$(ECO1)/scratch_routed.def ECO_ROUTED_ODB=$(ECO1_RESULTS)/5_2_route.odb \
+            ECO_DRC_REPORT=$(ECO1_REPORTS)/5_2_eco_route_drc.rpt
+
+$(ECO1_RESULTS)/5_2_route.odb: $(ECO1_RESULTS)/5_2_route_placed.odb flow/eco_held_route.py flow/eco_held_route.tcl \
+                               flow/grt_layers.tcl
+	mkdir -p $(ECO1_REPORTS)
+	$(ECO1_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco_held_route.py RUN_LOG_NAME_STEM=5_2_eco_prepare \
+	  ECO_PHASE=prepare $(ECO1_HELD)
+	$(ECO1_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco_held_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route $(ECO1_HELD)
+	$(ECO1_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco_held_route.py RUN_LOG_NAME_STEM=5_2_eco_splice \
+	  ECO_PHASE=splice $(ECO1_HELD)
+
+# Every register input on a changed net, timed at the three corners of each
+# mode on extracted parasitics
+$(ECO1)/endpoints.ok: $(ECO1_RESULTS)/5_2_route.odb flow/eco_endpoints.tcl
+	rm -f $@
+	for mode in func shift; do \
+	  $(ECO1_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco_endpoints.tcl RUN_LOG_NAME_STEM=5_2_eco_endpoints_$$mode \
+	    ECO_MODE=$$mode ECO_ROUTED_ODB=$< ECO_NETS=$(ECO1)/nets.txt \
+	    ECO_TIMING_REPORT=$(ECO1_REPORTS)/5_2_eco_endpoints_$$mode.txt || exit 1; \
+	done
+	touch $@
+
+# The frozen design's fill where no new cell stands, then the final stage
+# and the GDS as in the frozen flow
+$(ECO1_RESULTS)/6_final.odb: $(ECO1_RESULTS)/5_2_route.odb $(ECO1)/endpoints.ok flow/eco_fill.tcl $(RESULTS)/6_final.odb
+	cp $(RESULTS)/5_1_grt.sdc $(ECO1_RESULTS)/5_1_grt.sdc
+	$(ECO1_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=5_3_eco_fill \
+	  ECO_FILL_FROM=$(RESULTS)/6_final.odb
+	$(ECO1_LAYOUT) do-5_route do-5_route.sdc do-finish
+
+$(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_final.odb
+	$(ECO1_LAYOUT) do-gds
+
+ECO1_CONFIG := signoff/bowhead_pcr_eco1.toml
+ECO1_OUT    := build/signoff/bowhead_pcr_eco1
+
+eco1-signoff: eco1 macro-views
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(ECO1_OUT)
+
+# The own checks on the ECO's database; the floorplan rules on its placed
+# database before routing
+eco1-own-checks:
+	status=0; \
+	for check in clock-skew vt-share; do \
+	  $(MAKE) --no-print-directory $$check RESULTS=$(ECO1_RESULTS) || { echo "own check $$check failed on ECO 1"; status=1; }; \
+	done; \
+	SCAN_WORK=$(ECO1)/scan scripts/scan_shift.sh $(ECO1_RESULTS)/6_final.v || { echo "own check scan-shift failed on ECO 1"; status=1; }; \
+	X_WORK=$(ECO1)/x_after_reset scripts/x_after_reset.sh netlist $(ECO1_RESULTS)/1_2_yosys.v || { echo "own check x-after-reset failed on ECO 1"; status=1; }; \
+	RESULTS_DIR=$(RESULTS) PLACED_ODB=$(ECO1_RESULTS)/5_2_route_placed.odb $(OPENROAD) scripts/check_floorplan.tcl || \
+	  { echo "own check check-floorplan failed on ECO 1"; status=1; }; \
 	exit $$status
 
 # ==========================================================================
@@ -384,12 +510,13 @@ CI_CORES := $(NUM_CORES)
 endif
 CI_FUNCTION_CORES := $(shell echo $$(( $(CI_CORES) > 1 ? $(CI_CORES) - 1 : 1 )))
 
-CI_STEPS := ci-function ci-place ci-early ci-floorplan
+CI_STEPS := ci-function ci-place ci-early ci-floorplan ci-eco1
 
 .PHONY: ci $(CI_STEPS) $(CI_STEPS:%=log-%) gp-database
 
-# The function checks run beside the flow, and the early run beside the
-# floorplan check. A failed step stops none of the others that can still run.
+# The function checks of the frozen design and of ECO 1 run beside the
+# flow, and the early run beside the floorplan check. A failed step stops
+# none of the others that can still run.
 #
 # OpenMP threads sleep while they wait, since the placer shares the cores
 # with the function checks and often with other jobs. Beside the function
@@ -400,7 +527,7 @@ ci:
 	@rm -rf $(CI_LOGS)
 	@mkdir -p $(CI_LOGS)
 	@echo "ci: $(CI_CORES) cores, $(CI_FUNCTION_CORES) of them for the function checks, logs in $(CI_LOGS)"
-	@$(MAKE) --no-print-directory -k -j 3 NUM_CORES=$(CI_CORES) $(CI_STEPS:%=log-%)
+	@$(MAKE) --no-print-directory -k -j 4 NUM_CORES=$(CI_CORES) $(CI_STEPS:%=log-%)
 
 log-ci-function log-ci-early: macro-views
 log-ci-early log-ci-floorplan: log-ci-place
@@ -427,6 +554,10 @@ $(CI_STEPS:%=log-%): log-%:
 ci-function: macro-views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_CORES) \
 	  --out build/signoff/ci-function
+
+# The ECO's patched sources, with its own design file
+ci-eco1: eco1-source
+	signoff run $(ECO1_CONFIG) --only lock,design,bench -j 2 --out build/signoff/ci-eco1
 
 # The early run and the floorplan check read the globally placed database
 # that is there, so that make ci can run them beside each other

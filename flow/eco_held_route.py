@@ -1,0 +1,270 @@
+# ==========================================================================
+# eco_held_route.py : held wiring around the nets an ECO changes
+# ==========================================================================
+"""Run inside 'openroad -python'. Arguments come from the environment.
+
+ECO_PHASE=prepare  reads ECO_PLACED_ODB, removes the wires of the nets in
+                   ECO_NETS, writes ECO_PREPARED_ODB, and writes
+                   ECO_SCRATCH_DEF, in which every other routed net is a
+                   special net with its routed shapes as special wires.
+ECO_PHASE=splice   reads ECO_PREPARED_ODB, copies the wiring of the nets in
+                   ECO_NETS from ECO_ROUTED_DEF, and writes ECO_ROUTED_ODB.
+"""
+
+import os
+import re
+import sys
+
+import odb
+
+
+def setting(name):
+    value = os.environ.get(name, "")
+    if not value:
+        sys.exit(f"eco_held_route: {name} is not set")
+    return value
+
+
+def read_nets(path):
+    with open(path) as handle:
+        names = [line.strip() for line in handle if line.strip()]
+    if not names:
+        sys.exit(f"eco_held_route: {path} lists no nets")
+    return names
+
+
+def load(path):
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    block = db.getChip().getBlock()
+    return db, block
+
+
+def section(text, name):
+    """Start and end offsets of a DEF section, and its body."""
+    match = re.search(rf"^{name} (\d+) ;\n(.*?)^END {name}\n", text, re.M | re.S)
+    if not match:
+        sys.exit(f"eco_held_route: no {name} section")
+    return match
+
+
+def entries(body):
+    """Net entries of a DEF section, each from '- name' to its ';'."""
+    result = []
+    current = []
+    for line in body.splitlines(keepends=True):
+        if not current and line.strip().startswith("- "):
+            current = [line]
+        elif current:
+            current.append(line)
+        if current and line.rstrip().endswith(";"):
+            result.append("".join(current))
+            current = []
+    if current:
+        sys.exit("eco_held_route: a net entry has no end")
+    return result
+
+
+def net_name(entry):
+    return entry.split()[1]
+
+
+TOKEN = re.compile(r"\(|\)|[^\s()]+")
+
+
+def statements(entry):
+    """Routing statements of a regular net: (layer, tokens) for each path."""
+    match = re.search(r"\+ (ROUTED|FIXED|COVER|NOSHIELD) (.*?)(?=\+ (?!ROUTED|FIXED|COVER)[A-Z]|;\s*$)", entry, re.S)
+    if not match:
+        return None, None
+    paths = re.split(r"\bNEW\b", match.group(2))
+    result = []
+    for path in paths:
+        tokens = TOKEN.findall(path)
+        if tokens:
+            result.append((tokens[0], tokens[1:]))
+    return match.group(1), result
+
+
+def convert(entry, widths, rule_widths):
+    """A routed regular net as a special net with the same shapes."""
+    name = net_name(entry)
+    kind, paths = statements(entry)
+    if paths is None:
+        return None
+    rule = re.search(r"\+ NONDEFAULTRULE (\S+)", entry)
+    header = entry.split("+", 1)[0].rstrip()
+    use = re.search(r"\+ USE (\S+)", entry)
+    wires = []
+    rects = []
+    for layer, tokens in paths:
+        width = rule_widths.get((rule.group(1), layer)) if rule else None
+        width = width or widths.get(layer)
+        if width is None:
+            sys.exit(f"eco_held_route: no width for layer {layer} of {name}")
+        points = []
+        x = y = None
+        index = 0
+        while index < len(tokens):
+            token = tokens[index]
+            if token == "(":
+                close = tokens.index(")", index)
+                values = tokens[index + 1:close]
+                x = x if values[0] == "*" else int(values[0])
+                y = y if values[1] == "*" else int(values[1])
+                ext = int(values[2]) if len(values) > 2 else width // 2
+                points.append(f"( {x} {y} {ext} )")
+                index = close + 1
+            elif token == "RECT":
+                close = tokens.index(")", index)
+                dx1, dy1, dx2, dy2 = (int(v) for v in tokens[index + 2:close])
+                rects.append(f"+ RECT {layer} ( {x + dx1} {y + dy1} ) ( {x + dx2} {y + dy2} )")
+                index = close + 1
+            elif token in ("MASK", "STYLE", "TAPERRULE"):
+                index += 2
+            elif token in ("TAPER",):
+                index += 1
+            elif token == "VIRTUAL":
+                sys.exit(f"eco_held_route: virtual wire in {name}")
+            else:
+                # A via at the last point
+                points.append(token)
+                index += 1
+        if len(points) > 1 or (points and not points[0].startswith("(")):
+            wires.append(f"{layer} {width} " + " ".join(points))
+        elif len(points) == 1 and not any(r.startswith(f"+ RECT {layer}") for r in rects):
+            # A lone point is no shape
+            pass
+    if not wires and not rects:
+        return None
+    text = f"    {header}"
+    if use:
+        text += f" + USE {use.group(1)}"
+    if wires:
+        text += "\n      + ROUTED " + "\n      NEW ".join(wires)
+    for rect in rects:
+        text += f"\n      {rect}"
+    return text + " ;\n"
+
+
+def prepare():
+    names = read_nets(setting("ECO_NETS"))
+    db, block = load(setting("ECO_PLACED_ODB"))
+    tech = db.getTech()
+    for name in names:
+        net = block.findNet(name)
+        if net is None:
+            sys.exit(f"eco_held_route: no net {name}")
+        if net.getWire() is not None:
+            odb.dbWire.destroy(net.getWire())
+    odb.write_db(db, setting("ECO_PREPARED_ODB"))
+
+    widths = {layer.getName(): layer.getWidth() for layer in tech.getLayers()
+              if layer.getType() == "ROUTING"}
+    rule_widths = {}
+    for rule in block.getNonDefaultRules():
+        for layer in tech.getLayers():
+            layer_rule = rule.getLayerRule(layer)
+            if layer_rule is not None:
+                rule_widths[(rule.getName(), layer.getName())] = layer_rule.getWidth()
+
+    full = setting("ECO_SCRATCH_DEF") + ".full"
+    odb.write_def(block, full)
+    with open(full) as handle:
+        text = handle.read()
+
+    changed = set(names)
+    nets = section(text, "NETS")
+    kept = []
+    held = []
+    for entry in entries(nets.group(2)):
+        if net_name(entry) in changed:
+            kept.append(entry)
+            continue
+        special = convert(entry, widths, rule_widths)
+        if special is None:
+            kept.append(entry)
+        else:
+            held.append(special)
+    special = section(text, "SPECIALNETS")
+    special_entries = entries(special.group(2))
+    new_nets = f"NETS {len(kept)} ;\n" + "".join(kept) + "END NETS\n"
+    new_special = (f"SPECIALNETS {len(special_entries) + len(held)} ;\n" + "".join(special_entries)
+                   + "".join(held) + "END SPECIALNETS\n")
+    # SPECIALNETS comes before NETS in the writer's order
+    if special.start() > nets.start():
+        sys.exit("eco_held_route: SPECIALNETS after NETS")
+    text = (text[:special.start()] + new_special + text[special.end():nets.start()] + new_nets
+            + text[nets.end():])
+    with open(setting("ECO_SCRATCH_DEF"), "w") as handle:
+        handle.write(text)
+    print(f"eco_held_route: {len(held)} routed nets held as special nets, "
+          f"{len(kept)} regular nets, {len(changed)} of them to route")
+
+
+def splice():
+    names = read_nets(setting("ECO_NETS"))
+    db, block = load(setting("ECO_PREPARED_ODB"))
+    tech = db.getTech()
+    with open(setting("ECO_ROUTED_DEF")) as handle:
+        text = handle.read()
+    routed = {net_name(e): e for e in entries(section(text, "NETS").group(2))}
+    total = 0
+    for name in names:
+        if name not in routed:
+            sys.exit(f"eco_held_route: {name} is not in the routed DEF")
+        kind, paths = statements(routed[name])
+        if not paths:
+            sys.exit(f"eco_held_route: {name} was not routed")
+        net = block.findNet(name)
+        if net.getWire() is not None:
+            sys.exit(f"eco_held_route: {name} already has wires")
+        wire = odb.dbWire.create(net)
+        encoder = odb.dbWireEncoder()
+        encoder.begin(wire)
+        for layer_name, tokens in paths:
+            layer = tech.findLayer(layer_name)
+            encoder.newPath(layer, kind)
+            x = y = None
+            index = 0
+            while index < len(tokens):
+                token = tokens[index]
+                if token == "(":
+                    close = tokens.index(")", index)
+                    values = tokens[index + 1:close]
+                    x = x if values[0] == "*" else int(values[0])
+                    y = y if values[1] == "*" else int(values[1])
+                    if len(values) > 2:
+                        encoder.addPoint(x, y, int(values[2]))
+                    else:
+                        encoder.addPoint(x, y)
+                    index = close + 1
+                elif token == "RECT":
+                    close = tokens.index(")", index)
+                    encoder.addRect(*(int(v) for v in tokens[index + 2:close]))
+                    index = close + 1
+                elif token in ("MASK", "STYLE", "TAPERRULE", "TAPER", "VIRTUAL"):
+                    sys.exit(f"eco_held_route: {token} in the routing of {name}")
+                else:
+                    via = tech.findVia(token)
+                    if via is not None:
+                        encoder.addTechVia(via)
+                    else:
+                        block_via = block.findVia(token)
+                        if block_via is None:
+                            sys.exit(f"eco_held_route: no via {token} for {name}")
+                        encoder.addVia(block_via)
+                    index += 1
+        encoder.end()
+        total += 1
+    odb.write_db(db, setting("ECO_ROUTED_ODB"))
+    print(f"eco_held_route: wiring of {total} nets copied")
+
+
+phase = setting("ECO_PHASE")
+if phase == "prepare":
+    prepare()
+elif phase == "splice":
+    splice()
+else:
+    sys.exit(f"eco_held_route: ECO_PHASE is {phase}, not prepare or splice")

@@ -1,0 +1,44 @@
+# ==========================================================================
+# eco_held_route.tcl : routing of an ECO's nets beside held wiring
+# ==========================================================================
+
+# The scratch DEF holds every other routed net as a special net, which the
+# router neither moves nor rips up. A new router session on this block
+# otherwise goes over the whole block (runs 013, 014 and 030).
+foreach name {ECO_SCRATCH_DEF ECO_ROUTED_DEF ECO_DRC_REPORT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} { error "eco_held_route: $name is not set" }
+}
+
+read_lef $::env(TECH_LEF)
+foreach lef $::env(SC_LEF) { read_lef $lef }
+foreach lef $::env(ADDITIONAL_LEFS) { read_lef $lef }
+read_def $::env(ECO_SCRATCH_DEF)
+
+set block [ord::get_db_block]
+set to_route 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr to_route
+  }
+}
+puts "eco_held_route: $to_route nets to route"
+
+# Layers as the flow routes them
+source [file dirname [info script]]/grt_layers.tcl
+global_route -verbose
+
+detailed_route -output_drc $::env(ECO_DRC_REPORT) -droute_end_iter 64 -verbose 1
+
+set markers 0
+if {[file exists $::env(ECO_DRC_REPORT)]} {
+  set handle [open $::env(ECO_DRC_REPORT)]
+  foreach line [split [read $handle] \n] {
+    if {[string match "violation type*" $line]} { incr markers }
+  }
+  close $handle
+}
+puts "eco_held_route: $markers router markers"
+
+check_antennas -report_file [file rootname $::env(ECO_DRC_REPORT)]_antenna.rpt
+write_def $::env(ECO_ROUTED_DEF)
+if {$markers} { error "eco_held_route: detailed routing left $markers markers" }
