@@ -302,3 +302,61 @@ G10    Nothing bounds the clock skew after    minor     Open at this stage. The 
 G11    The documents lag the change.          minor     Section 8.2, the README, this section     none needed
                                                         and run 031's record describe it.
 =====  =====================================  ========  ========================================  ==================================
+
+8 ECO 1, TRUNCATED flag
+=======================
+
+The change of ECO 1 (the patch's RTL, model and specification) and its
+method (``doc/eco.rst`` as first written, before any ECO script existed)
+were read against the requirements and the specification by a reviewer who
+had no part in either. The reviewer compared the two synthesized netlists
+and ran the patched bench's select run. The following table lists the
+findings and their cover.
+
+=====  =====================================  ========  ========================================  ==================================
+ID     Finding and evidence                   Severity  Outcome                                   Cover
+=====  =====================================  ========  ========================================  ==================================
+E1     Synthesis remaps the changed modules   serious   Cones are matched by function: both       ``build/eco1/cones.txt``: 3 new
+       as a whole, so matching cones by                 netlists are simulated over random        registers, 1 changed, 5 gates
+       structure finds 1,512 changed                    patterns from the same register and       copied, 7 nets of release 1.1
+       registers and 3,000 gates to copy in             port values, and a net is reused where    reused. The ECO's equivalence
+       the accept loop and the compare                  release 1.1 has one of the same values    check proves the result.
+       units, where only ``hold_word[0]``               and leaves.
+       changes in function.
+E2     Two new registers side by side could   serious   Each new register goes into a chain       ``flow/eco_apply.tcl``; the scan
+       both join one chain and give it 1,118            without another new one, and the step     shift own check on the ECO
+       flops, which the scan shift check                fails if the chains differ by more        database.
+       refuses.                                         than one.
+E3     A check of the new register's arrival  serious   The new registers join the leaf net of    ``make eco1-own-checks``
+       against the mean does not bound the              a register of their own stage, beside     (clock skew at SS and FF) and the
+       skew, and the rerouted leaf nets move            it, and the deciding check is the own     ECO's sign-off clocks check.
+       the other sinks' arrivals too.                   skew check on the ECO's routed
+                                                        database, with the sign-off clocks
+                                                        check.
+E4     The chain position and the clock leaf  minor     The new cells are placed first, and the   ``flow/eco_apply.tcl``
+       are chosen before the new cells have             chain position and leaf are chosen from
+       a place, so the nearest register                 that place. The predecessor must be of
+       would be found from the die's corner,            the same clock domain, so no lockup
+       on the other clock.                              latch is needed.
+E5     The method times only the new          serious   Every register input on a changed net,    ``flow/eco_endpoints.tcl`` in
+       registers' data pins on placement                scan inputs included, is timed at SS,     ``make eco1``. No hold repair step
+       parasitics, and misses the changed               TT and FF in both modes on extracted      exists yet: a miss stops the ECO.
+       register and the scan inputs.                    parasitics of the routed ECO, and the
+                                                        step fails on any slack below 0.
+E6     A ``[frozen]`` table that keeps        minor     The table keeps ports, pins, pin order,   ``signoff/bowhead_pcr_eco1.toml``
+       placement and the clock tree fails on            outline, placement and clock tree, and
+       the removed cells and added flops,               lists the new registers, the two swept
+       and one that keeps the logic fails on            cells and the fill under ``except``. A
+       any new register.                                goal bounds the removed cells.
+E7     Sign-off reads ``design.json`` for     minor     The ECO's configuration names its own     ``build/eco1/design.json`` from
+       the bench, gate simulation and the               design file, which lists the patched      ``make eco1-source``; the ECO's
+       check against RTL, and the frozen one            copy.                                     CI run.
+       names the unpatched RTL.
+=====  =====================================  ========  ========================================  ==================================
+
+The reviewer found the change itself sound: bit 0 of each photon word is
+the flag of that word's own candidate, with the same register depth as the
+vertex radius, through back-to-back and refused candidates, event
+boundaries, a word held in the hold register, and resets. The new
+registers have no reset, and no output can show their state before the
+hold register loads, which only an accepted candidate does.
