@@ -9,6 +9,8 @@ foreach name {ECO_SCRATCH_DEF ECO_ROUTED_DEF ECO_DRC_REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { error "eco_held_route: $name is not set" }
 }
 
+source $::env(SCRIPTS_DIR)/util.tcl
+
 read_lef $::env(TECH_LEF)
 foreach lef $::env(SC_LEF) { read_lef $lef }
 foreach lef $::env(ADDITIONAL_LEFS) { read_lef $lef }
@@ -27,7 +29,12 @@ puts "eco_held_route: $to_route nets to route"
 source [file dirname [info script]]/grt_layers.tcl
 global_route -verbose
 
-detailed_route -output_drc $::env(ECO_DRC_REPORT) -droute_end_iter 64 -verbose 1
+# The flow's own router settings, with rounds enough for a few nets
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+detailed_route -output_drc $::env(ECO_DRC_REPORT) -droute_end_iter 64 -verbose 1 {*}$route_args
 
 set markers 0
 if {[file exists $::env(ECO_DRC_REPORT)]} {
