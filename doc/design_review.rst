@@ -338,10 +338,11 @@ E4     The chain position and the clock leaf  minor     The new cells are placed
        a place, so the nearest register                 that place. The predecessor must be of
        would be found from the die's corner,            the same clock domain, so no lockup
        on the other clock.                              latch is needed.
-E5     The method times only the new          serious   Every register input on a changed net,    ``flow/eco_endpoints.tcl`` in
-       registers' data pins on placement                scan inputs included, is timed at SS,     ``make eco1``. No hold repair step
-       parasitics, and misses the changed               TT and FF in both modes on extracted      exists yet: a miss stops the ECO.
-       register and the scan inputs.                    parasitics of the routed ECO, and the
+E5     The method times only the new          serious   The worst paths through every changed     ``flow/eco_endpoints.tcl`` in
+       registers' data pins on placement                net, and into and out of every register   ``make eco1``. No hold repair step
+       parasitics, and misses the changed               on a changed clock leaf, are timed at     exists yet: a miss stops the ECO.
+       register, the scan inputs and the                SS, TT and FF in both modes on extracted
+       other sinks of a rerouted leaf.                  parasitics of the routed ECO, and the
                                                         step fails on any slack below 0.
 E6     A ``[frozen]`` table that keeps        minor     The table keeps ports, pins, pin order,   ``signoff/bowhead_pcr_eco1.toml``
        placement and the clock tree fails on            outline, placement and clock tree, and

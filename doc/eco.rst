@@ -86,8 +86,9 @@ The ECO is a scripted stage on release 1.1's routed database before fill
    can neither move nor rip it up. The changed nets are routed there, and
    their wiring is copied into the patched database. The step fails on any
    router marker.
-8. Timing (``flow/eco_endpoints.tcl``). Every register input on a changed net
-   is timed at SS, TT and FF in each mode, on parasitics extracted from the
+8. Timing (``flow/eco_endpoints.tcl``). The worst paths through each changed
+   net, and into and out of every register on a changed clock leaf, are
+   timed at SS, TT and FF in each mode, on parasitics extracted from the
    routed database, and the step fails on hold or setup below 0.
 9. Fill, the flow's final stage and the GDS follow as in the frozen flow.
 
