@@ -434,9 +434,12 @@ $(ECO1_RESULTS)/5_2_route_placed.odb: $(RESULTS)/5_2_route.odb $(ECO1)/edits.tcl
 	  ECO_START_ODB=$(RESULTS)/5_2_route.odb ECO_EDITS=$(ECO1)/edits.tcl ECO_OUTPUT_ODB=$@ \
 	  ECO_NETS=$(ECO1)/nets.txt ECO_REPORT=$(ECO1)/apply.txt
 
-# The changed nets alone are routed, in a session where every other net is
-# held as a special net, and their wiring is copied into the database
-ECO1_HELD = ECO_NETS=$(ECO1)/nets.txt ECO_PLACED_ODB=$(ECO1_RESULTS)/5_2_route_placed.odb \
+# The changed nets, and the signal nets with wires beside the new cells,
+# are routed in a session where every other net is held as a special net,
+# and their wiring is copied into the database. A held wire over a new
+# cell's pin left a short that the router could not mend (run 033).
+ECO1_HELD = ECO_NETS=$(ECO1)/nets.txt ECO_NEW_CELLS=$(ECO1)/nets_cells.txt ECO_ROUTED_NETS=$(ECO1)/routed_nets.txt \
+            ECO_PLACED_ODB=$(ECO1_RESULTS)/5_2_route_placed.odb \
             ECO_PREPARED_ODB=$(ECO1_RESULTS)/5_2_route_prepared.odb ECO_SCRATCH_DEF=$(ECO1)/scratch.def \
             ECO_ROUTED_DEF=$(ECO1)/scratch_routed.def ECO_ROUTED_ODB=$(ECO1_RESULTS)/5_2_route.odb \
             ECO_DRC_REPORT=$(ECO1_REPORTS)/5_2_eco_route_drc.rpt
@@ -456,7 +459,7 @@ $(ECO1)/endpoints.ok: $(ECO1_RESULTS)/5_2_route.odb flow/eco_endpoints.tcl
 	rm -f $@
 	for mode in func shift; do \
 	  $(ECO1_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco_endpoints.tcl RUN_LOG_NAME_STEM=5_2_eco_endpoints_$$mode \
-	    ECO_MODE=$$mode ECO_ROUTED_ODB=$< ECO_NETS=$(ECO1)/nets.txt \
+	    ECO_MODE=$$mode ECO_ROUTED_ODB=$< ECO_NETS=$(ECO1)/routed_nets.txt \
 	    ECO_TIMING_REPORT=$(ECO1_REPORTS)/5_2_eco_endpoints_$$mode.txt || exit 1; \
 	done
 	touch $@

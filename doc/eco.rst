@@ -81,10 +81,12 @@ The ECO is a scripted stage on release 1.1's routed database before fill
 6. Legalization. New cells are legalized with every cell of release 1.1
    locked, so that no start cell moves.
 7. Routing (``flow/eco_held_route.py`` and ``.tcl``). The wires of every
-   net whose pins changed are removed. A scratch DEF holds every other
+   net whose pins changed are removed, with those of the signal nets whose
+   wires on M1 to M3 lie within 0.2 um of a new cell's signal pin, so that
+   the router can reach the new pins. A scratch DEF holds every other
    routed net as a special net with its routed shapes, so that the router
-   can neither move nor rip it up. The changed nets are routed there, and
-   their wiring is copied into the patched database. The step fails on any
+   can neither move nor rip it up. The nets are routed there, and their
+   wiring is copied into the patched database. The step fails on any
    router marker.
 8. Timing (``flow/eco_endpoints.tcl``). The worst paths through each changed
    net, and into and out of every register on a changed clock leaf, are
@@ -136,3 +138,76 @@ Cell                            Type                    Input
 AO21 ahead of ``hold_word[0]``  AO21x1, replaces one    inverter on ``result_word[0]``'s QN, and
                                                         the hold register's enable terms
 ==============================  ======================  ===========================================
+
+1.4 Testbench and mutants
+-------------------------
+
+The patched testbench compares every photon word of every run with the
+patched reference model, the sustained workload included, so bit 0 is
+checked on each word. Directed cases, which state each word's legs and
+flag apart from the model, add the following in the existing runs (the
+bench keeps its twelve runs):
+
+- every pair unit as the candidate alone (flag 0) and with each pair unit
+  of higher matrix index passing too (flag 1), and one event whose photons
+  carry flags 1, 0, 1 and 0 (select run);
+- a cycle with two passing pairs whose candidate is refused, for a used
+  leg, a claimed cluster or no matching cluster, before an accepted
+  single-pair cycle whose flag must be 0 (select run);
+- events back to back that end on a flag of 1 or on a refused candidate,
+  and a pair beside stale lanes after a reset (select run);
+- the first event after each core reset, 0 to 20 edges after the last
+  input word of an event that ends on the other flag, with ``axi_rst_n``
+  too in every fourth case and in test mode (reset run);
+- bits 3:1 zero on every photon word.
+
+Forcing the model's flag to 0, inverting it, or copying it from the
+previous word made the directed cases fail, as did the same faults on the
+port. A flag that leaks from a refused candidate inside the design cannot
+be imitated at the port, so no failing run of that case was seen.
+
+The default mutant draw on the patched sources leaves the same three
+control survivors as release 1.1 (109, 110 and 111), and none of its
+mutants lies in the flag's logic. Three further draws (``--seed 2``, ``3``
+and ``4``) put one mutant on ``product_truncated`` (caught by the workload
+run) and left 14 survivors in the frozen design's logic. The patched bench
+adds directed cases for them (register writes one address bit away from
+each register, byte strobes on every register, per-pair-unit cut and
+window cases, 0 to 16 stored clusters in both cluster halves, and track
+slots held far ahead of the event being read), which catch 9 of them. The
+other five are judged unobservable at the ports, as the following table
+gives.
+
+======================================  ==================================================
+Survivor                                Reason
+======================================  ==================================================
+``word_sent_step`` without its reset    only PHOTON_COUNT reads it, which every reset
+                                        clears, and a legal reset lasts 4 edges
+``product_cycle_valid`` and             one spurious valid after reset with first, last and
+``match_cycle_valid`` reset to 1        candidate valid all 0, which no output uses
+A pair unit's clock gate enable stuck   the gated registers reach the ports only through
+on                                      the select, which loads them only when the unit
+                                        passes, an edge where the gate is open anyway
+``pos_fail && pos_same_cluster``        the drop term is redundant except under event
+term lost                               number aliasing, where OVERRUN makes the outputs
+                                        undefined
+======================================  ==================================================
+
+One bench rule changes with these cases. The bench flags as ambiguous any
+event whose drop depends on whether a dropped event keeps its slot until
+its empty cycle. The specification's section 6.3 says that a dropped event
+holds nothing, and two directed events that rely on it are exempt from
+that rule.
+
+1.5 Status
+----------
+
+The ECO is not finished. Run 033, its first trial on release 1.1's routed
+database, made the edits of section 1.3's table as planned, with three
+chains of 1,117 flops and five of 1,116, but the held routing of the
+changed nets did not end without markers. The first attempt, with the 25
+changed nets alone, left a short between a new net and a held wire over a
+new register's data pin. The second, which also routes again the 71 signal
+nets with wires near the new cells' pins, stopped at 4 markers and would
+miss the goal of 40 rerouted nets. The timing step, fill, sign-off run and
+own checks on the ECO database were not reached.

@@ -186,7 +186,7 @@ index 7c18977..66e8ad6 100644
  
  endmodule
 diff --git a/tb/bowhead_pcr_tb.sv b/tb/bowhead_pcr_tb.sv
-index ea4f5a5..f176dd7 100644
+index ea4f5a5..2944e60 100644
 --- a/tb/bowhead_pcr_tb.sv
 +++ b/tb/bowhead_pcr_tb.sv
 @@ -129,6 +129,9 @@ module bowhead_pcr_tb;
@@ -284,10 +284,225 @@ index ea4f5a5..f176dd7 100644
        end
        if (photon_valid === 1'b1 || photon_eoe === 1'b1) begin
          if (!rst_n || edge_count <= core_release_edge + RESET_QUIET)
-@@ -2152,6 +2193,133 @@ module bowhead_pcr_tb;
+@@ -1781,6 +1822,158 @@ module bowhead_pcr_tb;
+     expect_drop(item, 1'b1);
+     wait_idle();
+     check_registers();
++
++    // Track slots freed by a drop, held far ahead of the event being read,
++    // and freed by a read while a later holder waits, on each track stream
++    slot_freed_by_drop(POS);
++    slot_freed_by_drop(NEG);
++    tracks_far_ahead(POS);
++    tracks_far_ahead(NEG);
++    tracks_ahead_of_two_stalls(POS);
++    tracks_ahead_of_two_stalls(NEG);
++  endtask
++
++  // Event 2 takes its slot on the stream that runs ahead and is then dropped
++  // by its cluster, which finds half 0 still held by event 0. Event 2 closes
++  // late on the other track stream, so its empty cycle comes about 70 edges
++  // after event 10 has taken the same slot on the stream ahead.
++  task automatic slot_freed_by_drop(int ahead);
++    pcr_event item;
++    config_t  cfg;
++    int       behind;
++    int       base;
++    int       offset;
++    behind = (ahead == POS) ? NEG : POS;
++    cfg = current_config();
++    core_reset(4);
++    wait_edges(RESET_QUIET);
++    base = edge_count + 30;
++    for (int number = 0; number <= SLOTS + 2; number++) begin
++      item = conversion_event(stimulus, $sformatf("%0d", number), cfg, 2, 2, 1, 1);
++      offset = 16 * (number - 3);
++      case (number)
++        0, 1: begin
++          for (int stream = 0; stream < STREAMS; stream++)
++            item.place_tail(stream, base + 3 * number, 1);
++        end
++        2: begin
++          item.label = {item.label, " dropped by its cluster after taking its slot"};
++          item.place_tail(ahead, base + 7, 1);
++          item.place_tail(CLU, base + 10, 1);
++          item.place_tail(behind, base + 100, 1);
++        end
++        default: begin
++          item.place_tail(ahead, base + 20 + 2 * (number - 3), 1);
++          item.place_tail(behind, base + 120 + offset, 1);
++          item.place_tail(CLU, base + 120 + offset, 1);
++        end
++      endcase
++      if (number == SLOTS + 2) begin
++        item.label = {item.label, " takes the slot of dropped event 2"};
++        item.freed_by_drop = 1'b1;
++      end
++      schedule(item);
++      expect_drop(item, number == 2);
++    end
++    wait_idle();
++    check_registers();
++  endtask
++
++  // Both track streams run 29 events ahead of a cluster stream stalled at
++  // event 1, the lead stream 3 edges ahead of the other in each event.
++  // Events 2 to 8 take their slots and events 9 to 30 find them held, which
++  // must free none of the slots held by events 1 to 8.
++  task automatic tracks_far_ahead(int lead);
++    pcr_event item;
++    config_t  cfg;
++    int       other;
++    int       base;
++    int       stall;
++    other = (lead == POS) ? NEG : POS;
++    cfg = current_config();
++    core_reset(4);
++    wait_edges(RESET_QUIET);
++    base = edge_count + 30;
++    stall = base + 200;
++    for (int number = 0; number <= 30; number++) begin
++      item = conversion_event(stimulus, $sformatf("%0d", number), cfg, 2, 2, 1, (number <= SLOTS) ? 1 : 0);
++      if (number < 2) begin
++        item.place_tail(lead, base + 3 * number, 1);
++        item.place_tail(other, base + 3 * number, 1);
++        item.place_tail(CLU, (number == 0) ? base : stall, 1);
++      end else begin
++        item.place_tail(lead, base + 3 * number + 4, 1);
++        item.place_tail(other, base + 3 * number + 7, 1);
++        item.place_tail(CLU, stall + 14 * (number - 1), 1);
++      end
++      if (number > SLOTS)
++        item.label = {item.label, " finds its slots held"};
++      schedule(item);
++      expect_drop(item, number > SLOTS);
++    end
++    wait_idle();
++    check_registers();
++  endtask
++
++  // Event 2 waits for its cluster until the first stall ends, and event 8
++  // until the second. Events 10 to 17 find their slots held on the stream
++  // ahead. Event 18 takes slot 2 there once event 2 is read, and only then
++  // does event 16 find its slot held by event 8 on the other track stream,
++  // which must not free slot 2. Event 26 finds slot 2 held by event 18.
++  task automatic tracks_ahead_of_two_stalls(int ahead);
++    pcr_event item;
++    config_t  cfg;
++    int       behind;
++    int       base;
++    int       first_stall;
++    int       second_stall;
++    behind = (ahead == POS) ? NEG : POS;
++    cfg = current_config();
++    core_reset(4);
++    wait_edges(RESET_QUIET);
++    base = edge_count + 30;
++    first_stall = base + 100;
++    second_stall = base + 400;
++    for (int number = 0; number <= 26; number++) begin
++      item = conversion_event(stimulus, $sformatf("%0d", number), cfg, 2, 2, 1,
++                              (number < 10 || number == 18) ? 1 : 0);
++
++      // Stream ahead
++      if (number < 2)
++        item.place_tail(ahead, base + 3 * number, 1);
++      else if (number < 18)
++        item.place_tail(ahead, base + 3 * number + 4, 1);
++      else if (number < 26)
++        item.place_tail(ahead, base + 106 + 2 * (number - 18), 1);
++      else
++        item.place_tail(ahead, base + 140, 1);
++
++      // Stream behind
++      if (number < 2)
++        item.place_tail(behind, base + 3 * number, 1);
++      else if (number < 16)
++        item.place_tail(behind, base + 3 * number + 7, 1);
++      else
++        item.place_tail(behind, base + 125 + 3 * (number - 16), 1);
++
++      // Clusters
++      if (number < 2)
++        item.place_tail(CLU, base + 3 * number, 1);
++      else if (number < 8)
++        item.place_tail(CLU, first_stall + 14 * (number - 2), 1);
++      else
++        item.place_tail(CLU, second_stall + 14 * (number - 8), 1);
++
++      // Event 10 never took slot 2, so event 18 may
++      if (number == 18) begin
++        item.label = {item.label, " takes slot 2 after event 2 is read"};
++        item.freed_by_drop = 1'b1;
++      end
++      schedule(item);
++      expect_drop(item, number >= 10 && number != 18);
++    end
++    wait_idle();
++    check_registers();
+   endtask
+ 
+   // ==========================================================================
+@@ -1858,6 +2051,28 @@ module bowhead_pcr_tb;
+     check_registers();
+     items.delete();
+ 
++    // Every pair unit at the opening cuts and the radius bounds, with dc 0
++    // and with dc -16383, whose low 14 bits make a radius of 1024. Radius
++    // 2080 is the lowest above 2048 that a phi difference of 64 or less
++    // gives.
++    for (int unit = 0; unit < PAIR_UNITS; unit++) begin
++      items.push_back(unit_pair_event(stimulus, $sformatf("unit %0d dc 0", unit), unit, 4, 0));
++      items.push_back(unit_pair_event(stimulus, $sformatf("unit %0d dc -16383", unit), unit, 4, -16383));
++      items.push_back(unit_pair_event(stimulus, $sformatf("unit %0d dcot +64", unit), unit, 40, 60, 64));
++      items.push_back(unit_pair_event(stimulus, $sformatf("unit %0d dcot +65", unit), unit, 40, 60, 65));
++      items.push_back(unit_pair_event(stimulus, $sformatf("unit %0d dcot -64", unit), unit, 40, 60, -64));
++      items.push_back(unit_pair_event(stimulus, $sformatf("unit %0d dcot -65", unit), unit, 40, 60, -65));
++      items.push_back(unit_pair_event(stimulus, $sformatf("unit %0d dphi 64", unit), unit, 64, 100));
++      items.push_back(unit_pair_event(stimulus, $sformatf("unit %0d dphi 65", unit), unit, 65, 100));
++      items.push_back(unit_pair_event(stimulus, $sformatf("unit %0d radius 15", unit), unit, 1, 17));
++      items.push_back(unit_pair_event(stimulus, $sformatf("unit %0d radius 16", unit), unit, 1, 16));
++      items.push_back(unit_pair_event(stimulus, $sformatf("unit %0d radius 2048", unit), unit, 8, 1));
++      items.push_back(unit_pair_event(stimulus, $sformatf("unit %0d radius 2080", unit), unit, 57, 7));
++    end
++    send_compact(items, 14, 1'b0);
++    wait_idle(6000);
++    items.delete();
++
+     // Radius window on exact radii
+     cfg = default_config();
+     cfg.radius_min = 100;
+@@ -2152,6 +2367,160 @@ module bowhead_pcr_tb;
      items.push_back(make_event("stale clusters, none stored", pos[1:1], neg[1:1], clusters));
      send_compact(items, 14, 1'b1);
      check_registers();
++    items.delete();
++
++    // Entry counts in both halves. After 16 matching clusters in each half,
++    // 0 to 15 clusters that do not match leave stale matches behind them,
++    // and then 1 to 16 clusters end on the only match.
++    clusters.delete();
++    for (int index = 0; index < MAX_CLUSTERS; index++)
++      clusters.push_back(cluster_word(2000 - index, 2505, 0));
++    repeat (HALVES)
++      items.push_back(make_event("count filler", pos[0:0], neg[0:0], clusters));
++    for (int count = 0; count < MAX_CLUSTERS; count++) begin
++      clusters.delete();
++      for (int index = 0; index < count; index++)
++        clusters.push_back(cluster_word(2000 - index, 100, 0));
++      repeat (HALVES)
++        items.push_back(make_event($sformatf("%0d stored, stale match behind", count), pos[0:0], neg[0:0], clusters));
++    end
++    for (int count = 1; count <= MAX_CLUSTERS; count++) begin
++      clusters.delete();
++      for (int index = 0; index < count - 1; index++)
++        clusters.push_back(cluster_word(2000 - index, 100, 0));
++      clusters.push_back(cluster_word(1900, 2505, 0));
++      repeat (HALVES)
++        items.push_back(make_event($sformatf("%0d stored, last one matches", count), pos[0:0], neg[0:0], clusters));
++    end
++    send_compact(items, 14, 1'b1);
++    check_registers();
 +
 +    // TRUNCATED flag, default windows. Each case states its photon words
 +    // (legs and flag), checked on the port and in the model.
@@ -418,7 +633,53 @@ index ea4f5a5..f176dd7 100644
    endtask
  
    // ==========================================================================
-@@ -2603,6 +2771,35 @@ module bowhead_pcr_tb;
+@@ -2365,6 +2734,45 @@ module bowhead_pcr_tb;
+     write_check(12'h02D, 32'h0000_0077, 4'hF, 1, 4);
+     read_check(12'h02C, 1'b1, 1);
+ 
++    // Byte strobes on every register, each kept byte all zeros, then all ones
++    for (int address = 'h010; address <= 'h02C; address += 4) begin
++      write_check(address[11:0], 32'h0000_0000);
++      write_check(address[11:0], 32'hFFFF_FFFF, 4'b0010);
++      read_check(address[11:0]);
++      write_check(address[11:0], 32'h0000_0000, 4'b0001);
++      read_check(address[11:0]);
++      write_check(address[11:0], 32'hFFFF_FFFF, 4'b0001);
++      read_check(address[11:0]);
++      write_check(address[11:0], 32'h0000_0000, 4'b0010);
++      read_check(address[11:0]);
++      write_check(address[11:0], 32'hFFFF_FFFF, 4'b0001);
++      read_check(address[11:0]);
++      write_check(address[11:0], 32'hFFFF_FFFF, 4'b0000);
++      read_check(address[11:0]);
++    end
++
++    // Every word address one bit away from a configuration register
++    for (int word = REG_DPHI_MAX; word <= REG_ET_FRAC_HI; word++) begin
++      write_check(12'(4 * word), 32'h0000_0A5A);
++      for (int flip = 0; flip < 10; flip++) begin
++        write_check(12'(4 * (word ^ (1 << flip))), 32'h0000_05A5);
++        read_check(12'(4 * word));
++        read_check(12'(4 * (word ^ (1 << flip))));
++      end
++    end
++
++    // A register's address and new data on the write channel with both
++    // valids low change nothing
++    for (int address = 'h010; address <= 'h02C; address += 4) begin
++      write_check(address[11:0], 32'h0000_0A5A);
++      @(negedge clk);
++      s_axi_awaddr <= address[11:0];
++      s_axi_wdata <= 32'h0000_05A5;
++      s_axi_wstrb <= 4'hF;
++      wait_edges(6);
++      read_check(address[11:0]);
++    end
++
+     // Read-only and unmapped addresses
+     write_check(12'h000, 32'h1234_5678);
+     read_check(12'h000);
+@@ -2603,6 +3011,35 @@ module bowhead_pcr_tb;
      end
    endtask
  
@@ -454,7 +715,7 @@ index ea4f5a5..f176dd7 100644
    task automatic run_reset();
      pcr_event    item;
      pcr_event    again;
-@@ -2678,6 +2875,16 @@ module bowhead_pcr_tb;
+@@ -2678,6 +3115,16 @@ module bowhead_pcr_tb;
      axi_reset_across_reads(-6, 8);
      check_registers();
  
@@ -471,7 +732,7 @@ index ea4f5a5..f176dd7 100644
      // Test mode with scan_en low: both resets come straight from their pins,
      // so each acts on the first edge that samples it low and ends on the
      // first edge that samples it high
-@@ -2694,6 +2901,9 @@ module bowhead_pcr_tb;
+@@ -2694,6 +3141,9 @@ module bowhead_pcr_tb;
      check_registers();
      core_reset_across_reads(12'h100, -3, 2);
      axi_reset_across_reads(-4, 4);
@@ -482,10 +743,22 @@ index ea4f5a5..f176dd7 100644
        write_check(12'h018, 32'd45, 4'hF, 0, 6);
        begin
 diff --git a/tb/pcr_bench_pkg.sv b/tb/pcr_bench_pkg.sv
-index 85924aa..d78b81f 100644
+index 85924aa..cf1d526 100644
 --- a/tb/pcr_bench_pkg.sv
 +++ b/tb/pcr_bench_pkg.sv
-@@ -313,6 +313,20 @@ package pcr_bench_pkg;
+@@ -304,6 +304,11 @@ package pcr_bench_pkg;
+     bit          ambiguous;
+     string       problem = "";
+ 
++    // Set by a case whose first item takes a slot or half that the other
++    // reading keeps for a dropped event until its empty cycle. A dropped
++    // event holds nothing from the edge after its drop.
++    bit          freed_by_drop = 0;
++
+     bit          mode_dropped [2];
+     int          mode_drop_edge [2];
+     int          mode_start [2];
+@@ -313,6 +318,20 @@ package pcr_bench_pkg;
      // Observation
      int          output_edge = -1;
  
@@ -506,7 +779,43 @@ index 85924aa..d78b81f 100644
      function word_queue_t words(int stream);
        case (stream)
          POS     : return pos_words;
-@@ -916,11 +930,87 @@ package pcr_bench_pkg;
+@@ -631,7 +650,7 @@ package pcr_bench_pkg;
+         item.ambiguous = 1;
+         item.problem = "drop depends on whether a dropped event takes a sequencer cycle";
+       end
+-      if (disagree[number]) begin
++      if (disagree[number] && !item.freed_by_drop) begin
+         item.ambiguous = 1;
+         item.problem = "drop depends on whether a dropped event holds its half and slots";
+       end
+@@ -863,6 +882,26 @@ package pcr_bench_pkg;
+     return item;
+   endfunction
+ 
++  // The same pair on pair unit `unit`, behind tracks that are 1000 or more
++  // away in phi from every other track of the event
++  function automatic pcr_event unit_pair_event(random_source source, string label, int unit, int dphi, int dc,
++                                               int dcot = 0);
++    /*verilator no_inline_task*/
++    pcr_event    item;
++    logic [63:0] pos_filler;
++    logic [63:0] neg_filler;
++    item = pair_event(source, label, dphi, dc, dcot);
++    pos_filler = item.pos_words[0];
++    neg_filler = item.neg_words[0];
++    pos_filler[49:38] = pos_filler[49:38] + 12'd2048;
++    neg_filler[49:38] = neg_filler[49:38] + 12'd1024;
++    repeat (unit % 4)
++      item.pos_words.push_front(pos_filler);
++    repeat (unit / 4)
++      item.neg_words.push_front(neg_filler);
++    return item;
++  endfunction
++
+   // Finds a phi and curvature difference that give exactly the radius
+   function automatic bit find_radius(int target, int dphi_limit, output int dphi, output int dc);
+     /*verilator no_inline_task*/
+@@ -916,11 +955,87 @@ package pcr_bench_pkg;
      endcase
    endfunction
  

@@ -431,6 +431,9 @@ foreach inst $new_insts {
 # Results
 # --------------------------------------------------------------------------
 note "cells: [llength $new_insts] added, [llength $removed] removed, [expr {[llength [$block getInsts]] - $start_count}] net change"
+set out [open [file rootname $::env(ECO_NETS)]_cells.txt w]
+foreach inst $new_insts { puts $out [$inst getName] }
+close $out
 set out [open $::env(ECO_NETS) w]
 foreach name [lsort [dict keys $touched]] {
   set net [$block findNet $name]

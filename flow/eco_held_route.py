@@ -3,12 +3,15 @@
 # ==========================================================================
 """Run inside 'openroad -python'. Arguments come from the environment.
 
-ECO_PHASE=prepare  reads ECO_PLACED_ODB, removes the wires of the nets in
-                   ECO_NETS, writes ECO_PREPARED_ODB, and writes
-                   ECO_SCRATCH_DEF, in which every other routed net is a
-                   special net with its routed shapes as special wires.
+ECO_PHASE=prepare  reads ECO_PLACED_ODB, lists in ECO_ROUTED_NETS the nets
+                   of ECO_NETS and the signal nets with wires beside the
+                   cells of ECO_NEW_CELLS, removes their wires, writes
+                   ECO_PREPARED_ODB, and writes ECO_SCRATCH_DEF, in which
+                   every other routed net is a special net with its routed
+                   shapes as special wires.
 ECO_PHASE=splice   reads ECO_PREPARED_ODB, copies the wiring of the nets in
-                   ECO_NETS from ECO_ROUTED_DEF, and writes ECO_ROUTED_ODB.
+                   ECO_ROUTED_NETS from ECO_ROUTED_DEF, and writes
+                   ECO_ROUTED_ODB.
 """
 
 import os
@@ -147,18 +150,65 @@ def convert(entry, widths, rule_widths):
     return text + " ;\n"
 
 
+# Held wires on the pin layers this close to a new cell's pin are routed
+# again, so that the router can reach the pin
+PIN_LAYERS = ("M1", "M2", "M3")
+CLEARANCE = 200
+
+
+def shape_boxes(entry, widths):
+    """Rough boxes of a routed net's segments and vias on the pin layers."""
+    kind, paths = statements(entry)
+    boxes = []
+    for layer, tokens in paths or []:
+        width = widths.get(layer, 0)
+        x = y = None
+        points = []
+        index = 0
+        while index < len(tokens):
+            token = tokens[index]
+            if token == "(":
+                close = tokens.index(")", index)
+                values = tokens[index + 1:close]
+                x = x if values[0] == "*" else int(values[0])
+                y = y if values[1] == "*" else int(values[1])
+                points.append((x, y))
+                index = close + 1
+            elif token == "RECT":
+                index = tokens.index(")", index) + 1
+            elif token in ("MASK", "STYLE", "TAPERRULE"):
+                index += 2
+            else:
+                # A via reaches the layer above too
+                boxes.append((layer, x - 100, y - 100, x + 100, y + 100))
+                index += 1
+        for (x0, y0), (x1, y1) in zip(points, points[1:]):
+            boxes.append((layer, min(x0, x1) - width, min(y0, y1) - width, max(x0, x1) + width, max(y0, y1) + width))
+    return [b for b in boxes if b[0] in PIN_LAYERS or any(b[0] == layer for layer in ("V1", "V2"))]
+
+
+def near_new_cells(entry, widths, pin_boxes):
+    for layer, x0, y0, x1, y1 in shape_boxes(entry, widths):
+        for cx0, cy0, cx1, cy1 in pin_boxes:
+            if x0 < cx1 + CLEARANCE and cx0 - CLEARANCE < x1 and y0 < cy1 + CLEARANCE and cy0 - CLEARANCE < y1:
+                return True
+    return False
+
+
 def prepare():
     names = read_nets(setting("ECO_NETS"))
     db, block = load(setting("ECO_PLACED_ODB"))
     tech = db.getTech()
-    for name in names:
-        net = block.findNet(name)
-        if net is None:
-            sys.exit(f"eco_held_route: no net {name}")
-        if net.getWire() is not None:
-            odb.dbWire.destroy(net.getWire())
-    odb.write_db(db, setting("ECO_PREPARED_ODB"))
-
+    pin_boxes = []
+    for name in read_nets(setting("ECO_NEW_CELLS")):
+        inst = block.findInst(name)
+        if inst is None:
+            sys.exit(f"eco_held_route: no new cell {name}")
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            box = iterm.getBBox()
+            pin_boxes.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
     widths = {layer.getName(): layer.getWidth() for layer in tech.getLayers()
               if layer.getType() == "ROUTING"}
     rule_widths = {}
@@ -168,12 +218,38 @@ def prepare():
             if layer_rule is not None:
                 rule_widths[(rule.getName(), layer.getName())] = layer_rule.getWidth()
 
+    # Signal wires beside the new cells join the nets to route
     full = setting("ECO_SCRATCH_DEF") + ".full"
     odb.write_def(block, full)
     with open(full) as handle:
         text = handle.read()
-
     changed = set(names)
+    beside = []
+    for entry in entries(section(text, "NETS").group(2)):
+        name = net_name(entry)
+        if name in changed or "+ USE CLOCK" in entry:
+            continue
+        if near_new_cells(entry, widths, pin_boxes):
+            beside.append(name)
+    changed.update(beside)
+    with open(setting("ECO_ROUTED_NETS"), "w") as handle:
+        for name in sorted(changed):
+            handle.write(name + "\n")
+    print(f"eco_held_route: {len(beside)} signal nets with wires beside the new cells' pins routed again: "
+          f"{' '.join(beside)}")
+
+    for name in sorted(changed):
+        net = block.findNet(name)
+        if net is None:
+            sys.exit(f"eco_held_route: no net {name}")
+        if net.getWire() is not None:
+            odb.dbWire.destroy(net.getWire())
+    odb.write_db(db, setting("ECO_PREPARED_ODB"))
+
+    # The DEF again, now without the wires of the nets to route
+    odb.write_def(block, full)
+    with open(full) as handle:
+        text = handle.read()
     nets = section(text, "NETS")
     kept = []
     held = []
@@ -203,7 +279,7 @@ def prepare():
 
 
 def splice():
-    names = read_nets(setting("ECO_NETS"))
+    names = read_nets(setting("ECO_ROUTED_NETS"))
     db, block = load(setting("ECO_PREPARED_ODB"))
     tech = db.getTech()
     with open(setting("ECO_ROUTED_DEF")) as handle:

@@ -34,7 +34,9 @@ set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route -output_drc $::env(ECO_DRC_REPORT) -droute_end_iter 64 -verbose 1 {*}$route_args
+set rounds [expr {[info exists ::env(ECO_ROUTE_ROUNDS)] ? $::env(ECO_ROUTE_ROUNDS) : 64}]
+detailed_route -output_drc $::env(ECO_DRC_REPORT) -drc_report_iter_step 1 -droute_end_iter $rounds -verbose 1 \
+  {*}$route_args
 
 set markers 0
 if {[file exists $::env(ECO_DRC_REPORT)]} {
