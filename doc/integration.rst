@@ -23,14 +23,10 @@ edge. The block's signal wires and its supply grid take the layers from M1
 to M9 over its whole area, so chip nets must be routed around the block and
 not over it.
 
-The clock latencies and port registers of sections 3.2 and 4.2 come from
-run 029, the build of commit 94292f3 with the trunk repeater and the
-outputs' slew limit. The other figures come from run 022, the release run
-of release 1.0 (commit db44228, RTL of commit 32be869), unless another run
-is named. Neither run signed off. Run 031, the build of commit 149af15 with
-the repair at global routing, signed off with the same placement and clock
-tree as run 029. Its mean ``clk`` latency differs from run 029's by under
-2 ps at each corner, and the hand-off views were not rebuilt from it.
+Every figure in these notes comes from run 032, the release run of release
+1.1 (commit b00a47d, RTL of commit 32be869), which signed off, and from the
+hand-off views that ``make views`` built from its database, unless another
+run is named.
 
 2 Signal pins
 =============
@@ -144,33 +140,43 @@ chain of delay buffers that brings its mean arrival close to that of
 ``clk``.
 
 The following table gives the latency in ps from each clock pin to the
-registers' clock pins, read on run 029's routed database at each corner with
-``scripts/clock_skew.tcl``, the script of ``make clock-skew``. A latency is
-the mean of the early and the late arrival, so it carries no OCV derate. The
-``axi_clk`` maximum is that of ``scan_lockup_0_0``, a scan lockup latch
-that opens on the falling edge, and is left out of the table: 540.2 ps at
-SS, 369.3 ps at TT and 278.2 ps at FF.
+registers' clock pins, read on run 032's routed database at each corner with
+``scripts/clock_skew.tcl``, the script of ``make clock-skew``, one corner a
+session. A latency is the mean of the early and the late arrival, so it
+carries no OCV derate. The ``axi_clk`` maximum is that of
+``scan_lockup_0_0``, a scan lockup latch that opens on the falling edge,
+and is left out of the table: 540.1 ps at SS, 369.2 ps at TT and 278.2 ps
+at FF.
 
 ======  =======  =======  =======  =======  =======  ===============
 Corner  clk      clk      clk      axi_clk  axi_clk  clk at banks
         min      mean     max      min      mean     min to max
 ======  =======  =======  =======  =======  =======  ===============
-SS      463.8    488.2    530.3    461.0    463.8    476.2 to 498.7
-TT      349.9    370.4    407.1    340.4    342.7    360.2 to 380.8
-FF      283.6    303.1    337.7    268.4    270.4    293.8 to 312.9
+SS      462.2    486.4    527.1    461.0    463.7    474.6 to 496.7
+TT      348.8    369.0    404.7    340.4    342.6    359.0 to 379.0
+FF      282.8    301.8    335.6    268.4    270.4    292.5 to 311.0
 ======  =======  =======  =======  =======  =======  ===============
 
-The mean ``axi_clk`` arrival is 24.4 ps before the mean ``clk`` arrival at
-SS, 27.7 ps before it at TT and 32.7 ps before it at FF. The tree stage
-matches the two means on placement parasitics, and the ``clk`` tree's
-branch trim and its routed wires then made it later. These differences lie
-inside the block and are covered by its own timing, so the 20 ps allowance
-of section 3.1 applies at the pins alone. The core clock skew is 66.5 ps at
-SS, 57.2 ps at TT and 54.1 ps at FF, within the specification's 80 ps.
-Against release 1.0 (run 022) the mean ``clk`` latency is 38.7 ps shorter
-at SS, 34.9 ps at TT and 34.0 ps at FF. About 20 ps of it came from the
-trunk repeater, which sharpens the root's input (run 026, on global
-routes), and the rest was not separated.
+The core clock skew is 64.9 ps at SS, 55.9 ps at TT and 52.7 ps at FF,
+within the specification's 80 ps, and the worst clock-pin slew is 51.5 ps
+at SS, 40.8 ps at TT and 37.9 ps at FF. The following table gives the
+offset of the mean ``axi_clk`` arrival from the mean ``clk`` arrival inside
+the block, against the 20 ps by which the pins may differ (section 3.1).
+
+======  ======================  ===========================
+Corner  axi_clk minus clk       Pin offset allowed
+======  ======================  ===========================
+SS      -22.7 ps                20 ps either way
+TT      -26.4 ps                20 ps either way
+FF      -31.5 ps                20 ps either way
+======  ======================  ===========================
+
+The offset inside the block is larger than the 20 ps at the pins at every
+corner. It lies inside the block and is covered by its own timing, since
+sign-off timed every path between the clocks with these arrivals and the
+20 ps pin allowance on top, so the allowance of section 3.1 applies at the
+pins alone. The tree stage matches the two means on placement parasitics,
+and the ``clk`` tree's branch trim and its routed wires then made it later.
 
 The chip's tree should reach each clock pin earlier than the registers of
 the neighbouring blocks by the block's mean insertion delay at each corner,
@@ -218,19 +224,20 @@ receiving cells' limit.
 
 The following table gives how far the first registers behind each port
 group sit from the mean arrival of their clock, as ``scripts/clock_skew.tcl``
-read them on run 029's database. A positive figure is a later clock.
+read them on run 032's database. A positive figure is a later clock.
 
 ===========  ==========  ================  ================  ================
 Ports        Registers   SS (ps)           TT (ps)           FF (ps)
 ===========  ==========  ================  ================  ================
-track_*      132         -24.3 to +13.2    -19.7 to +9.4     -17.1 to +8.8
-cluster_*    40          -17.2 to +0.3     -14.3 to +2.6     -13.2 to +3.0
-photon_*     66          -21.7 to -2.1     -16.9 to -2.0     -14.4 to -1.6
-s_axi_*      39          -1.9 to +2.3      -1.3 to +2.3      -1.0 to +2.4
+track_*      132         -24.1 to +12.2    -19.6 to +8.4     -17.1 to +8.3
+cluster_*    40          -16.8 to +0.0     -14.1 to +2.1     -13.1 to +2.4
+photon_*     66          -21.6 to -2.0     -16.9 to -1.4     -14.5 to -1.2
+s_axi_*      39          -1.7 to +2.1      -1.2 to +2.2      -1.0 to +2.2
 ===========  ==========  ================  ================  ================
 
 Sign-off's own check of the port registers passed at every corner in run
-029, with the worst ``clk`` port register 24.3 ps from the mean at SS.
+032. It counts 251 ``clk`` port registers, the scan ports' among them, and
+its worst is 26.7 ps from the mean at SS, against its bound of 47.2 ps.
 
 4.3 Slack left for flat timing
 ------------------------------
@@ -238,38 +245,36 @@ Sign-off's own check of the port registers passed at every corner in run
 The chip times the block flat. The slack that sign-off left in the block is
 the room for any difference between the chip's timing and the block's, such
 as the clock phase at the pins, the parasitics at the boundary or the
-derates. The following table gives run 022's worst slack of all endpoints,
-output ports included, in each mode and corner, from extracted parasitics
-with 5% OCV.
+derates. The following table gives run 032's worst slack in each mode and
+corner, from extracted parasitics with 5% OCV, for paths that end at
+registers and for paths that end at output ports.
 
-=============  ============  ===========
-Mode, corner   Setup (ps)    Hold (ps)
-=============  ============  ===========
-func, SS       +34.3         +26.9
-func, TT       +143.4        +14.7
-func, FF       +154.5        +5.7
-shift, SS      +4,404        +26.9
-shift, TT      +4,630        +14.7
-shift, FF      +4,748        +5.7
-=============  ============  ===========
+=============  ===========  ===========  ============  ============
+Mode, corner   Setup (ps)   Hold (ps)    Output setup  Output hold
+=============  ===========  ===========  ============  ============
+func, SS       +17.8        +25.0        +261.3        +58.0
+func, TT       +274.9       +15.4        +348.2        +37.1
+func, FF       +345.5       +5.9         +387.8        +24.6
+shift, SS      +4,377.2     +25.0        +6,601.2      +58.0
+shift, TT      +4,604.5     +15.4        +6,688.1      +37.1
+shift, FF      +4,722.3     +5.9         +6,740.4      +24.6
+=============  ===========  ===========  ============  ============
 
-At TT and FF the worst setup path in functional mode ends at ``scan_out[7]``,
-whose budget is 30% of the ``clk`` period. The worst hold path at FF is the
-same in both modes, from lane group 1's held positive track to a register
-of its pair unit 3, inside the block. The photon outputs keep +28.5 ps of
-hold at FF against their minimum output delay.
+The worst setup path at SS runs inside the block, from the cluster match's
+``match_cycle_first`` to the accept loop's ``result_word[46]``. The worst
+hold path at FF is the same in both modes, from the configuration snapshot's
+``snapshot_dcot_max[5]`` to lane group 1's ``cut_dcot_max[5]``, inside the
+block. The outputs' worst setup in functional mode is at ``scan_out[4]`` at
+SS, whose budget is 30% of the ``clk`` period, and their worst hold is at
+``photon_data[20]``.
 
-In run 031, which signed off, the worst figures are +17.8 ps of setup at
-SS and +5.9 ps of hold at FF in both modes (+15.4 ps at TT, +25.0 ps at
-SS). The worst hold path at FF runs inside the block, from the
-configuration snapshot to lane group 1's ``cut_dcot_max[5]``.
-
-The chip's flat timing of six copies was seen elsewhere to read hold inside
-a block a few ps worse than the block alone. Run 031 keeps +5.9 ps at FF,
-as run 022 kept +5.7 ps; a flat analysis of the chip should confirm that
-the block's figure is enough. The flow
-repairs hold with a margin of 12 ps, and 10 ps more on the input ports
-(specification, section 8.2).
+The block keeps +5.9 ps of hold at FF in both modes for the chip's flat
+timing. A flat analysis of six copies was seen elsewhere to read hold
+inside a block a few ps worse than the block alone, so the chip's flat
+timing should confirm that the figure is enough. The flow repairs hold with
+a margin of 12 ps, and 10 ps more on the input ports (specification,
+section 8.2). The repair at global routing reached +12.0 ps at FF on
+global routes, and the worst path lost about 6 ps of it in detailed routing.
 
 5 Resets and input contract
 ===========================
@@ -344,11 +349,11 @@ drop, with ideal supplies at the feed points, is the following share.
 Rail    Drop        Worst at                                  Left of the 3%
 ======  ==========  ========================================  ===============
 VDD     0.65%       positive bank 0, 4.10 mV                  2.35%
-VSS     0.46%       positive bank 3's clock buffer, 2.93 mV   2.54%
+VSS     0.46%       positive bank 3's clock buffer, 2.89 mV   2.54%
 ======  ==========  ========================================  ===============
 
 The analysis ran at SS (0.63 V) in functional mode on the activity of the
-testbench's sustained workload, for 41.2 mW in all, with each track bank at
+testbench's sustained workload, for 41.3 mW in all, with each track bank at
 the specification's budget of 3 mW. These figures are estimates
 (section 7).
 
@@ -361,7 +366,7 @@ Liberty view is typical only. The following rest on it and are estimates:
 - the timing of every path to and from a bank at SS and FF, which takes the
   typical view with a derate of 10% in place of 5%;
 - the banks' clock-pin latencies in section 3.2;
-- the power of 41.2 mW and the IR drop of section 6.3, in which each bank
+- the power of 41.3 mW and the IR drop of section 6.3, in which each bank
   counts at its 3 mW budget and the view's own power tables are left out;
 - the bank arcs in the block's Liberty views at every corner.
 
@@ -377,5 +382,7 @@ driving cells nor the flow's settings, and name each budget's reference
 register. Each timing model is written from the functional SDC with only its
 own corner loaded. It carries no OCV derate and one clock-to-output for each
 output transition, from the late analysis, so a top level that times with it
-must allow for the differences that ``make views-compare`` reports (run 022
-for the release's views, run 021 for their causes).
+must allow for the differences that ``make views-compare`` reports. For run
+032's views these are up to 37.2 ps at the inputs and the outputs' latest
+change and 69.4 ps at the outputs' earliest change at SS, as the release
+notes give by corner, and run 021 gives their causes.

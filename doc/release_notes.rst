@@ -6,22 +6,163 @@
 bowhead_pcr release notes
 =============================
 
-1 Release 1.0
+1 Release 1.1
+=============
+
+Release 1.1 is commit b00a47d. Its RTL is the frozen RTL of commit 32be869,
+as in release 1.0. Its release run, run 032, is
+``make signoff NUM_CORES=12 SIGNOFF_JOBS=4`` as one command on a clean clone
+of commit b00a47d, from synthesis through GDS, the sign-off run and the own
+checks, in 4 hours 0 minutes. The clone stayed at that commit until the run ended.
+Every figure in these notes comes from run 032 or from the views built from
+its database, unless another run is named.
+
+The block is signed off. The sign-off run ended in SIGNOFF PASS with 27
+checks passing, and every own check passed.
+``signoff run signoff/bowhead_pcr.toml --release`` on the same build ended in
+SIGNOFF PASS with 29 checks passing, the lock and the record against
+``runs/signoff.csv`` among them, in 32 minutes on 4 jobs.
+
+Run 032 reproduced the results of run 031, the first run that signed off.
+The stage logs' content hashes from synthesis to detailed routing are in
+the run 032 record, and run 031's were not kept, so the comparison is by
+the figures: the repair at global routing made the same edits with the same
+results, detailed routing left the same markers in each of its seven rounds
+(21,491, 3,005, 1,964, 82, 3, 3 and 0), and every figure that sign-off
+wrote to ``runs/signoff.csv`` is the same.
+
+2 Contents
+==========
+
+The release is the repository at commit b00a47d, with the parts that
+section 6.1 lists for release 1.0. Against release 1.0 the flow has the
+following changes, and the RTL, testbench and constraints of the functional
+mode are the same.
+
+- The clock trunk has a repeater half-way between the pin and the root, so
+  that the slew at the root's input is met (run 026, commit 0deea25).
+- The scan outputs have buffers beside their pins, and every output has a
+  slew limit of 320 ps (commit 762df50).
+- Detailed routing runs up to eight rounds (commit 673a08d).
+- The clock balance gives flops that hang on a buffer that also feeds
+  buffers a leaf buffer of their own, and feeds a late bank's buffer above
+  any delay buffers (runs 027 and 028).
+- The repair at global routing times the globally routed database at SS,
+  TT and FF in both modes and puts hold buffers and clock leaf splits in
+  before detailed routing (run 031).
+
+The hand-off views are built from the routed database and are not part of
+the repository: ``make signoff`` (or the stages up to ``make final`` and
+``make gds``) and then ``make views`` write them into ``build/views``, as
+section 6.1 describes. Each timing model is written in a session with its
+corner alone. Run 032's views were built so.
+
+3 Targets
+=========
+
+The following table compares the specification's targets with run 032.
+
+==============================  ==============================  ==========================================
+Target                          Specification                   Run 032
+==============================  ==============================  ==========================================
+Event interval                  88 cycles at most (N = 3)       88
+Latency                         104 cycles at most (N = 3)      103
+Setup at SS, both modes         met                             met, +17.8 ps
+Hold at FF, both modes          met                             met, +5.9 ps
+Core clock skew                 80 ps or less                   64.9 ps at SS, 52.7 ps at FF
+Clock-pin slew at TT            60 ps                           40.8 ps at worst
+Signal slew                     320 ps                          none over, 316.3 ps at worst (SS)
+SLVT share                      28% at most                     2.61%
+Static IR drop                  3% per rail                     0.65% (VDD), 0.46% (VSS)
+Routing, DRC, LVS               clean                           no router marker, kit deck and LVS clean
+Scan chains                     8, balanced                     8 of 1,116 flops, shift passes
+Control outputs after reset     known                           known after both resets
+Floorplan rules                 section 8 of the specification  all met
+Outline                         313.2 x 62.64 um                313.2 x 62.64 um, 19,618.8 um2
+Cells                           about 50,000                    51,185 at synthesis, 62,312 placed
+Line and branch coverage        90%                             100% and 100%
+Mutants caught, all, control    85% and 70%                     100% (30 of 30), 85.0% (17 of 20)
+==============================  ==============================  ==========================================
+
+The power is 41.3 mW at SS on the testbench's sustained workload, with each
+track bank at its budget of 3 mW. The power, the IR drop and the timing of
+every path to and from a bank rest on the kit's typical-only bank views and
+are estimates.
+
+4 Views against the block
+=========================
+
+``make views`` built the views from run 032's database in 522 s on 4
+threads, and ``make views-compare`` passed at SS, TT and FF in 359 s: every
+input's setup and hold time, every output's clock-to-output and the clock
+latencies of the Liberty models agree with the routed block, timed as the
+models describe it, within 1.9 ps. The abstract is 313.20 x 62.64 um, with
+its pins on their edges and layers (128 on the west edge and 66 on the east
+edge on M4, 132 on the north edge and 66 on the south edge on M5), and
+``make views-compare-negative`` refuses the FF model at SS with 656
+differences. Against the block as signed off, with its 5% derates and its
+early clock-to-output, the models are optimistic at SS by up to 36.7 ps at
+the inputs, 37.2 ps at the outputs' latest change and 69.4 ps at the
+outputs' earliest change (22.9, 21.0 and 36.3 ps at FF). The scan outputs,
+which carry shift data alone at 10 ns, read up to 41.2 ps early at their
+latest change and 58.4 ps at their earliest. A top level that times with
+the models must allow for these gaps.
+
+5 Open items
+============
+
+No item is open in ``signoff/pending``. The following are not misses of a
+target of the sign-off run, but a user of the block should know them.
+
+CI time
+  ``make ci`` took 1,777 s (30 minutes) on 3 cores beside a flow run at
+  commit ec48e6a, against the 20 minutes that the requirements aim at. Most
+  of it is the placer's timing-driven repair, which runs on one thread.
+
+Surviving mutants
+  Three control mutants of the default draw survive the bench (109, 110 and
+  111). Two are judged unobservable at the ports and one needs a run of
+  about 268 million cycles (run 010 record). Three further draws on ECO 1's
+  patched sources (``--seed 2``, ``3`` and ``4``), which share the frozen
+  design's logic, left 14 survivors in that logic. The frozen bench is
+  locked and does not catch them. ECO 1's patched bench catches 9 of them;
+  the other 5 are judged unobservable at the ports (a reset value that no
+  output shows in the cycles after reset, a clock gate's enable stuck on
+  where only power changes, and a redundant drop term), as
+  ``doc/eco.rst`` lists.
+
+Hold for flat timing
+  The block keeps +5.9 ps of hold at FF in both modes, on the path from the
+  configuration snapshot to lane group 1's ``cut_dcot_max[5]``. A flat
+  analysis of the chip was seen elsewhere to read hold inside a block a
+  few ps worse than the block alone, so the chip's flat timing should
+  confirm it (integration notes, section 4.3).
+
+Kit deck
+  The kit deck ran on 45 of the die's 224 windows, and 100,642 markers in
+  16 rules that stock blocks break too are not judged by it.
+
+Clock offset inside the block
+  The mean ``axi_clk`` arrival is earlier than the mean ``clk`` arrival
+  inside the block (integration notes, section 3.2). The paths between the
+  clocks are timed with it and meet.
+
+6 Release 1.0
 =============
 
 Release 1.0 is commit db44228. Its RTL is the frozen RTL of commit 32be869.
 Its release run, run 022, is ``make signoff`` as one command on a clean
 clone of commit db44228 with ``NUM_CORES=12``, from synthesis through GDS,
 the sign-off run and the own checks, in 3 hours 46 minutes. Every figure in
-these notes comes from run 022 unless another run is named.
+this section comes from run 022 unless another run is named.
 
 **The block is not signed off.** The sign-off run ends in SIGNOFF FAIL with
-23 checks passing, on the three misses of section 4. Every own check passes.
+23 checks passing, on the three misses of section 6.3. Every own check passes.
 ``signoff run signoff/bowhead_pcr.toml --release`` was not run, since the
 level does not sign off.
 
-2 Contents
-==========
+6.1 Contents
+------------
 
 The release is the repository at commit db44228:
 
@@ -59,10 +200,10 @@ the repository: ``make signoff`` (or the stages up to ``make final`` and
 ``make views-compare`` reads the views back as a top level would, one
 corner a session, and compares the port timing with the routed database's;
 ``make views-compare-negative`` shows it refusing a view of the wrong
-corner. Section 5 gives their result on run 022's views.
+corner. Section 6.4 gives their result on run 022's views.
 
-3 Targets
-=========
+6.2 Targets
+-----------
 
 The following table compares the specification's targets with run 022.
 
@@ -75,10 +216,10 @@ Setup at SS, both modes         met                             met, +34.3 ps
 Hold at FF, both modes          met                             met, +5.7 ps
 Core clock skew                 80 ps or less                   67.7 ps at SS, 53.1 ps at FF
 Clock-pin slew at TT            60 ps                           52.9 ps at worst
-Signal slew                     320 ps                          1 pin over at SS, 329.1 ps (section 4)
+Signal slew                     320 ps                          1 pin over at SS, 329.1 ps (section 6.3)
 SLVT share                      28% at most                     1.89%
 Static IR drop                  3% per rail                     0.65% (VDD), 0.46% (VSS)
-Routing, DRC, LVS               clean                           2 router markers, 1 LVS short (section 4);
+Routing, DRC, LVS               clean                           2 router markers, 1 LVS short (6.3);
                                                                 kit deck clean
 Scan chains                     8, balanced                     8 of 1,116 flops, shift passes
 Control outputs after reset     known                           known after both resets
@@ -94,8 +235,8 @@ track bank at its budget of 3 mW. The power, the IR drop and the timing of
 every path to and from a bank rest on the kit's typical-only bank views and
 are estimates.
 
-4 Open items
-============
+6.3 Open items
+--------------
 
 ``signoff/pending`` lists these items with their figures. Each is open.
 
@@ -126,19 +267,19 @@ The following are not misses of a target, but a user of the block should
 know them:
 
 - The mean ``axi_clk`` arrival is about 62 ps before the mean ``clk``
-  arrival at SS and TT and 66 ps at FF (integration notes, section 3.2).
-  The paths between the clocks meet.
+  arrival at SS and TT and 66 ps at FF (release 1.0's integration notes,
+  section 3.2). The paths between the clocks meet.
 - Three control mutants survive the bench (109, 110 and 111); the run 010
   record gives why each is left.
 - The timing models carry no OCV derate and one clock-to-output for each
-  output transition, from the late analysis; section 5 gives their
+  output transition, from the late analysis; section 6.4 gives their
   differences from the block's own timing.
 - ``make ci`` takes about 30 minutes on 3 cores (commit ce5a170, which
   changes only the specification after db44228) and 27 on 8 (commit
   f807d31), against the 20 minutes that the requirements aim at.
 
-5 Views against the block
-=========================
+6.4 Views against the block
+---------------------------
 
 ``make views-compare`` passes on run 022's views at SS, TT and FF: every
 input's setup and hold time, every output's clock-to-output and the clock

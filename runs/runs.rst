@@ -45,6 +45,8 @@ Run   Commit        Stage reached                 WNS (ps)     TNS (ns)     Hold
 029   94292f3       GDS and sign-off              +19.0        0            -17.1      0         0      8,673
 030   09ed6f9       routed repair (stopped)       +19.0        0            +10.0      0         901    n/a
 031   149af15       GDS and sign-off, PASS        +17.8        0            +5.9       0         0      8,678
+032   b00a47d       release 1.1, sign-off PASS    +17.8        0            +5.9       0         0      8,678
+033   37a5dc1       ECO 1 held routing (stopped)  n/a          n/a          n/a        0         4      n/a
 ====  ============  ============================  ===========  ===========  =========  ========  =====  ============
 
 Run 010's area is the flow's design area at global routing, with banks.
@@ -143,6 +145,16 @@ Run 031 is ``make signoff NUM_CORES=12`` as one command on a clean clone of
 commit 149af15, brought to commit ffc481c (design review and pending list
 only) before its sign-off run, with the repair at global routing. Its
 figures are sign-off's, which ended in SIGNOFF PASS.
+
+Run 032 is the release run of release 1.1: ``make signoff NUM_CORES=12``
+as one command on a clean clone of commit b00a47d, left at that commit
+until it ended. Its figures are sign-off's, which ended in SIGNOFF PASS,
+and equal run 031's.
+
+Run 033 is ECO 1's stage on copies of run 032's databases, with the stage
+of commit 087a59e and then of commit 37a5dc1. Its DRC count
+is the router's markers on the changed nets when the second attempt was
+stopped; it reached no timing.
 
 Run 009 is the first to reach GDS. Its slack is sign-off's, from extracted
 parasitics, with hold at FF; its DRC count is the router's markers and the

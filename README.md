@@ -8,79 +8,89 @@ sends one 64-bit photon word for each accepted pair. It is hardened flat in
 ASAP7 at a 943 ps core clock, with N = 3 negative lanes: 12 pair units and
 7 track banks of 128 x 64 bits.
 
-![Placed units, run 031](doc/images/bowhead_pcr_place.png)
+![Placed units, run 032](doc/images/bowhead_pcr_place.png)
 
 The picture shows the placed strip (313.2 x 62.64 um) by unit, as
-`make image` draws it from run 031's placement. From west to east: the
+`make image` draws it from run 032's placement. From west to east: the
 register file (red), lane groups 0 and 1 (blue, cyan) below their negative
 banks (orange), the centre (green) with a pair of positive banks at each
 end and the sequencer, cluster buffer, compare units and accept loop
 between them, lane group 2 (blue) and the photon output (magenta).
 `make image-routed` draws the routed layers from the GDS
-(`doc/images/bowhead_pcr_routed.png`, run 031).
+(`doc/images/bowhead_pcr_routed.png`, run 032).
 
 ## Status
 
-The block is signed off. The figures below come from run 031,
-`make signoff` as one command on 12 threads on a clean clone of commit
-149af15, brought to commit ffc481c before its sign-off run began (that
-commit changes the design review and the pending list only), unless
-another run is named. Sign-off ended in SIGNOFF PASS with 27 checks
-passing, and every own check passed. Routing, LVS, the kit deck and the
-electrical checks are clean, setup meets with +17.8 ps at SS, hold meets
-with +5.9 ps at FF in both modes, the worst clock-pin slew is 40.8 ps at
-TT, the core clock skew is 64.9 ps at SS and 52.7 ps at FF, and IR drop is
-0.65%.
+Release 1.1 is signed off. It is commit b00a47d, and its release run is
+run 032: `make signoff NUM_CORES=12 SIGNOFF_JOBS=4` as one command on a
+clean clone of that commit, with the clone left at it until the run ended.
+The figures below come from run 032 unless another run is named. Sign-off
+ended in SIGNOFF PASS with 27 checks passing, and every own check passed.
+`signoff run signoff/bowhead_pcr.toml --release` on the same build ended in
+SIGNOFF PASS with 29 checks passing, the lock and the record against
+`runs/signoff.csv` among them. Routing, LVS, the kit deck and the electrical checks are
+clean, setup meets with +17.8 ps at SS, hold meets with +5.9 ps at FF in
+both modes, the worst clock-pin slew is 40.8 ps at TT, the core clock skew
+is 64.9 ps at SS and 52.7 ps at FF, and IR drop is 0.65%. Run 032
+reproduced run 031's results: the same edits of the repair at global
+routing, the same router markers in each round, and the same sign-off
+figures. Run 031's database hashes were not kept, so the databases were
+compared by these figures, and run 032's record keeps its own hashes
+(`runs/032-release-1.1.rst`).
 
-Run 031 adds the repair at global routing (`flow/eco_timing.tcl`), which
-times the globally routed database at SS, TT and FF in both modes, as
-sign-off does, before detailed routing. It closed run 029's two misses, a
-hold miss of 17.1 ps at FF and 72.0 ps of clock-pin slew at TT, with one
-clock leaf split and 64 hold buffers (`runs/031-repair-at-global-routing.rst`).
-Run 030 had tried the same edits on run 029's routed database, where the
-router's new session did not converge (`runs/030-routed-repair.rst`).
+The release notes (`doc/release_notes.rst`) describe release 1.1 and its
+hand-off views, which `make views` built from run 032's database. Release
+1.0 (commit db44228, run 022, not signed off) is kept there as history.
 
-Release 1.0 is commit db44228 and its release run is run 022; the release
-notes in `doc/release_notes.rst` describe it, and its hand-off views are
-the last that were built.
+ECO 1 adds a TRUNCATED flag in bit 0 of the photon word, as a patch on a
+copy of the frozen sources (`eco/`) with a scripted stage on release 1.1's
+routed database (`make eco1`) and its own sign-off configuration
+(`signoff/bowhead_pcr_eco1.toml`). It is not finished: `doc/eco.rst` gives
+the method and targets, and run 033 its first trials on run 032's
+database. Release 1.1 stays buildable from the frozen sources with the same
+make targets.
 
 `signoff/pending` is empty: no item is open.
 
 The following table compares the targets with the measured results of
-run 031.
+run 032.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Event interval | 88 cycles at most (I at N = 3) | 88 | run 031, bench workload |
-| Latency | 104 cycles at most (I + 16 at N = 3) | 103 | run 031, bench workload |
-| Setup, SS, func and shift | met | met, +17.8 ps at worst | run 031 |
-| Hold, FF, func and shift | met | met, +5.9 ps at worst (TT +15.4, SS +25.0) | run 031 |
-| Core clock skew | 80 ps or less | 64.9 ps at SS, 52.7 ps at FF | run 031, `make clock-skew` |
-| Clock-pin slew | 60 ps at TT | 40.8 ps at worst | run 031 |
-| Signal slew | 320 ps | none over, outputs included | run 031 |
-| SLVT share | 28% at most | 2.61% | run 031, `make vt-share` |
-| Static IR drop | 3% per rail | 0.65% | run 031 |
-| Port budgets | 330, 380, 470, 850 ps | in the SDC, passed by the sdc check; port registers within 24.1 ps of the mean at SS | run 031 |
-| Routing, DRC, LVS | clean | clean: no router marker, kit deck clean, LVS clean | run 031 |
-| Scan chains | 8, balanced | 8 chains of 1,116 flops, shift passes | run 031, `make scan-shift` |
-| Control outputs after reset | known | known after both resets | run 031, `make x-after-reset` |
-| Floorplan rules | as the specification's section 8 | all met | run 031, `make check-floorplan` |
-| Outline | 313.2 x 62.64 um, fixed (die area 19,618 to 19,620 um2) | 313.2 x 62.64 um, 19,618.8 um2 | run 031 |
-| Cells | about 50,000 | 51,185 at synthesis, 62,312 placed | run 031 |
-| Line and branch coverage | 90% | 100% and 100% | run 031 |
-| Mutants caught | 85% and 70% | 100% and 85.0% | run 031 |
+| Event interval | 88 cycles at most (I at N = 3) | 88 | run 032, bench workload |
+| Latency | 104 cycles at most (I + 16 at N = 3) | 103 | run 032, bench workload |
+| Setup, SS, func and shift | met | met, +17.8 ps at worst | run 032 |
+| Hold, FF, func and shift | met | met, +5.9 ps at worst (TT +15.4, SS +25.0) | run 032 |
+| Core clock skew | 80 ps or less | 64.9 ps at SS, 52.7 ps at FF | run 032, `make clock-skew` |
+| Clock-pin slew | 60 ps at TT | 40.8 ps at worst | run 032 |
+| Signal slew | 320 ps | none over, outputs included (316.3 ps at worst, SS) | run 032 |
+| SLVT share | 28% at most | 2.61% | run 032, `make vt-share` |
+| Static IR drop | 3% per rail | 0.65% (VDD), 0.46% (VSS) | run 032 |
+| Port budgets | 330, 380, 470, 850 ps | in the SDC, passed by the sdc check; port registers within 26.7 ps of the mean at SS | run 032 |
+| Routing, DRC, LVS | clean | clean: no router marker, kit deck clean, LVS clean | run 032 |
+| Scan chains | 8, balanced | 8 chains of 1,116 flops, shift passes | run 032, `make scan-shift` |
+| Control outputs after reset | known | known after both resets | run 032, `make x-after-reset` |
+| Floorplan rules | as the specification's section 8 | all met | run 032, `make check-floorplan` |
+| Outline | 313.2 x 62.64 um, fixed (die area 19,618 to 19,620 um2) | 313.2 x 62.64 um, 19,618.8 um2 | run 032 |
+| Cells | about 50,000 | 51,185 at synthesis, 62,312 placed | run 032 |
+| Line and branch coverage | 90% | 100% and 100% | run 032 |
+| Mutants caught | 85% and 70% | 100% and 85.0% | run 032 |
 
 The interval and latency goals are the bounds at N = 3, the size that came
 nearest the planned cell count (run 006). The IR, power and bank timing
 figures rest on the kit's typical-only fake bank views and are estimates.
 The kit deck ran on 45 of the die's 224 windows, and 100,642 markers in 16
-rules that stock blocks break too are not judged by it (run 031).
+rules that stock blocks break too are not judged by it (run 032).
 
-Three control mutants survive the bench (109, 110 and 111). Two are judged unobservable
-at the ports and one needs a run of about 268 million cycles, as the run 010
-record explains. A bench deposit into that counter is refused by sign-off's
-design check, as the run 012 record shows. Run records are in `runs/`, with
-the table in `runs/runs.rst`.
+Three control mutants of the default draw survive the bench (109, 110 and
+111). Two are judged unobservable at the ports and one needs a run of about
+268 million cycles, as the run 010 record explains. A bench deposit into
+that counter is refused by sign-off's design check, as the run 012 record
+shows. Three further draws on ECO 1's patched sources (`--seed 2`, `3` and
+`4`) left 14 survivors in the frozen design's logic, which the frozen bench
+does not catch; ECO 1's patched bench catches 9 of them, and the release
+notes list all 14. Run records are in `runs/`, with the table in
+`runs/runs.rst`.
 
 ### RTL freeze
 
@@ -97,34 +107,40 @@ Test: `make ci`
 
 `make ci` runs, from a clean checkout, the sign-off command's function
 checks (`signoff run signoff/bowhead_pcr.toml --only lock,design,bench,coverage,mutants`),
-the flow through global placement with a gate on unconstrained endpoints,
-unmatched constraints, illegal macros and unconnected supplies, the early
-sign-off run on the placed database, and `scripts/check_floorplan.tcl`, which
-is also shown to refuse a wrong top routing layer. The function checks run
-beside the flow on all cores but one, and the early run beside the floorplan
-check. CI takes the cores that `nproc` reports, or `NUM_CORES` where it is
-given. Each step writes its log to `build/ci/` and prints its time, and the
-end of the log is printed when a step fails. At commit 46bce82 it took
-33 minutes on 4 cores of a loaded machine, of which global placement took 25.
-Most of that is the placer's two timing-driven repair passes, which run on
-one thread, so more cores shorten CI little, and the 20 minutes that the
-requirements aim at are not reached. On one core it takes about 53 minutes.
-At commit f807d31 it took 27 minutes on 8 cores with nothing else running,
-and at commit ce5a170 30 minutes on 3 cores beside a flow run.
+the same command's lock, design and bench checks on ECO 1's patched sources
+(`signoff/bowhead_pcr_eco1.toml`), the flow through global placement with a
+gate on unconstrained endpoints, unmatched constraints, illegal macros and
+unconnected supplies, the early sign-off run on the placed database, and
+`scripts/check_floorplan.tcl`, which is also shown to refuse a wrong top
+routing layer. The function checks run beside the flow on all cores but
+one, and the early run beside the floorplan check. CI takes the cores that
+`nproc` reports, or `NUM_CORES` where it is given. Each step writes its log
+to `build/ci/` and prints its time, and the end of the log is printed when
+a step fails. At commit ec48e6a, on a clean clone with an empty HOME, it
+took 1,777 s (30 minutes) on 3 cores beside a flow run: the function checks
+475 s, ECO 1's checks 83 s, and the flow through global placement most of
+the rest. Most of that is the placer's two timing-driven repair passes,
+which run on one thread, so more cores shorten CI little, and the 20
+minutes that the requirements aim at are not reached. Earlier, at commit
+f807d31, it took 27 minutes on 8 cores with nothing else running.
 
-`make signoff` rebuilds the level from a clean checkout to GDS and runs
-`signoff run signoff/bowhead_pcr.toml` and the own checks: the scan shift
-through every chain (`make scan-shift`), the four-state simulation after
-reset (`make x-after-reset`), core clock skew on the routed database
+`make signoff` rebuilds the level from a clean checkout to GDS, then ECO 1
+on its routed database (`make eco1`), and runs `signoff run` on
+`signoff/bowhead_pcr.toml` and on `signoff/bowhead_pcr_eco1.toml`, and the
+own checks on each database: the scan shift through every chain
+(`make scan-shift`), the four-state simulation after reset
+(`make x-after-reset`), core clock skew on the routed database
 (`make clock-skew`), the SLVT share (`make vt-share`) and the floorplan
-rules (`make check-floorplan`). The sign-off run takes `SIGNOFF_JOBS`
-cores (4 by default) and writes its figures to `runs/signoff.csv`. Run 031
-ran it as one command with `NUM_CORES=12` and reached the end of the own
-checks in 4 hours 4 minutes: synthesis and floorplan 5 minutes, placement
-26, the clock tree 14, global routing 19 and its repair 4, detailed routing
-2 hours 7 minutes, fill, the final stage and GDS 8, the sign-off run 31 and
-the own checks 10.
-Run 022 (release 1.0) took 3 hours 46 minutes in all.
+rules (`make check-floorplan`); `make eco1-own-checks` runs them on ECO 1's
+database. The sign-off run takes `SIGNOFF_JOBS` cores (4 by default) and
+writes its figures to `runs/signoff.csv`. Run 032, release 1.1's run at
+commit b00a47d, which has no ECO stage, ran it as one command with
+`NUM_CORES=12` and reached the end of the own checks in 4 hours 0 minutes:
+synthesis and floorplan 4 minutes, placement 28, the clock tree 14, global
+routing 21 and its repair 4, detailed routing 2 hours 0 minutes, fill, the
+final stage and GDS 9, the sign-off run 31 and the own
+checks 10. Run 031 took 4 hours 4 minutes and run 022 (release 1.0)
+3 hours 46 minutes.
 
 The stages are `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`
 and `final`, then `gds`. Each keeps its database under `build/flow`.
@@ -158,8 +174,8 @@ netlists with and without physical cells, SPEF, SDC of each mode) into
 `build/views`. `make views-compare` reads them back as a top level would,
 one corner a session, and compares the port timing with the routed
 database's; `make views-compare-negative` shows it failing on a view of the
-wrong corner. Run 021 did both on run 015's database, and run 022 on the
-release's. `make rom` regenerates
+wrong corner. Run 032 did both on release 1.1's database, run 022 on
+release 1.0's. `make rom` regenerates
 `rtl/recip_rom.sv` from the reference model.
 
 Sign-off reads the track banks' Liberty from `build/macros`, a copy of the
@@ -170,7 +186,8 @@ counts at the specification's 3 mW budget and no more.
 
 The project needs the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys with
-`read_slang`, Verilator, Icarus Verilog, OpenROAD and KLayout.
+`read_slang`, Verilator, Icarus Verilog, OpenROAD and KLayout, with
+`patch` and Python 3 for ECO 1's stage.
 
 ## Layout
 
@@ -180,9 +197,10 @@ OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys with
 | `model/` | reference model and the generator of the reciprocal table |
 | `macros/` | simulation model of the SRAM macro |
 | `tb/` | self-checking testbench |
+| `eco/` | ECO patches, applied by make to a copy of the sources |
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | ORFS configuration and hooks by stage |
 | `scripts/` | own checks, simulations and reports |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `doc/` | specification, interface, integration notes, design review, release notes |
+| `doc/` | specification, interface, integration notes, design review, ECOs, release notes |
 | `runs/` | run table and run records |
