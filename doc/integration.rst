@@ -134,7 +134,7 @@ off with this allowance. In scan shift both clocks come from the tester at
 
 The block's tree for ``clk`` runs from the pin on a trunk, through a repeater
 half-way, to a root buffer at the middle of the strip, 0.6 um from it in run
-029, and from there on a balanced tree to the registers and the banks' clock
+032, and from there on a balanced tree to the registers and the banks' clock
 pins. ``axi_clk`` clocks only the register file beside its pin, through a
 chain of delay buffers that brings its mean arrival close to that of
 ``clk``.

@@ -115,8 +115,8 @@ No item is open in ``signoff/pending``. The following are not misses of a
 target of the sign-off run, but a user of the block should know them.
 
 CI time
-  ``make ci`` took 1,777 s (30 minutes) on 3 cores beside a flow run at
-  commit ec48e6a, against the 20 minutes that the requirements aim at. Most
+  ``make ci`` took 1,717 s (29 minutes) on 3 cores beside other runs at
+  commit 37a5dc1, against the 20 minutes that the requirements aim at. Most
   of it is the placer's timing-driven repair, which runs on one thread.
 
 Surviving mutants

@@ -116,10 +116,11 @@ routing layer. The function checks run beside the flow on all cores but
 one, and the early run beside the floorplan check. CI takes the cores that
 `nproc` reports, or `NUM_CORES` where it is given. Each step writes its log
 to `build/ci/` and prints its time, and the end of the log is printed when
-a step fails. At commit ec48e6a, on a clean clone with an empty HOME, it
-took 1,777 s (30 minutes) on 3 cores beside a flow run: the function checks
-475 s, ECO 1's checks 83 s, and the flow through global placement most of
-the rest. Most of that is the placer's two timing-driven repair passes,
+a step fails. At commit 37a5dc1, on a clean clone with an empty HOME, it
+took 1,717 s (29 minutes) on 3 cores beside other runs: the function checks
+508 s and ECO 1's checks 120 s beside the flow through global placement,
+which took 1,574 s, then the early run 143 s. At commit ec48e6a it took
+1,777 s on 3 cores beside a flow run. Most of that is the placer's two timing-driven repair passes,
 which run on one thread, so more cores shorten CI little, and the 20
 minutes that the requirements aim at are not reached. Earlier, at commit
 f807d31, it took 27 minutes on 8 cores with nothing else running.
