@@ -151,9 +151,11 @@ def convert(entry, widths, rule_widths):
 
 
 # Held wires on the pin layers this close to a new cell's pin are routed
-# again, so that the router can reach the pin
+# again, so that the router can reach the pin. A wider reach freed 71 nets,
+# and a long one among them then kept minimum-cut markers far from the new
+# cells (run 033), so the reach is one M2 pitch.
 PIN_LAYERS = ("M1", "M2", "M3")
-CLEARANCE = 200
+CLEARANCE = 36
 
 
 def shape_boxes(entry, widths):
@@ -179,11 +181,12 @@ def shape_boxes(entry, widths):
             elif token in ("MASK", "STYLE", "TAPERRULE"):
                 index += 2
             else:
-                # A via reaches the layer above too
-                boxes.append((layer, x - 100, y - 100, x + 100, y + 100))
+                # A via's pads, on this layer and the one above
+                boxes.append((layer, x - 40, y - 40, x + 40, y + 40))
                 index += 1
         for (x0, y0), (x1, y1) in zip(points, points[1:]):
-            boxes.append((layer, min(x0, x1) - width, min(y0, y1) - width, max(x0, x1) + width, max(y0, y1) + width))
+            half = width // 2
+            boxes.append((layer, min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half))
     return [b for b in boxes if b[0] in PIN_LAYERS or any(b[0] == layer for layer in ("V1", "V2"))]
 
 

@@ -20,11 +20,11 @@ gds   = "build/eco1/flow/results/asap7/bowhead_pcr/base/6_final.gds"
 start  = "build/flow/results/asap7/bowhead_pcr/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "u_cluster_match/product_truncated*", "u_cluster_match/match_truncated*", "u_accept_loop/result_word*0*$_DFF_P_",
+  'u_cluster_match/product_truncated$_DFF_P_', 'u_cluster_match/match_truncated$_DFF_P_',
+  'u_accept_loop/result_word\[0\]$_DFF_P_',
   "u_photon_output/_561_", "u_accept_loop/_4825__9",
-  "FILLER*",
 ]
-reason = "the ECO adds three registers on clock leaves; its cones leave the AO21 ahead of hold_word[0] and the tie cell of result_word[0] without loads; fill is placed again after the new cells"
+reason = "the ECO adds three registers on clock leaves, and its cones leave the AO21 ahead of hold_word[0] and the tie cell of result_word[0] without loads"
 
 # --------------------------------------------------------------------------
 # Goals, from the patch's synthesized cones
