@@ -82,7 +82,8 @@ The ECO is a scripted stage on release 1.1's routed database before fill
    locked, so that no start cell moves.
 7. Routing (``flow/eco_held_route.py`` and ``.tcl``). The wires of every
    net whose pins changed are removed, with those of the signal nets whose
-   wires on M1 to M3 lie within 0.2 um of a new cell's signal pin, so that
+   wires on M1 to M3 lie within one M2 pitch (0.036 um) of a new cell's
+   signal pin, so that
    the router can reach the new pins. A scratch DEF holds every other
    routed net as a special net with its routed shapes, so that the router
    can neither move nor rip it up. The nets are routed there, and their
@@ -202,12 +203,24 @@ that rule.
 1.5 Status
 ----------
 
-The ECO is not finished. Run 033, its first trial on release 1.1's routed
-database, made the edits of section 1.3's table as planned, with three
-chains of 1,117 flops and five of 1,116, but the held routing of the
-changed nets did not end without markers. The first attempt, with the 25
-changed nets alone, left a short between a new net and a held wire over a
-new register's data pin. The second, which also routes again the 71 signal
-nets with wires near the new cells' pins, stopped at 4 markers and would
-miss the goal of 40 rerouted nets. The timing step, fill, sign-off run and
-own checks on the ECO database were not reached.
+Run 033 is the ECO's first trial on release 1.1's routed database (run
+032's). It made the edits of section 1.3's table as planned, with three
+chains of 1,117 flops and five of 1,116. The held routing needed three
+attempts: the changed nets alone left a short between a new net and a held
+wire over a new register's data pin, freeing every signal wire within
+0.2 um of a new pin (71 nets) left minimum-cut markers on a long freed net
+far from the new cells, and freeing the wires within one M2 pitch (26
+nets, 51 routed in all) ended without a marker. The changed paths then met
+hold and setup at every corner of both modes (+8.6 ps of hold at FF at
+worst), and the fill, the final stage and the GDS followed.
+
+The ECO's sign-off trial passed equivalence with the patched synthesis, the
+check against the patched RTL, the patched bench, slack at every corner of
+both modes (setup +17.9 ps at SS, hold +5.9 ps at FF), clocks, LVS and the
+kit deck, and the own checks all passed. It failed on routing (10 corner
+spacing violations between freed and held wires beside the copied AO21,
+which the scratch session's router did not report, and one freed net with a
+wire on M8) and on the goal of 40 rerouted nets (51). Its frozen check
+failed only on an ``except`` entry for fill that matched no change, and
+passed once the entry was removed. Release 1.2 waits for the routing to be
+mended.

@@ -7,12 +7,12 @@ Run 033: first trials of ECO 1 on release 1.1's database
 ========================================================
 
 Run 033 is ``make eco1 NUM_CORES=8``, with the stage of commit 087a59e for
-its first attempt and of commit 37a5dc1 for its second, on copies of run
-032's synthesized netlist, router database before fill (``5_2_route.odb``)
-and final database. It is the first run of ECO 1's stage
-(``doc/eco.rst``) on a real routed database. It did not reach fill: the
-held routing of the changed nets did not end without markers in either of
-two attempts.
+its first attempt, of commit 37a5dc1 for its second and of commit 248365d
+for its third, on copies of run 032's synthesized netlist,
+router database before fill (``5_2_route.odb``) and final database. It is
+the first run of ECO 1's stage (``doc/eco.rst``) on a real routed database.
+The held routing of the changed nets left markers in the first two
+attempts and none in the third, which went on to the GDS.
 
 Cones, scan, clock and placement
 ================================
@@ -90,16 +90,83 @@ The markers lie at x = 81 and 92 um, far from the new cells, and
 give it the cuts that the rule asks for beside the held wiring was not
 found.
 
-Not reached
+The third attempt keeps the second's rule with a reach of one M2 pitch
+(0.036 um) in place of 0.2 um, and exact wire widths, so that only wires
+at the new pins are freed. It freed 26 nets (51 in all, ``net15272`` of the
+first attempt among them and ``net14765`` of the second not). The router
+took 189 markers in its first round, 14 in its second and none in its
+third, in 5 minutes on 8 threads, and the wiring of the 51 nets was copied
+into the database.
+
+Timing, fill and GDS
+====================
+
+The timing step (``flow/eco_endpoints.tcl``) read the worst paths through
+the 51 nets on parasitics extracted from the routed ECO and passed in both
+modes. The following table gives the worst of them at each corner.
+
+=============  ==========================  ==========================
+Corner         Hold (ps)                   Setup (ps)
+=============  ==========================  ==========================
+SS             +26.1, clock leaf 90        +49.4, a scan enable leaf
+TT             +14.1, clock leaf 90        +180.7, a scan enable leaf
+FF             +8.6, clock leaf 90         +251.6, a scan enable leaf
+=============  ==========================  ==========================
+
+The worst hold is on the registers of ``clknet_leaf_90``, the leaf that
+``product_truncated`` joined, and is the same in shift mode, where 16 of
+the 51 nets carry no timed path. The fill step kept 244,216 of release
+1.1's fill cells with their names and places and left out the 52 that the
+eight new cells cover, and the final stage and the GDS followed. The whole
+stage, synthesis aside, took 22 minutes.
+
+Sign-off trial
+==============
+
+``signoff run signoff/bowhead_pcr_eco1.toml -j 8`` on the ECO's database,
+without ``--record``, took 22 minutes and ended in SIGNOFF FAIL with 26
+checks passing::
+
+  SIGNOFF FAIL bowhead_pcr_eco1 (not signed off): 26 passed; failed: frozen, routing, goals, record; not applicable: antenna, rebuilt, levels, faults
+
+Equivalence with the patched synthesis, the check against the patched RTL,
+the patched bench and its gate simulations, coverage, mutants (109, 110 and
+111 survive, as in release 1.1), slack in both modes at every corner
+(setup +17.9 ps at SS, hold +5.9 ps at FF), clocks, LVS and the kit deck
+passed. The failures are these.
+
+- ``frozen`` failed on its ``except`` list alone, whose ``FILLER*`` entry
+  matched no change, since the placement item does not count fill. With that
+  entry removed and the three registers named exactly, ``--only frozen,goals``
+  passed all seven frozen items (no change to ports, pins, pin order,
+  outline, placement or clock tree beyond the two removed cells and the
+  three added registers that ``except`` names).
+- ``routing`` found 10 corner spacing violations on M2 and M3 between freed
+  and held wires beside the copied AO21 near (301.3, 30.0) um, which the
+  scratch session's router did not report against the held special wires,
+  and one freed net (``u_accept_loop/claim_cot[8]``) with a wire on M8, above
+  the M7 limit.
+- ``goals`` passed on cells added (8 of at most 20), cells removed (2 of at
+  most 6) and cells moved (0), and failed on nets rerouted (51 against at
+  most 40).
+- ``record`` has no row for the ECO configuration, since the trial ran
+  without ``--record``.
+
+The own checks on the ECO database passed: the scan shift through 8 chains
+of 8,931 flops (three of 1,117), X after reset on the patched netlist, the
+core clock skew (65.1 ps at SS, 52.7 ps at FF), the SLVT share (2.61%) and
+the floorplan rules on the legalized database. The floorplan check first
+stopped because the trial's build lacked the frozen floorplan database,
+and passed once it was copied in.
+
+Not checked
 ===========
 
-The timing of the changed paths (``flow/eco_endpoints.tcl``), the fill, the
-final stage, the GDS, the ECO's sign-off run and its own checks were not
-reached. ``flow/eco_endpoints.tcl`` was shown to fail once on a bad input:
+``flow/eco_endpoints.tcl`` was shown to fail once on a bad input:
 on run 032's clock-tree database, before hold repair and without
 parasitics, it read -10.3 ps of hold at FF on the paths of one clock leaf
 and stopped.
 
-The goals of ``signoff/bowhead_pcr_eco1.toml`` bound the rerouted nets at
-40. Attempt 2 routes 96 nets, so it would miss that goal even if it
-converged.
+The router's corner spacing against held special wires and its top layer
+in the scratch session are the next causes to mend, with the rerouted nets
+brought under the goal's 40.

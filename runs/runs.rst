@@ -46,7 +46,7 @@ Run   Commit        Stage reached                 WNS (ps)     TNS (ns)     Hold
 030   09ed6f9       routed repair (stopped)       +19.0        0            +10.0      0         901    n/a
 031   149af15       GDS and sign-off, PASS        +17.8        0            +5.9       0         0      8,678
 032   b00a47d       release 1.1, sign-off PASS    +17.8        0            +5.9       0         0      8,678
-033   37a5dc1       ECO 1 held routing (stopped)  n/a          n/a          n/a        0         4      n/a
+033   248365d       ECO 1 trial, sign-off FAIL    +17.9        0            +5.9       0         10     8,679
 ====  ============  ============================  ===========  ===========  =========  ========  =====  ============
 
 Run 010's area is the flow's design area at global routing, with banks.
@@ -151,10 +151,10 @@ as one command on a clean clone of commit b00a47d, left at that commit
 until it ended. Its figures are sign-off's, which ended in SIGNOFF PASS,
 and equal run 031's.
 
-Run 033 is ECO 1's stage on copies of run 032's databases, with the stage
-of commit 087a59e and then of commit 37a5dc1. Its DRC count
-is the router's markers on the changed nets when the second attempt was
-stopped; it reached no timing.
+Run 033 is ECO 1's stage on copies of run 032's databases, in three
+attempts at its held routing (commits 087a59e, 37a5dc1 and 248365d). Its
+figures are those of the ECO configuration's sign-off trial on the third
+attempt's database; the DRC count is sign-off's routing rule violations.
 
 Run 009 is the first to reach GDS. Its slack is sign-off's, from extracted
 parasitics, with hold at FF; its DRC count is the router's markers and the

@@ -46,8 +46,10 @@ ECO 1 adds a TRUNCATED flag in bit 0 of the photon word, as a patch on a
 copy of the frozen sources (`eco/`) with a scripted stage on release 1.1's
 routed database (`make eco1`) and its own sign-off configuration
 (`signoff/bowhead_pcr_eco1.toml`). It is not finished: `doc/eco.rst` gives
-the method and targets, and run 033 its first trials on run 032's
-database. Release 1.1 stays buildable from the frozen sources with the same
+the method and targets, and run 033 its first trial on run 032's
+database, which reached the GDS and passed equivalence, timing and the own
+checks, but not routing (10 corner spacing violations and one wire above
+M7 on rerouted nets) nor the goal of 40 rerouted nets (51). Release 1.1 stays buildable from the frozen sources with the same
 make targets.
 
 `signoff/pending` is empty: no item is open.
