@@ -346,9 +346,9 @@ E5     The method times only the new          serious   The worst paths through 
                                                         step fails on any slack below 0.
 E6     A ``[frozen]`` table that keeps        minor     The table keeps ports, pins, pin order,   ``signoff/bowhead_pcr_eco1.toml``
        placement and the clock tree fails on            outline, placement and clock tree, and
-       the removed cells and added flops,               lists the new registers, the two swept
-       and one that keeps the logic fails on            cells and the fill under ``except``. A
-       any new register.                                goal bounds the removed cells.
+       the removed cells and added flops,               lists the new registers and the two
+       and one that keeps the logic fails on            swept cells under ``except``. A goal
+       any new register.                                bounds the removed cells.
 E7     Sign-off reads ``design.json`` for     minor     The ECO's configuration names its own     ``build/eco1/design.json`` from
        the bench, gate simulation and the               design file, which lists the patched      ``make eco1-source``; the ECO's
        check against RTL, and the frozen one            copy.                                     CI run.

@@ -109,9 +109,11 @@ frozen design (``signoff/bowhead_pcr.common.toml``), and compares the ECO's
 final database with release 1.1's (``[frozen]``). It keeps the ports, pins,
 pin order, outline, placement and clock tree, and lists under ``except``
 the three new registers, the two cells that the cones leave without loads
-(the AO21 ahead of ``hold_word[0]`` and the tie cell of ``result_word[0]``)
-and the fill, which is placed again after the new cells. The following
-goals were set from the patch's synthesized cones before the first ECO run.
+(the AO21 ahead of ``hold_word[0]`` and the tie cell of ``result_word[0]``).
+The fill, which is placed again after the new cells, is not counted by the
+placement item, and an ``except`` entry for it failed the first trial as
+matching nothing. The following goals were set from the patch's
+synthesized cones before the first ECO run.
 
 ==============================  ==============  ===============================================
 Figure                          Bound           Reason
