@@ -121,8 +121,10 @@ to `build/ci/` and prints its time, and the end of the log is printed when
 a step fails. At commit 37a5dc1, on a clean clone with an empty HOME, it
 took 1,717 s (29 minutes) on 3 cores beside other runs: the function checks
 508 s and ECO 1's checks 120 s beside the flow through global placement,
-which took 1,574 s, then the early run 143 s. At commit ec48e6a it took
-1,777 s on 3 cores beside a flow run. Most of that is the placer's two timing-driven repair passes,
+which took 1,574 s, then the early run 143 s. At commit adee73b it took
+1,632 s (27 minutes) on all 15 cores, 1,555 s of them in the flow through
+global placement. At commit ec48e6a it took 1,777 s on 3 cores beside a
+flow run. Most of that is the placer's two timing-driven repair passes,
 which run on one thread, so more cores shorten CI little, and the 20
 minutes that the requirements aim at are not reached. Earlier, at commit
 f807d31, it took 27 minutes on 8 cores with nothing else running.
