@@ -87,12 +87,14 @@ two channels work independently.
 A write is taken when AWVALID and WVALID are both high. In the next cycle the
 slave raises AWREADY and WREADY together for one cycle, and the register is
 updated on that handshake edge. BVALID rises in the following cycle and stays
-high until BREADY. A new write is taken only after its response has been
-accepted.
+high until BREADY. A new write is taken at the earliest on the ``axi_clk``
+edge after the one on which BVALID and BREADY are both high.
 
 A read is taken when ARVALID is high. In the next cycle the slave raises
 ARREADY for one cycle and samples the register on that handshake edge. RVALID
 rises in the following cycle with RDATA and RRESP and stays high until RREADY.
+A new read is taken at the earliest on the edge after the one on which RVALID
+and RREADY are both high.
 
 2.2 Responses
 -------------
@@ -144,10 +146,28 @@ Address   Name               Bits   Reset       Function
 
 CONTROL reads as zero. Counters wrap at 2^32. Track and cluster words past
 the limits are counted as they arrive, also in an event that is dropped
-later. DROPPED_COUNT is incremented on the edge that issues the dropped
-event's one empty sequencer cycle. A write to CONTROL with WSTRB[0] low
-returns OKAY and clears nothing. BUSY is high while any event has been started on an
-input stream and not yet closed at the output.
+later. Words sampled on or after the edge that drops their event are not
+counted. A write to CONTROL with WSTRB[0] low returns OKAY and clears
+nothing. BUSY is high while any event has been started on an input stream
+and not yet closed at the output. It rises on the second ``clk`` edge after
+the one that samples an event's first word or ``eoe``, and falls on the edge
+after the one that launches the last open event's ``photon_eoe``.
+
+The following table gives the ``clk`` edge on which each counter changes. A
+read sees an increment when its handshake edge comes after that edge.
+
+====================================  ==================================================
+Counter                               Changes on the ``clk`` edge
+====================================  ==================================================
+EVENT_COUNT                           after the one that launches the event's
+                                      ``photon_eoe``
+PHOTON_COUNT                          after the one that launches the word
+CANDIDATE_COUNT, TRUNCATED_COUNT      12 of the sequencer cycle in the table of the
+                                      specification, section 5.1
+TRACK_OVF_COUNT, CLUSTER_OVF_COUNT    second after the one that samples the word
+DROPPED_COUNT                         after the one that issues the dropped event's
+                                      empty sequencer cycle
+====================================  ==================================================
 
 3 Requests that meet
 ====================
@@ -159,20 +179,24 @@ register or resource.
 Requests                                           Outcome
 =================================================  ==============================================
 Read and write of one register on one edge         the read returns the value before the write
-Counter clear and an increment on one clk edge     the clear wins, and the increments counted
-                                                   on the edge before the clear are lost
-Register write and an event's first read, one      the event takes the value before the write;
-edge                                               later events take the new value
+Counter clear and an increment on one clk edge     the clear wins
+Register write and first read on one edge          the event takes the value before the write;
+                                                   later events take the new value
 Register write while an event is in the pipeline   no effect on that event
 Core reset during a counter read                   SLVERR if the handshake falls from the third
                                                    clk edge that samples ``rst_n`` low to the
                                                    second edge that samples it high, else the
-                                                   value sampled at the handshake
+                                                   value sampled at the handshake. With
+                                                   ``test_mode`` high, SLVERR if the handshake
+                                                   edge samples ``rst_n`` low
 Core reset during a register write                 the write completes with OKAY
 AXI reset during a transfer                        a response due on the first two ``axi_clk``
                                                    edges after ``axi_rst_n`` is sampled low can
                                                    still complete; from the third edge the
-                                                   transfer is abandoned with no response
+                                                   transfer is abandoned with no response. A
+                                                   CONTROL clear whose handshake falls on the
+                                                   third edge still clears the counters and
+                                                   OVERRUN
 AXI reset while events are in the pipeline         events already started keep their
                                                    configuration; the next one takes the defaults
 Core reset during an event                         the event is discarded with no output

@@ -241,7 +241,9 @@ Reserved         3:0      zero
 ----------------
 
 Edges are counted from the clock edge that samples an event's last input
-word at the port (edge 0). The sequencer issues the first read on edge 2
+word at the port (edge 0). An event's last input word is the word or lone
+``eoe`` that closes it on the last of its three streams, here and in sections
+5.2, 5.3 and 6. The sequencer issues the first read on edge 2
 when it is free. The following table gives the edge on which each stage
 registers the result of one sequencer cycle issued on edge 2.
 
@@ -267,8 +269,8 @@ An event of C sequencer cycles issues its last read on edge C + 1. Its last
 candidate passes the loop on edge C + 12. The output holds each accepted
 word until the next accepted word or the event's end is known, and the
 event's last photon word, or its lone ``photon_eoe``, is launched on edge
-C + 14 exactly. Every other photon word leaves on the edge after the next
-accepted word reaches the hold register.
+C + 14 exactly. Every other photon word is launched on the edge on which the
+next accepted word enters the hold register, edge 14 of that word's cycle.
 
 5.2 Latency and interval
 ------------------------
@@ -360,16 +362,18 @@ The test is exact to the edge. A slot is free for a first track word sampled
 on or after the edge that issues the holding event's last read. A half is
 free for a first cluster word sampled on or after the edge on which the
 holding event's last cycle passes the accept loop (edge 13 of that cycle in
-the table of section 5.1). Its
+the table of section 5.1). A dropped event's
 remaining words are discarded, the dropped-event count is incremented, and
 it is closed at the output by a lone ``photon_eoe`` in its place in the event
 order. A dropped event still takes one empty sequencer cycle, which carries
 its end marker, and counts for the 12-cycle start spacing of section 5.3, so
 it can delay the next event. An event that only breaks rule 1 is processed
-correctly, later.
+correctly, later, unless its first words find their slot or half still held,
+when it is dropped as above.
 
-The block tracks events with 5-bit numbers. If any stream gets 32 or more
-events ahead of the event being read, the numbers alias. The block then sets
+The block tracks events with 5-bit numbers. If a stream closes the 32nd event
+counted from the one that the sequencer is reading or reads next, the numbers
+alias. The block then sets
 the sticky OVERRUN status bit, and its output is undefined until the next
 core reset.
 

@@ -3,7 +3,7 @@
 # ==========================================================================
 
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 8d37478..0d33c45 100644
+index d7c9417..5c3f2e3 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -71,7 +71,9 @@ ignored while valid is low. The word formats and the input contract are in
@@ -18,7 +18,7 @@ index 8d37478..0d33c45 100644
  2 Register port
  ===============
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 4febf33..6c1deda 100644
+index 12e4997..56d4ad4 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -85,6 +85,9 @@ counts are masked and never pass.
