@@ -237,7 +237,7 @@ clean-flow:
 
 VIEWS := $(CURDIR)/build/views
 
-.PHONY: gds views views-compare views-compare-negative macro-views ir-place
+.PHONY: gds views views-build views-compare views-compare-negative macro-views ir-place
 
 gds: $(RESULTS)/6_final.gds
 
@@ -252,6 +252,10 @@ ORFS_VIEWS    = $(ORFS_LAYOUT) VIEWS_DIR=$(VIEWS) 'TYPICAL_LIB_FILES=$$(TC_NLDM_
 # functional one. Each corner's timing model comes from a session with only
 # that corner loaded.
 views: $(RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory views-build
+
+views-build:
+	@test -f $(RESULTS)/6_final.gds || { echo "no GDS in $(RESULTS)"; exit 1; }
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/sdc
 	for mode in func shift; do \
@@ -373,7 +377,7 @@ own-checks:
 	exit $$status
 
 # ==========================================================================
-# ECO 1: TRUNCATED flag
+# ECO 1: TRUNCATED flag and register-port handshakes
 # ==========================================================================
 
 # The frozen design's RTL, model and testbench stay as they are. The ECO's
@@ -381,14 +385,14 @@ own-checks:
 # edits the frozen design's routed database before fill.
 ECO1         := $(CURDIR)/build/eco1
 ECO1_SOURCE  := $(ECO1)/src
-ECO1_PATCH   := eco/eco1_truncation_flag.patch
+ECO1_PATCH   := eco/eco1.patch
 ECO1_WORK    := $(ECO1)/flow
 ECO1_RESULTS := $(ECO1_WORK)/results/asap7/bowhead_pcr/base
 ECO1_LOGS    := $(ECO1_WORK)/logs/asap7/bowhead_pcr/base
 ECO1_REPORTS := $(ECO1_WORK)/reports/asap7/bowhead_pcr/base
-ECO1_LAYOUT   = $(ORFS_LAYOUT) WORK_HOME=$(ECO1_WORK)
+ECO1_LAYOUT   = $(ORFS_LAYOUT) WORK_HOME=$(ECO1_WORK) BOWHEAD_SDC=$(ECO1_SOURCE)/constraints/func.sdc
 
-.PHONY: eco1 eco1-source eco1-synth eco1-signoff eco1-own-checks
+.PHONY: eco1 eco1-source eco1-synth eco1-signoff eco1-own-checks eco1-views
 
 eco1: $(ECO1_RESULTS)/6_final.gds
 
@@ -396,10 +400,10 @@ eco1: $(ECO1_RESULTS)/6_final.gds
 eco1-source: $(ECO1_SOURCE)/.patched
 
 $(ECO1_SOURCE)/.patched: $(ECO1_PATCH) design.json $(RTL_SOURCES) $(wildcard model/*.sv tb/*.sv macros/*.sv) \
-                         doc/specification.rst doc/interface.rst
+                         $(SDC_SOURCES) doc/specification.rst doc/interface.rst
 	rm -rf $(ECO1_SOURCE)
 	mkdir -p $(ECO1_SOURCE)
-	cp -r rtl model tb macros doc $(ECO1_SOURCE)/
+	cp -r rtl model tb macros doc constraints $(ECO1_SOURCE)/
 	patch -p1 --no-backup-if-mismatch -d $(ECO1_SOURCE) < $(ECO1_PATCH)
 	sed -E 's#"(rtl|model|tb|macros|doc)/#"build/eco1/src/\1/#' design.json > $(ECO1)/design.json
 	touch $@
@@ -437,21 +441,34 @@ $(ECO1_RESULTS)/5_2_route_placed.odb: $(RESULTS)/5_2_route.odb $(ECO1)/edits.tcl
 # The changed nets, and the signal nets with wires beside the new cells,
 # are routed in a session where every other net is held as a special net,
 # and their wiring is copied into the database. A held wire over a new
-# cell's pin left a short that the router could not mend (run 033).
+# cell's pin left a short that the router could not mend (run 033). The
+# router's checker then reads the spliced database, and a held net in one
+# of its markers is routed again in the next round, up to three rounds.
 ECO1_HELD = ECO_NETS=$(ECO1)/nets.txt ECO_NEW_CELLS=$(ECO1)/nets_cells.txt ECO_ROUTED_NETS=$(ECO1)/routed_nets.txt \
             ECO_PLACED_ODB=$(ECO1_RESULTS)/5_2_route_placed.odb \
             ECO_PREPARED_ODB=$(ECO1_RESULTS)/5_2_route_prepared.odb ECO_SCRATCH_DEF=$(ECO1)/scratch.def \
             ECO_ROUTED_DEF=$(ECO1)/scratch_routed.def ECO_ROUTED_ODB=$(ECO1_RESULTS)/5_2_route.odb \
-            ECO_DRC_REPORT=$(ECO1_REPORTS)/5_2_eco_route_drc.rpt
+            ECO_DRC_REPORT=$(ECO1_REPORTS)/5_2_eco_route_drc.rpt ECO_EXTRA_NETS=$(ECO1)/extra_nets.txt \
+            ECO_CHECK_REPORT=$(ECO1_REPORTS)/5_2_eco_check.rpt
 
 $(ECO1_RESULTS)/5_2_route.odb: $(ECO1_RESULTS)/5_2_route_placed.odb flow/eco_held_route.py flow/eco_held_route.tcl \
-                               flow/grt_layers.tcl
+                               flow/eco_route_check.tcl flow/grt_layers.tcl
 	mkdir -p $(ECO1_REPORTS)
-	$(ECO1_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco_held_route.py RUN_LOG_NAME_STEM=5_2_eco_prepare \
-	  ECO_PHASE=prepare $(ECO1_HELD)
-	$(ECO1_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco_held_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route $(ECO1_HELD)
-	$(ECO1_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco_held_route.py RUN_LOG_NAME_STEM=5_2_eco_splice \
-	  ECO_PHASE=splice $(ECO1_HELD)
+	rm -f $@ $(ECO1)/extra_nets.txt
+	for round in 1 2 3; do \
+	  $(ECO1_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco_held_route.py RUN_LOG_NAME_STEM=5_2_eco_prepare_$$round \
+	    ECO_PHASE=prepare $(ECO1_HELD) && \
+	  $(ECO1_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco_held_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route_$$round \
+	    $(ECO1_HELD) && \
+	  $(ECO1_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco_held_route.py RUN_LOG_NAME_STEM=5_2_eco_splice_$$round \
+	    ECO_PHASE=splice $(ECO1_HELD) && \
+	  $(ECO1_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco_route_check.tcl RUN_LOG_NAME_STEM=5_2_eco_check_$$round \
+	    $(ECO1_HELD) || { rm -f $@; exit 1; }; \
+	  markers=$$(cat $(ECO1_REPORTS)/5_2_eco_check.rpt.count); \
+	  echo "held routing, round $$round: $$markers markers after the splice"; \
+	  if [ "$$markers" = 0 ]; then exit 0; fi; \
+	done; \
+	rm -f $@; exit 1
 
 # Every register input on a changed net, timed at the three corners of each
 # mode on extracted parasitics
@@ -474,6 +491,11 @@ $(ECO1_RESULTS)/6_final.odb: $(ECO1_RESULTS)/5_2_route.odb $(ECO1)/endpoints.ok 
 
 $(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_final.odb
 	$(ECO1_LAYOUT) do-gds
+
+# The hand-off views of the ECO's database, and their comparison
+eco1-views: eco1
+	$(MAKE) --no-print-directory views-build views-compare views-compare-negative \
+	  WORK_HOME=$(ECO1_WORK) VIEWS=$(ECO1)/views BOWHEAD_SDC=$(ECO1_SOURCE)/constraints/func.sdc
 
 ECO1_CONFIG := signoff/bowhead_pcr_eco1.toml
 ECO1_OUT    := build/signoff/bowhead_pcr_eco1

@@ -93,6 +93,25 @@ foreach entry $eco_nets {
     port {
       set net [[$block findBTerm $a] getNet]
       if {$net eq "NULL"} { error "eco_apply: port $a has no net" }
+      # The port's input buffer drives the block's loads
+      set loads [$net getITerms]
+      if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+      }
+      # A new gate behind an input pin starts a hold path of one or two
+      # gates, which missed by 10.4 ps at FF on placement parasitics in a
+      # trial on the clock-tree database. The new gates read each such pin
+      # through an HB4xp67, which gave those paths 24 ps or more in the
+      # same trial. Two of them gave 58 ps.
+      for {set k 0} {$k < 1} {incr k} {
+        set base "eco1_hold_[string map {[ _ ] {}} $a]_$k"
+        set delay [odb::dbInst_create $block [$db findMaster HB4xp67_ASAP7_75t_L] $base]
+        lappend new_insts $delay
+        [$delay findITerm A] connect $net
+        touch $net
+        set net [odb::dbNet_create $block "${base}_net"]
+        [$delay findITerm Y] connect $net
+      }
     }
     new_register {
       set inst [must_find_inst $a]
@@ -141,6 +160,44 @@ foreach entry $eco_register_pins {
   note "[expr {$old eq {NULL} ? {connected} : {reconnected}}] $name/$pin"
 }
 
+# Mended pins move from a register's output to the gate of the new term.
+# Timing repair may have swapped like pins, so the pin that carries the
+# register's output is taken.
+proc source_register {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} { return [$inst getName] }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+set moved 0
+foreach entry $eco_rewired_pins {
+  lassign $entry name pin key sources
+  set inst [must_find_inst $name]
+  set carriers {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[source_register [$iterm getNet]] in $sources} { lappend carriers [[$iterm getMTerm] getName] }
+  }
+  if {$pin ni $carriers} {
+    if {[llength $carriers] != 1} { error "eco_apply: $name/$pin does not carry [join $sources {, }]" }
+    note "$name/$pin was swapped with [lindex $carriers 0]"
+    set pin [lindex $carriers 0]
+  }
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  $iterm disconnect
+  lappend old_nets $old
+  touch $old
+  $iterm connect [dict get $net_of $key]
+  incr moved
+}
+note "moved $moved pins to the gates of mended terms"
+
 # Every new register has a net on QN for its scan successor
 foreach inst $new_registers {
   if {[[$inst findITerm QN] getNet] eq "NULL"} {
@@ -153,12 +210,13 @@ global_connect
 # --------------------------------------------------------------------------
 # Sweep of logic left without loads
 # --------------------------------------------------------------------------
+# By name, since several moved pins can leave one net
 set removed {}
-set queue $old_nets
+set queue [lsort -unique [lmap net $old_nets {$net getName}]]
 while {[llength $queue]} {
-  set net [lindex $queue 0]
+  set net [$block findNet [lindex $queue 0]]
   set queue [lrange $queue 1 end]
-  if {[$net isSpecial] || [llength [$net getBTerms]]} continue
+  if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]]} continue
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
   if {[llength $loads]} continue
   set driver [driver_of $net]
@@ -171,7 +229,7 @@ while {[llength $queue]} {
     foreach iterm [$inst getITerms] {
       set input [$iterm getNet]
       if {$input ne "NULL" && [$iterm isInputSignal]} {
-        lappend queue $input
+        lappend queue [$input getName]
         touch $input
       }
     }

@@ -4,8 +4,9 @@
 """Run inside 'openroad -python'. Arguments come from the environment.
 
 ECO_PHASE=prepare  reads ECO_PLACED_ODB, lists in ECO_ROUTED_NETS the nets
-                   of ECO_NETS and the signal nets with wires beside the
-                   cells of ECO_NEW_CELLS, removes their wires, writes
+                   of ECO_NETS and ECO_EXTRA_NETS (if that file exists)
+                   and the signal nets with wires beside the cells of
+                   ECO_NEW_CELLS, removes their wires, writes
                    ECO_PREPARED_ODB, and writes ECO_SCRATCH_DEF, in which
                    every other routed net is a special net with its routed
                    shapes as special wires.
@@ -227,6 +228,15 @@ def prepare():
     with open(full) as handle:
         text = handle.read()
     changed = set(names)
+
+    # Held nets in a marker of an earlier round's check
+    extra_path = os.environ.get("ECO_EXTRA_NETS", "")
+    if extra_path and os.path.exists(extra_path):
+        with open(extra_path) as handle:
+            extra = {line.strip() for line in handle if line.strip()}
+        print(f"eco_held_route: {len(extra - changed)} held nets of earlier markers routed again: "
+              f"{' '.join(sorted(extra - changed))}")
+        changed |= extra
     beside = []
     for entry in entries(section(text, "NETS").group(2)):
         name = net_name(entry)

@@ -7,9 +7,8 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
-set project_dir [file normalize [file dirname [info script]]/..]
 set mode        $::env(VIEWS_MODE)
-set mode_file   $project_dir/constraints/$mode.sdc
+set mode_file   [file join [file dirname $::env(BOWHEAD_SDC)] $mode.sdc]
 set views_dir   $::env(VIEWS_DIR)
 set odb_file    $::env(RESULTS_DIR)/6_final.odb
 set spef_file   $::env(RESULTS_DIR)/6_final.spef

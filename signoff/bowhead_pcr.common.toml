@@ -9,18 +9,6 @@ patience = 3
 related_clocks = [["clk", "axi_clk"]]
 
 # --------------------------------------------------------------------------
-# Modes
-# --------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-# --------------------------------------------------------------------------
 # Macros
 # --------------------------------------------------------------------------
 

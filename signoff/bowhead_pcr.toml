@@ -9,3 +9,15 @@ design  = "design.json"
 synth = "build/flow/results/asap7/bowhead_pcr/base/1_2_yosys.v"
 odb   = "build/flow/results/asap7/bowhead_pcr/base/6_final.odb"
 gds   = "build/flow/results/asap7/bowhead_pcr/base/6_final.gds"
+
+# --------------------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
