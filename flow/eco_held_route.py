@@ -9,7 +9,9 @@ ECO_PHASE=prepare  reads ECO_PLACED_ODB, lists in ECO_ROUTED_NETS the nets
                    ECO_NEW_CELLS, removes their wires, writes
                    ECO_PREPARED_ODB, and writes ECO_SCRATCH_DEF, in which
                    every other routed net is a special net with its routed
-                   shapes as special wires.
+                   shapes as special wires, and each marker box of
+                   ECO_EXTRA_BOXES (if that file exists) as a routing
+                   blockage.
 ECO_PHASE=splice   reads ECO_PREPARED_ODB, copies the wiring of the nets in
                    ECO_ROUTED_NETS from ECO_ROUTED_DEF, and writes
                    ECO_ROUTED_ODB.
@@ -191,10 +193,19 @@ def shape_boxes(entry, widths):
     return [b for b in boxes if b[0] in PIN_LAYERS or any(b[0] == layer for layer in ("V1", "V2"))]
 
 
-def near_new_cells(entry, widths, pin_boxes):
+# A marker of an earlier round above M2 becomes a routing blockage on its
+# layer in the scratch DEF, as wide again as the corner spacing on each
+# side, so that the rerouted nets keep away from the held wire there.
+# Freeing the held nets that every marker named left as many markers again
+# on their own held neighbours (53, 40 and 43 in run 034's first three
+# rounds), and blockages on M2 took pins' access away.
+MARKER_MARGIN = 20
+
+
+def near_boxes(entry, widths, boxes, reach):
     for layer, x0, y0, x1, y1 in shape_boxes(entry, widths):
-        for cx0, cy0, cx1, cy1 in pin_boxes:
-            if x0 < cx1 + CLEARANCE and cx0 - CLEARANCE < x1 and y0 < cy1 + CLEARANCE and cy0 - CLEARANCE < y1:
+        for cx0, cy0, cx1, cy1 in boxes:
+            if x0 < cx1 + reach and cx0 - reach < x1 and y0 < cy1 + reach and cy0 - reach < y1:
                 return True
     return False
 
@@ -229,12 +240,21 @@ def prepare():
         text = handle.read()
     changed = set(names)
 
-    # Held nets in a marker of an earlier round's check
+    # Markers of earlier rounds' checks
+    marker_boxes = []
+    boxes_path = os.environ.get("ECO_EXTRA_BOXES", "")
+    if boxes_path and os.path.exists(boxes_path):
+        with open(boxes_path) as handle:
+            for line in handle:
+                if line.strip():
+                    layer, *corners = line.split()
+                    marker_boxes.append((layer, *(int(v) for v in corners)))
+        print(f"eco_held_route: {len(marker_boxes)} markers of earlier rounds kept clear as blockages")
     extra_path = os.environ.get("ECO_EXTRA_NETS", "")
     if extra_path and os.path.exists(extra_path):
         with open(extra_path) as handle:
             extra = {line.strip() for line in handle if line.strip()}
-        print(f"eco_held_route: {len(extra - changed)} held nets of earlier markers routed again: "
+        print(f"eco_held_route: {len(extra - changed)} held nets of earlier markers on M2 routed again: "
               f"{' '.join(sorted(extra - changed))}")
         changed |= extra
     beside = []
@@ -242,7 +262,7 @@ def prepare():
         name = net_name(entry)
         if name in changed or "+ USE CLOCK" in entry:
             continue
-        if near_new_cells(entry, widths, pin_boxes):
+        if near_boxes(entry, widths, pin_boxes, CLEARANCE):
             beside.append(name)
     changed.update(beside)
     with open(setting("ECO_ROUTED_NETS"), "w") as handle:
@@ -277,13 +297,19 @@ def prepare():
             held.append(special)
     special = section(text, "SPECIALNETS")
     special_entries = entries(special.group(2))
+    blockages = "".join(f"- LAYER {layer} RECT ( {x0 - MARKER_MARGIN} {y0 - MARKER_MARGIN} ) "
+                        f"( {x1 + MARKER_MARGIN} {y1 + MARKER_MARGIN} ) ;\n"
+                        for layer, x0, y0, x1, y1 in marker_boxes)
     new_nets = f"NETS {len(kept)} ;\n" + "".join(kept) + "END NETS\n"
     new_special = (f"SPECIALNETS {len(special_entries) + len(held)} ;\n" + "".join(special_entries)
                    + "".join(held) + "END SPECIALNETS\n")
     # SPECIALNETS comes before NETS in the writer's order
     if special.start() > nets.start():
         sys.exit("eco_held_route: SPECIALNETS after NETS")
-    text = (text[:special.start()] + new_special + text[special.end():nets.start()] + new_nets
+    if re.search(r"^BLOCKAGES ", text, re.M):
+        sys.exit("eco_held_route: the DEF has blockages of its own")
+    new_blockages = f"BLOCKAGES {len(marker_boxes)} ;\n{blockages}END BLOCKAGES\n\n" if marker_boxes else ""
+    text = (text[:special.start()] + new_blockages + new_special + text[special.end():nets.start()] + new_nets
             + text[nets.end():])
     with open(setting("ECO_SCRATCH_DEF"), "w") as handle:
         handle.write(text)

@@ -25,8 +25,8 @@ foreach net [$block getNets] {
 }
 puts "eco_held_route: $to_route nets to route"
 
-# Layers as the flow routes them. The DEF carries no layer range, and
-# without one a freed net went up to M8 (run 033).
+# Layers as the flow routes them, for both routers. The DEF carries no
+# layer range, and without one a freed net went up to M8 (run 033).
 source [file dirname [info script]]/grt_layers.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -verbose
@@ -38,7 +38,7 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 set rounds [expr {[info exists ::env(ECO_ROUTE_ROUNDS)] ? $::env(ECO_ROUTE_ROUNDS) : 64}]
 detailed_route -output_drc $::env(ECO_DRC_REPORT) -drc_report_iter_step 1 -droute_end_iter $rounds -verbose 1 \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) {*}$route_args
+  {*}$route_args
 
 set markers 0
 if {[file exists $::env(ECO_DRC_REPORT)]} {
