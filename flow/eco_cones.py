@@ -254,12 +254,15 @@ class Netlist:
         return frozenset(leaves)
 
 
-# Gates for a mend, by operation, output polarity and number of inputs
+# Gates for a mend, by operation, output polarity and number of inputs.
+# A mend gate takes the pins of a buffered tree, so each is the strongest
+# of its kind: a NAND2x1 that took 41 pins of the read handshake's tree
+# left 42 pins over the 320 ps slew limit, up to 376 ps at SS (run 034).
 MEND_GATES = {
-    ("and", True): {2: "AND2x2", 3: "AND3x1", 4: "AND4x1"},
-    ("and", False): {2: "NAND2x1", 3: "NAND3x1"},
-    ("or", True): {2: "OR2x2", 3: "OR3x1", 4: "OR4x1"},
-    ("or", False): {2: "NOR2x1", 3: "NOR3x1"},
+    ("and", True): {2: "AND2x6", 3: "AND3x4", 4: "AND4x2"},
+    ("and", False): {2: "NAND2x2", 3: "NAND3x2"},
+    ("or", True): {2: "OR2x6", 3: "OR3x4", 4: "OR4x2"},
+    ("or", False): {2: "NOR2x2", 3: "NOR3x2"},
 }
 MEND_SUFFIX = "_ASAP7_75t_L"
 
@@ -282,6 +285,7 @@ def find_mends(frozen, patched, changed):
 
     Returns {register: (state leaf, op, extra leaves, polarities)}."""
     plans = {}
+    inputs = {}
     tried_first = []
     for name in changed:
         if frozen.cells[name]["type"] != patched.cells[name]["type"]:
@@ -310,17 +314,34 @@ def find_mends(frozen, patched, changed):
                     for polarities in itertools.product((True, False), repeat=1 + len(extra)):
                         candidates.append((leaf, op, extra, polarities))
             for key in candidates:
-                leaf, op, extra, polarities = key
-                vector = combine(op, [literal(label, positive)
-                                      for label, positive in zip((leaf,) + extra, polarities)])
-                memo = {}
-                if all(frozen.value_with(old[pin], leaf[len("state "):], vector, memo) == patched.value(now[pin])
-                       for pin in old):
+                if passes(frozen, patched, old, now, key):
                     plans[name] = key
+                    inputs[name] = (old, now, states)
                     if key not in tried_first:
                         tried_first.insert(0, key)
                     break
+
+    # Where several terms pass for one register, the one that mends the most
+    # registers is taken. The clear of the counters passed with the core's
+    # phase_sample as well as with s_axi_wready, but phase_sample reaches it
+    # through the phase compare, where its AND with the valids differs when
+    # they are low, on patterns that the random ones did not hit (run 034).
+    keys = sorted(set(plans.values()))
+    coverage = {key: [name for name in plans if key[2] == plans[name][2] and key[0] in inputs[name][2]
+                      and passes(frozen, patched, inputs[name][0], inputs[name][1], key)] for key in keys}
+    for name in plans:
+        best = max((key for key in keys if name in coverage[key]), key=lambda key: (len(coverage[key]), key))
+        plans[name] = best
     return plans
+
+
+def passes(frozen, patched, old, now, key):
+    """Whether one term mends a register's inputs on the patterns."""
+    leaf, op, extra, polarities = key
+    vector = combine(op, [literal(label, positive) for label, positive in zip((leaf,) + extra, polarities)])
+    memo = {}
+    return all(frozen.value_with(old[pin], leaf[len("state "):], vector, memo) == patched.value(now[pin])
+               for pin in old)
 
 
 def hierarchy(name):
