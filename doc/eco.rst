@@ -6,11 +6,13 @@
 bowhead_pcr ECOs
 =====================
 
-1 ECO 1, TRUNCATED flag
-=======================
+1 ECO 1, TRUNCATED flag and register-port handshakes
+====================================================
 
 1.1 Change
 ----------
+
+ECO 1 makes two changes on release 1.1's routed database.
 
 Bit 0 of the photon word, reserved and zero in release 1.1, becomes
 TRUNCATED. It is 1 when the cycle that selected the photon's candidate
@@ -37,11 +39,32 @@ Edge  Register                        Input
 
 The first three are new. ``hold_word[0]`` and ``photon_data[0]`` exist in
 release 1.1, where the accept loop's tie cell holds ``result_word[0]`` at 0.
-The change is the patch ``eco/eco1_truncation_flag.patch``, over the RTL,
-the reference model, the testbench, the specification (sections 2.3 and
-4.4) and the interface (section 1.2). The frozen files stay as they are, so
-that ``make`` still rebuilds release 1.1's database. ``make eco1-source``
-applies the patch to a copy in ``build/eco1/src``.
+
+The register port takes a write on an edge where AWREADY, WREADY, AWVALID
+and WVALID are all high, and a read on an edge where ARREADY and ARVALID
+are both high, as AXI4 defines a transfer. The configuration registers, the
+CONTROL clear, BVALID, BRESP, RVALID, RRESP and RDATA follow from these two
+handshakes. In release 1.1 they followed from AWREADY and ARREADY alone. A
+master drives its valids low while ``axi_rst_n`` is low, and the slave's
+readies stay high until the reset takes effect, so a write or read whose
+ready cycle ends on an edge that samples ``axi_rst_n`` low has no effect and
+no response.
+
+The CONTROL clear then waits for AWVALID and WVALID on its handshake edge,
+and both pins reach every counter and OVERRUN in the ``clk`` domain. The
+core applies a clear only on the ``clk`` edge that is also an ``axi_clk``
+edge, and its phase compare holds the clear low on the ``clk`` edge between,
+so the paths from the two pins to the ``clk`` domain get one ``axi_clk``
+period (``set_multicycle_path -setup 2 -end``, with the hold check kept at
+the launch edge). Without it they miss by 568 ps at SS, since the pins'
+budget of 850 ps leaves 93 ps of the ``clk`` period. The hand-off SDC of the
+ECO carries the exception, and a top level must keep it.
+
+The changes are the patch ``eco/eco1.patch``, over the RTL, the reference
+model, the testbench, the functional constraints, the specification
+(sections 2.3 and 4.4) and the interface (section 1.2). The frozen files stay
+as they are, so that ``make`` still rebuilds release 1.1's database. ``make
+eco1-source`` applies the patch to a copy in ``build/eco1/src``.
 
 1.2 Method
 ----------
@@ -56,20 +79,38 @@ The ECO is a scripted stage on release 1.1's routed database before fill
    ``build/eco1/design.json``, names the patched copy, so that the bench,
    the gate simulations and the check against RTL read the patched RTL.
 2. Cones (``flow/eco_cones.py``). Both synthesized netlists are flattened and
-   simulated over 4,096 random patterns, in which each register output and
-   input port takes the same values in both. A register of the patched
-   netlist is new when its name is not in release 1.1's netlist, and
-   changed when one of its data inputs computes another function. From the
-   data inputs of the new and changed registers, each net is taken from the
-   database where release 1.1's netlist has a net of the same values and
-   the same register and port leaves, and its gate is copied otherwise.
-   Synthesis remaps a changed module as a whole, so matching gates by their
-   structure would copy about 3,000 gates of the accept loop and the
-   compare units. Gates that are left without loads are then removed.
+   simulated over 65,536 random patterns, in which each register output and
+   input port takes the same values in both. The patterns come in 16
+   segments, and each leaf takes a bias of its own in each segment but the
+   first, so that wide decodes are exercised too: with 4,096 patterns of
+   one bias, the write decode of each configuration register never fired
+   and those registers looked unchanged. Registers are matched by their RTL
+   name, since the suffix of the cell that synthesis inferred can change
+   (``s_axi_arready`` became an enabled register). Synthesis of the patched
+   RTL merges ``s_axi_awready`` into ``s_axi_wready``, which are equal in
+   both designs. A register of release 1.1 that the patched netlist no
+   longer holds is found by the output pin that it drives, takes its twin's
+   state once their inputs are shown equal in release 1.1's netlist, and
+   gets its twin's new input, so that both stay in the database and stay
+   equal. A register is changed when one of its data inputs computes
+   another function or reads other leaves.
+
+   A changed register is mended in place when its new cone is its old one
+   with one register's output replaced by an AND or OR of that output and
+   the new leaves. A gate then builds the new term, and each pin of the old
+   cone on that register's output moves to the gate, where every register
+   and output after that pin is mended by the same term or gets a copied
+   cone. The mended netlist must then equal the patched one at every
+   register and output, or the step fails. For any other changed or
+   new register, each net of its cone is taken from the database where the
+   mended netlist has a net of the same values and the same register and
+   port leaves, and its gate is copied otherwise. Gates that are left
+   without loads are then removed.
 3. Placement. Each new register is placed at the register of its own
    pipeline stage (its name up to the first underscore) nearest that
-   stage's middle, and each copied gate at the centre of the pins that it
-   connects to.
+   stage's middle, and each new gate at the centre of the pins that it
+   connects to. A new gate reads an input pin through an HB4xp67 for
+   hold, one for each such pin.
 4. Scan. Each new register is made as its scan twin, as the flow's scan
    replacement does (``SDFHx1`` for ``DFFHQNx1``), and is stitched directly
    after the nearest register of its clock domain, in a chain that holds no
@@ -83,16 +124,27 @@ The ECO is a scripted stage on release 1.1's routed database before fill
 7. Routing (``flow/eco_held_route.py`` and ``.tcl``). The wires of every
    net whose pins changed are removed, with those of the signal nets whose
    wires on M1 to M3 lie within one M2 pitch (0.036 um) of a new cell's
-   signal pin, so that
-   the router can reach the new pins. A scratch DEF holds every other
-   routed net as a special net with its routed shapes, so that the router
-   can neither move nor rip it up. The nets are routed there, and their
-   wiring is copied into the patched database. The step fails on any
-   router marker.
+   signal pin, so that the router can reach the new pins. A scratch DEF
+   holds every other routed net as a special net with its routed shapes, so
+   that the router can neither move nor rip it up. The nets are routed
+   there on M2 to M7, as in the flow, and their wiring is copied into the
+   patched database. The scratch router does not see corner spacing to the
+   held special wires, so the router's checker then reads the patched
+   database in eight strips (``flow/eco_route_check.tcl``). A marker counts
+   where release 1.1's database has no marker of that rule at that place,
+   and it names a rerouted net or a new cell and a second source. Each
+   counted marker above M2 becomes a routing blockage of its box, 0.02 um
+   wider on each side, and each one on M2, where the pins are reached,
+   frees its held nets, for a new round from the legalized database, up to
+   four rounds. The step fails on a marker in the scratch session. The
+   markers that the last round leaves are sign-off's routing check to
+   judge, since the bare checker also reports markers that sign-off leaves
+   out (665 on release 1.1's database).
 8. Timing (``flow/eco_endpoints.tcl``). The worst paths through each changed
    net, and into and out of every register on a changed clock leaf, are
-   timed at SS, TT and FF in each mode, on parasitics extracted from the
-   routed database, and the step fails on hold or setup below 0.
+   timed at SS, TT and FF in each mode with the patched constraints, on
+   parasitics extracted from the routed database, and the step fails on
+   hold or setup below 0.
 9. Fill, the flow's final stage and the GDS follow as in the frozen flow.
 
 The own checks run on the ECO database too (``make eco1-own-checks``): the
@@ -105,42 +157,55 @@ floorplan rules on the legalized database.
 
 The ECO has its own sign-off configuration, ``signoff/bowhead_pcr_eco1.toml``.
 It includes the same locked limits and the settings that it shares with the
-frozen design (``signoff/bowhead_pcr.common.toml``), and compares the ECO's
-final database with release 1.1's (``[frozen]``). It keeps the ports, pins,
-pin order, outline, placement and clock tree, and lists under ``except``
-the three new registers, the two cells that the cones leave without loads
-(the AO21 ahead of ``hold_word[0]`` and the tie cell of ``result_word[0]``).
-The fill, which is placed again after the new cells, is not counted by the
-placement item, and an ``except`` entry for it failed the first trial as
-matching nothing. The following goals were set from the patch's
-synthesized cones before the first ECO run.
+frozen design (``signoff/bowhead_pcr.common.toml``), reads the patched
+constraints in both modes, and compares the ECO's final database with
+release 1.1's (``[frozen]``). It keeps the ports, pins, pin order, outline,
+placement and clock tree, and lists under ``except`` the three new
+registers and the 17 cells that the cones leave without loads: the AO21
+ahead of ``hold_word[0]``, the tie cell of ``result_word[0]``, and the old
+next-state gates of ``s_axi_awready``, ``s_axi_wready`` and
+``s_axi_arready`` with the repair and hold buffers on them. The fill,
+which is placed again after the new cells, is not counted by the placement
+item. The following goals were set from the patch's synthesized cones, as
+the edits made them on the globally routed database, before the ECO was
+laid out on the routed one.
 
 ==============================  ==============  ===============================================
 Figure                          Bound           Reason
 ==============================  ==============  ===============================================
 Start cells moved               0               no start cell may move
-Cells added                     20 at most      3 registers and 5 gates, and up to 12 hold
-                                                buffers
-Cells removed                   6 at most       the AO21 and the tie cell, and up to 4 hold
-                                                buffers of the old path
-Nets rerouted                   40 at most      cone, clock leaf, scan and scan enable nets,
-                                                with hold buffers' nets
+Cells added                     30 at most      3 registers, 24 gates and 3 hold cells
+Cells removed                   17 at most      the cells that the cones leave without loads
+Nets rerouted                   210 at most     81 nets whose pins change, 17 nets of removed
+                                                cells, up to 3.3 held nets freed beside each
+                                                of the 30 new cells as in run 033, and 10
+                                                for the checker's rounds
 ==============================  ==============  ===============================================
 
-The cones of the patch (``build/eco1/cones.txt``) are the following. Five
-nets of release 1.1 are reused as the OR's inputs (the inverted
-``truncated`` bits of the global select), and two as the AO21's (the hold
-register's enable and its other term).
+The following table gives the edits that the cones call for
+(``build/eco1/cones.txt``).
 
-==============================  ======================  ===========================================
-Cell                            Type                    Input
-==============================  ======================  ===========================================
-``product_truncated``           SDFHx1, new             OR5 of the global select's ``truncated``
-``match_truncated``             SDFHx1, new             inverter on ``product_truncated``'s QN
-``result_word[0]``              SDFHx1, new             inverter on ``match_truncated``'s QN
-AO21 ahead of ``hold_word[0]``  AO21x1, replaces one    inverter on ``result_word[0]``'s QN, and
-                                                        the hold register's enable terms
-==============================  ======================  ===========================================
+================================  ========================  ==========================================
+Cells                             Type                      Input
+================================  ========================  ==========================================
+``product_truncated``             SDFHx1, new               OR5 of the global select's ``truncated``
+``match_truncated``               SDFHx1, new               inverter on ``product_truncated``'s QN
+``result_word[0]``                SDFHx1, new               inverter on ``match_truncated``'s QN
+AO21 ahead of ``hold_word[0]``    AO21x1, replaces one      inverter on ``result_word[0]``'s QN, and
+                                                            the hold register's enable terms
+Write term                        AND3x1 and NAND3x1        ``s_axi_wready``, AWVALID and WVALID;
+                                                            8 pins move to them (90 registers)
+Read term                         AND2x2 and NAND2x1        ``s_axi_arready`` and ARVALID; 43 pins
+                                                            move to them (35 registers)
+Clear term                        INVx1 and NAND3x1         ``phase_sample``, AWVALID and WVALID; 1
+                                                            pin moves to it (224 counter bits and
+                                                            OVERRUN)
+Handshake next states             13 gates, replace 7       copied cones of ``s_axi_awready``,
+                                  gates and 8 buffers       ``s_axi_wready``, ``s_axi_arready`` and
+                                                            ``bresp[0]``
+Hold cells                        HB4xp67                   one behind each of AWVALID, WVALID and
+                                                            ARVALID, for the new gates
+================================  ========================  ==========================================
 
 1.4 Testbench and mutants
 -------------------------
@@ -162,7 +227,18 @@ bench keeps its twelve runs):
 - the first event after each core reset, 0 to 20 edges after the last
   input word of an event that ends on the other flag, with ``axi_rst_n``
   too in every fourth case and in test mode (reset run);
-- bits 3:1 zero on every photon word.
+- bits 3:1 zero on every photon word;
+- a write of MATCH_PHI and a read of EVENT_COUNT whose valids are first
+  sampled on the ``axi_clk`` edge before the first edge that samples
+  ``axi_rst_n`` low, and which the master drops with the reset, with an
+  event whose first read falls one or two edges after that edge, before
+  the defaults load: the event must use the old MATCH_PHI and give no
+  photon, and no BVALID or RVALID may follow (reset run).
+
+The bench's protocol checker takes a handshake only on an edge with valid
+and ready high, and fails on a BVALID or RVALID during ``axi_rst_n`` that no
+handshake owes. On the RTL without the handshake mend the reset run fails
+on the withdrawn write's BVALID and on the event's photon word.
 
 Forcing the model's flag to 0, inverting it, or copying it from the
 previous word made the directed cases fail, as did the same faults on the
@@ -171,7 +247,7 @@ be imitated at the port, so no failing run of that case was seen.
 
 The default mutant draw on the patched sources leaves the same three
 control survivors as release 1.1 (109, 110 and 111), and none of its
-mutants lies in the flag's logic. Three further draws (``--seed 2``, ``3``
+mutants lies in the flag's logic or on the qualified handshakes (run 034). Three further draws (``--seed 2``, ``3``
 and ``4``) put one mutant on ``product_truncated`` (caught by the workload
 run) and left 14 survivors in the frozen design's logic. The patched bench
 adds directed cases for them (register writes one address bit away from
@@ -181,20 +257,39 @@ slots held far ahead of the event being read), which catch 9 of them. The
 other five are judged unobservable at the ports, as the following table
 gives.
 
-======================================  ==================================================
-Survivor                                Reason
-======================================  ==================================================
-``word_sent_step`` without its reset    only PHOTON_COUNT reads it, which every reset
-                                        clears, and a legal reset lasts 4 edges
-``product_cycle_valid`` and             one spurious valid after reset with first, last and
-``match_cycle_valid`` reset to 1        candidate valid all 0, which no output uses
-A pair unit's clock gate enable stuck   the gated registers reach the ports only through
-on                                      the select, which loads them only when the unit
-                                        passes, an edge where the gate is open anyway
-``pos_fail && pos_same_cluster``        the drop term is redundant except under event
-term lost                               number aliasing, where OVERRUN makes the outputs
-                                        undefined
-======================================  ==================================================
+==========================================  ==================================================
+Survivor                                    Reason
+==========================================  ==================================================
+``word_sent_step`` without its reset        only PHOTON_COUNT reads it, which every reset
+                                            clears, and a legal reset lasts 4 edges
+Two cycle valids reset to 1                 one spurious valid after reset of
+                                            ``product_cycle_valid`` and ``match_cycle_valid``,
+                                            with first, last and candidate valid all 0, which
+                                            no output uses
+A pair unit's clock gate enable stuck on    the gated registers reach the ports only through
+                                            the select, which loads them only when the unit
+                                            passes, an edge where the gate is open anyway
+Lost ``pos_fail && pos_same_cluster``       the drop term is redundant except under event
+                                            number aliasing, where OVERRUN makes the outputs
+                                            undefined
+==========================================  ==================================================
+
+The following weaknesses of the patched bench are known and left as they
+are:
+
+- the bench takes the AXI reset's defaults as uncertain from the first edge
+  that samples ``axi_rst_n`` low to 8 ``clk`` edges later, where the
+  specification loads them 4 edges later, so an event whose first read
+  falls in that window is accepted with either configuration (the
+  withdrawn-access case states its own outcome instead);
+- the flag cases are laid out for N = 3, and two of them fail at N = 5;
+- no case withdraws a CONTROL clear, withdraws a write whose WVALID is
+  still low, or withdraws an access in test mode.
+
+After a withdrawn write, the slave keeps the address and data that it took
+on the edge before the reset, until the reset takes effect. A master that
+kept to AXI4 drives its valids low in that time, so no write follows from
+them.
 
 One bench rule changes with these cases. The bench flags as ambiguous any
 event whose drop depends on whether a dropped event keeps its slot until
@@ -205,24 +300,42 @@ that rule.
 1.5 Status
 ----------
 
-Run 033 is the ECO's first trial on release 1.1's routed database (run
-032's). It made the edits of section 1.3's table as planned, with three
-chains of 1,117 flops and five of 1,116. The held routing needed three
-attempts: the changed nets alone left a short between a new net and a held
-wire over a new register's data pin, freeing every signal wire within
-0.2 um of a new pin (71 nets) left minimum-cut markers on a long freed net
-far from the new cells, and freeing the wires within one M2 pitch (26
-nets, 51 routed in all) ended without a marker. The changed paths then met
-hold and setup at every corner of both modes (+8.6 ps of hold at FF at
-worst), and the fill, the final stage and the GDS followed.
+ECO 1 is not signed off. Run 034 laid out the patch with the handshake
+mend on a rebuild of release 1.1's database (the rebuild itself signs off
+with release 1.1's figures). The ECO's sign-off run ended in SIGNOFF FAIL
+with 22 checks passing, among them the bench, gate simulation, coverage,
+mutants, crossings, the sdc and exception checks with the new multicycle
+path, clocks, LVS, IR and the [frozen] table, whose seven items all pass.
+Every own check passes on the ECO's database. The following table gives
+the misses, which stand in ``signoff/pending``.
 
-The ECO's sign-off trial passed equivalence with the patched synthesis, the
-check against the patched RTL, the patched bench, slack at every corner of
-both modes (setup +17.9 ps at SS, hold +5.9 ps at FF), clocks, LVS and the
-kit deck, and the own checks all passed. It failed on routing (10 corner
-spacing violations between freed and held wires beside the copied AO21,
-which the scratch session's router did not report, and one freed net with a
-wire on M8) and on the goal of 40 rerouted nets (51). Its frozen check
-failed only on an ``except`` entry for fill that matched no change, and
-passed once the entry was removed. Release 1.2 waits for the routing to be
-mended.
+==========================  ==================================  ==========================================
+Check                       Run 034                             Cause and state
+==========================  ==================================  ==========================================
+equiv                       225 registers differ from the       the counters' clear was mended with
+                            patched synthesis                   ``phase_sample``; the script now takes
+                                                                the term that mends the most registers
+                                                                (``s_axi_wready``), not yet laid out
+rtl                         326 points differ from the RTL      the counters, and mended or copied cones
+                                                                that read ``s_axi_wready`` where the RTL
+                                                                reads ``s_axi_awready``, equal from reset
+                                                                only; not yet mended
+routing, drc                7 corner spacings on M2 and M3      left after four rounds of held routing
+slack                       hold -0.4 ps at FF in shift mode    ``axi_rst_n`` to ``s_axi_bresp[0]``
+                                                                through the copied AOI211; not yet
+                                                                mended
+electrical                  42 pins up to 376 ps of slew at SS  the read term's NAND2x1 drove 41 pins;
+                                                                the mend gates are now the strongest of
+                                                                their kind, not yet laid out
+goals                       218 nets rerouted, 210 at most      16 held nets freed on M2 by the
+                                                                checker's rounds
+==========================  ==================================  ==========================================
+
+The changed paths met timing at every corner of the functional mode (hold
++8.6 ps at FF, setup +47.6 ps at SS) in the ECO's own timing step, which
+stopped on the -0.1 ps of the shift-mode hold path above. The fill, the
+final stage and the GDS were then run past that step by hand, so that
+sign-off could judge the database. Release 1.1 stays buildable from the
+frozen sources with the same make targets, and
+``eco/eco1_truncation_flag.patch`` is ECO 1's patch without the handshake
+mend, as run 033 laid it out with the make targets of commit da486cd.

@@ -386,3 +386,35 @@ must allow for the differences that ``make views-compare`` reports. For run
 032's views these are up to 37.2 ps at the inputs and the outputs' latest
 change and 69.4 ps at the outputs' earliest change at SS, as the release
 notes give by corner, and run 021 gives their causes.
+
+9 ECO 1
+=======
+
+ECO 1 (``doc/eco.rst``) changes the block on release 1.1's routed database.
+Its pins, outline, placement of release 1.1's cells and clock tree stay as
+they are, and the following changes are seen at the ports.
+
+- Bit 0 of each photon word is the TRUNCATED flag (the patched specification, section
+  4.4), 1 when the cycle that selected the photon's candidate discarded
+  another passing pair. Bits 3:1 stay zero.
+- The register port takes a write only on an edge where AWVALID, WVALID,
+  AWREADY and WREADY are all high, and a read only where ARVALID and
+  ARREADY are both high. A master that drops its valids as ``axi_rst_n``
+  falls gets no transfer and no response, and the readies stay high until
+  the reset takes effect.
+- The CONTROL clear waits for AWVALID and WVALID on its handshake edge, so
+  both pins reach the counters in the ``clk`` domain. The ECO's functional
+  SDC gives these paths one ``axi_clk`` period
+  (``set_multicycle_path -setup 2 -end`` and ``-hold 1 -end`` from the two
+  pins to ``clk``), since the core applies a clear only on the ``clk`` edge
+  that is also an ``axi_clk`` edge. A top level that times the ECO's block
+  must carry this exception. Without it the paths missed by 568 ps at SS
+  behind the pins' 850 ps budget (run 034, on placement parasitics).
+
+ECO 1 is not signed off, and no hand-off views have been built from its
+database, so the views of section 8 and every figure before this section
+are release 1.1's. Run 034's ECO database keeps setup at +18.0 ps at SS and
+a core clock skew of 65.6 ps at SS and 53.1 ps at FF, and misses hold by
+0.4 ps at FF in shift mode, on the path from ``axi_rst_n`` to
+``s_axi_bresp[0]``. Its other misses are inside the block and are listed in
+``doc/eco.rst``, section 1.5.

@@ -111,13 +111,14 @@ the models must allow for these gaps.
 5 Open items
 ============
 
-No item is open in ``signoff/pending``. The following are not misses of a
+No item of release 1.1 is open. ``signoff/pending`` lists only the misses
+of ECO 1's configuration (section 7). The following are not misses of a
 target of the sign-off run, but a user of the block should know them.
 
 CI time
-  ``make ci`` took 1,717 s (29 minutes) on 3 cores beside other runs at
-  commit 37a5dc1, against the 20 minutes that the requirements aim at. Most
-  of it is the placer's timing-driven repair, which runs on one thread.
+  ``make ci`` took @CI_TIME@ at commit @CI_COMMIT@, against the 20 minutes
+  that the requirements aim at. Most of it is the placer's timing-driven
+  repair, which runs on one thread.
 
 Surviving mutants
   Three control mutants of the default draw survive the bench (109, 110 and
@@ -294,3 +295,22 @@ earliest change, at SS (24 and 37 ps at FF). The scan outputs read about
 carry shift data alone at 10 ns. A top level that times with the models
 must allow for these gaps; the run 022 record gives them by port group and
 corner, and run 021 their causes.
+
+7 ECO 1 on release 1.1
+======================
+
+ECO 1 is not released and not signed off. It makes bit 0 of the photon word
+the TRUNCATED flag and takes register-port writes and reads only on an edge
+where their valids and readies are all high, so that a master that drops
+its valids as ``axi_rst_n`` falls gets no transfer and no response. Its
+functional SDC adds a multicycle path from AWVALID and WVALID to the
+``clk`` domain, which a top level must keep (integration notes, section 9).
+Run 034 laid it out on a rebuild of release 1.1's database, which signs off
+with run 032's figures. The ECO's sign-off run ended in SIGNOFF FAIL with
+22 checks passing and seven failing (equivalence with the patched
+synthesis and with the RTL, routing and the kit deck on 7 corner spacings,
+a hold miss of 0.4 ps at FF in shift mode, 42 pins over the slew limit, and
+218 rerouted nets against 210), as ``doc/eco.rst``, section 1.5, and
+``signoff/pending`` give with their causes. Release 1.1 stays buildable from
+the frozen sources with the same make targets.
+

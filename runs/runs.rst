@@ -47,6 +47,7 @@ Run   Commit        Stage reached                 WNS (ps)     TNS (ns)     Hold
 031   149af15       GDS and sign-off, PASS        +17.8        0            +5.9       0         0      8,678
 032   b00a47d       release 1.1, sign-off PASS    +17.8        0            +5.9       0         0      8,678
 033   248365d       ECO 1 trial, sign-off FAIL    +17.9        0            +5.9       0         10     8,679
+034   217741a       ECO 1 with handshake mend     +18.0        0            -0.4       0         7      8,680
 ====  ============  ============================  ===========  ===========  =========  ========  =====  ============
 
 Run 010's area is the flow's design area at global routing, with banks.
@@ -155,6 +156,12 @@ Run 033 is ECO 1's stage on copies of run 032's databases, in three
 attempts at its held routing (commits 087a59e, 37a5dc1 and 248365d). Its
 figures are those of the ECO configuration's sign-off trial on the third
 attempt's database; the DRC count is sign-off's routing rule violations.
+
+Run 034 rebuilds release 1.1's database, which signs off with run 032's
+figures, and lays out ECO 1 with the register-port handshake mend on it
+(commits 46245e2 and 217741a). Its figures are those of the ECO
+configuration's sign-off run, which failed; the hold figure is at FF in
+shift mode, and the DRC count is sign-off's routing rule violations.
 
 Run 009 is the first to reach GDS. Its slack is sign-off's, from extracted
 parasitics, with hold at FF; its DRC count is the router's markers and the

@@ -42,17 +42,31 @@ The release notes (`doc/release_notes.rst`) describe release 1.1 and its
 hand-off views, which `make views` built from run 032's database. Release
 1.0 (commit db44228, run 022, not signed off) is kept there as history.
 
-ECO 1 adds a TRUNCATED flag in bit 0 of the photon word, as a patch on a
-copy of the frozen sources (`eco/`) with a scripted stage on release 1.1's
-routed database (`make eco1`) and its own sign-off configuration
-(`signoff/bowhead_pcr_eco1.toml`). It is not finished: `doc/eco.rst` gives
-the method and targets, and run 033 its first trial on run 032's
-database, which reached the GDS and passed equivalence, timing and the own
-checks, but not routing (10 corner spacing violations and one wire above
-M7 on rerouted nets) nor the goal of 40 rerouted nets (51). Release 1.1 stays buildable from the frozen sources with the same
-make targets.
+ECO 1 adds a TRUNCATED flag in bit 0 of the photon word and takes
+register-port writes and reads only on an edge where their valids and
+readies are all high, as a patch on a copy of the frozen sources
+(`eco/eco1.patch`) with a scripted stage on release 1.1's routed database
+(`make eco1`) and its own sign-off configuration
+(`signoff/bowhead_pcr_eco1.toml`). **ECO 1 is not signed off.** Run 034
+laid it out on a rebuild of release 1.1's database, which itself signed off
+with run 032's figures (`signoff run signoff/bowhead_pcr.toml`: SIGNOFF
+PASS, 29 checks). The ECO's sign-off run ended in SIGNOFF FAIL with 22
+checks passing; every own check passed on its database. Its seven misses
+stand in `signoff/pending` with their causes: equivalence with the patched
+synthesis (the counters' clear mended with the wrong register term) and
+with the RTL (cones that read `s_axi_wready` where the RTL reads
+`s_axi_awready`), 7 corner spacings left by the held routing (routing and
+kit deck), hold -0.4 ps at FF in shift mode, 42 pins over the slew limit,
+and 218 rerouted nets against the goal of 210. `doc/eco.rst` gives the
+method, targets and state, and `runs/034-eco1-handshakes.rst` the run. The
+term choice and the mend gates' drive are mended in the scripts but not
+yet laid out. `eco/eco1_truncation_flag.patch` is ECO 1 without the
+handshake mend, as run 033 laid it out; the make targets of commit
+da486cd apply it. Release 1.1 stays buildable from the frozen sources with
+the same make targets.
 
-`signoff/pending` is empty: no item is open.
+`signoff/pending` lists ECO 1's misses only; release 1.1's configuration
+has no open item.
 
 The following table compares the targets with the measured results of
 run 032.
@@ -118,16 +132,14 @@ routing layer. The function checks run beside the flow on all cores but
 one, and the early run beside the floorplan check. CI takes the cores that
 `nproc` reports, or `NUM_CORES` where it is given. Each step writes its log
 to `build/ci/` and prints its time, and the end of the log is printed when
-a step fails. At commit 37a5dc1, on a clean clone with an empty HOME, it
-took 1,717 s (29 minutes) on 3 cores beside other runs: the function checks
-508 s and ECO 1's checks 120 s beside the flow through global placement,
-which took 1,574 s, then the early run 143 s. At commit adee73b it took
-1,632 s (27 minutes) on all 15 cores, 1,555 s of them in the flow through
-global placement. At commit ec48e6a it took 1,777 s on 3 cores beside a
-flow run. Most of that is the placer's two timing-driven repair passes,
-which run on one thread, so more cores shorten CI little, and the 20
-minutes that the requirements aim at are not reached. Earlier, at commit
-f807d31, it took 27 minutes on 8 cores with nothing else running.
+a step fails. @CI_FINAL@ At commit 46245e2, on a clean clone with an
+empty HOME and `NUM_CORES=3`, beside a detailed routing run on 12 threads,
+it took 1,074 s (18 minutes): the function checks 311 s and ECO 1's checks
+65 s beside the flow through global placement, which took 987 s, then the
+early run 87 s. Earlier runs took 1,717 s on 3 cores beside other runs
+(commit 37a5dc1) and 1,632 s on all 15 cores (commit adee73b), most of it
+in the placer's two timing-driven repair passes, which run on one thread,
+so the time depends on what shares the machine more than on the cores.
 
 `make signoff` rebuilds the level from a clean checkout to GDS, then ECO 1
 on its routed database (`make eco1`), and runs `signoff run` on
@@ -180,7 +192,9 @@ netlists with and without physical cells, SPEF, SDC of each mode) into
 one corner a session, and compares the port timing with the routed
 database's; `make views-compare-negative` shows it failing on a view of the
 wrong corner. Run 032 did both on release 1.1's database, run 022 on
-release 1.0's. `make rom` regenerates
+release 1.0's. `make eco1-views` does the same on ECO 1's database, with
+its patched SDC, into `build/eco1/views`; it has not been run. `make rom`
+regenerates
 `rtl/recip_rom.sv` from the reference model.
 
 Sign-off reads the track banks' Liberty from `build/macros`, a copy of the
