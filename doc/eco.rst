@@ -97,10 +97,11 @@ The ECO is a scripted stage on release 1.1's routed database before fill
 
    A changed register is mended in place when its new cone is its old one
    with one register's output replaced by an AND or OR of that output and
-   the new leaves. A gate then builds the new term, and each pin of the old
-   cone on that register's output moves to the gate, where every register
-   and output after that pin is mended by the same term or gets a copied
-   cone. The mended netlist must then equal the patched one at every
+   the new leaves. Where several terms pass on the patterns, the one that
+   mends the most registers is taken. A gate of the strongest drive of its
+   kind then builds the new term, and each pin of the old cone on that
+   register's output moves to the gate, where every register and output
+   after that pin is mended by the same term or gets a copied cone. The mended netlist must then equal the patched one at every
    register and output, or the step fails. For any other changed or
    new register, each net of its cone is taken from the database where the
    mended netlist has a net of the same values and the same register and

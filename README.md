@@ -132,8 +132,12 @@ routing layer. The function checks run beside the flow on all cores but
 one, and the early run beside the floorplan check. CI takes the cores that
 `nproc` reports, or `NUM_CORES` where it is given. Each step writes its log
 to `build/ci/` and prints its time, and the end of the log is printed when
-a step fails. @CI_FINAL@ At commit 46245e2, on a clean clone with an
-empty HOME and `NUM_CORES=3`, beside a detailed routing run on 12 threads,
+a step fails. At commit 97c925d, on a clean clone with an empty HOME and
+all 15 cores, with nothing else running, it took 1,147 s (19 minutes): the
+function checks 137 s and ECO 1's checks 79 s beside the flow through
+global placement, which took 1,080 s, then the early run 67 s. At commit
+46245e2, on a clean clone with an empty HOME and `NUM_CORES=3`, beside a
+detailed routing run on 12 threads,
 it took 1,074 s (18 minutes): the function checks 311 s and ECO 1's checks
 65 s beside the flow through global placement, which took 987 s, then the
 early run 87 s. Earlier runs took 1,717 s on 3 cores beside other runs
