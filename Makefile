@@ -442,15 +442,18 @@ $(ECO1_RESULTS)/5_2_route_placed.odb: $(RESULTS)/5_2_route.odb $(ECO1)/edits.tcl
 # are routed in a session where every other net is held as a special net,
 # and their wiring is copied into the database. A held wire over a new
 # cell's pin left a short that the router could not mend (run 033). The
-# router's checker then reads the spliced database, and its markers become
-# blockages above M2, or free their held nets on M2, for the next round, up
-# to four rounds. What the last round leaves is sign-off's to judge, since
-# the bare checker also reports markers that sign-off leaves out.
+# router's checker then reads the spliced database. Each later round routes
+# again only the nets that its markers name, on the last round's database,
+# with each marker above M2 as a blockage, and the held nets of a marker on
+# M2 freed too, up to six rounds. What the last round leaves is sign-off's
+# to judge, since the bare checker also reports markers that sign-off
+# leaves out.
 ECO1_HELD = ECO_NETS=$(ECO1)/nets.txt ECO_NEW_CELLS=$(ECO1)/nets_cells.txt ECO_ROUTED_NETS=$(ECO1)/routed_nets.txt \
             ECO_PLACED_ODB=$(ECO1_RESULTS)/5_2_route_placed.odb \
             ECO_PREPARED_ODB=$(ECO1_RESULTS)/5_2_route_prepared.odb ECO_SCRATCH_DEF=$(ECO1)/scratch.def \
             ECO_ROUTED_DEF=$(ECO1)/scratch_routed.def ECO_ROUTED_ODB=$(ECO1_RESULTS)/5_2_route.odb \
-            ECO_DRC_REPORT=$(ECO1_REPORTS)/5_2_eco_route_drc.rpt ECO_EXTRA_NETS=$(ECO1)/extra_nets.txt \
+            ECO_DRC_REPORT=$(ECO1_REPORTS)/5_2_eco_route_drc.rpt ECO_FIX_NETS=$(ECO1)/fix_nets.txt \
+            ECO_ROUND_NETS=$(ECO1)/round_nets.txt \
             ECO_EXTRA_BOXES=$(ECO1)/extra_boxes.txt \
             ECO_CHECK_REPORT=$(ECO1_REPORTS)/5_2_eco_check.rpt ECO_CHECK_BASE=$(ECO1)/check_base.txt \
             ECO_CHECK_ODB=$(ECO1_RESULTS)/5_2_route.odb ECO_CHECK_PHASE=eco
@@ -464,10 +467,10 @@ $(ECO1)/check_base.txt: $(RESULTS)/5_2_route.odb flow/eco_route_check.tcl
 $(ECO1_RESULTS)/5_2_route.odb: $(ECO1_RESULTS)/5_2_route_placed.odb flow/eco_held_route.py flow/eco_held_route.tcl \
                                flow/eco_route_check.tcl flow/grt_layers.tcl $(ECO1)/check_base.txt
 	mkdir -p $(ECO1_REPORTS)
-	rm -f $@ $(ECO1)/extra_nets.txt $(ECO1)/extra_boxes.txt
-	for round in 1 2 3 4; do \
+	rm -f $@ $(ECO1)/fix_nets.txt $(ECO1)/extra_boxes.txt
+	for round in 1 2 3 4 5 6; do \
 	  $(ECO1_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco_held_route.py RUN_LOG_NAME_STEM=5_2_eco_prepare_$$round \
-	    ECO_PHASE=prepare $(ECO1_HELD) && \
+	    ECO_PHASE=prepare ECO_ROUND=$$round $(ECO1_HELD) && \
 	  $(ECO1_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco_held_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route_$$round \
 	    $(ECO1_HELD) && \
 	  $(ECO1_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco_held_route.py RUN_LOG_NAME_STEM=5_2_eco_splice_$$round \

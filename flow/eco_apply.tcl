@@ -8,6 +8,7 @@ foreach name {ECO_START_ODB ECO_EDITS ECO_OUTPUT_ODB ECO_NETS ECO_REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { error "eco_apply: $name is not set" }
 }
 read_db $::env(ECO_START_ODB)
+set eco_hold_nets {}
 source $::env(ECO_EDITS)
 
 set block [ord::get_db_block]
@@ -89,6 +90,18 @@ foreach entry $eco_nets {
       set iterm [[must_find_inst $a] findITerm $b]
       set net [$iterm getNet]
       if {$net eq "NULL"} { error "eco_apply: $a/$b drives no net" }
+      # A net close behind an input port (eco_cones.py) is read through a
+      # hold cell too
+      if {[lsearch -exact $eco_hold_nets $key] >= 0} {
+        set base "eco1_hold_[string map {[ _ ] _ / _ \\ {}} $a]_$b"
+        set delay [odb::dbInst_create $block [$db findMaster HB4xp67_ASAP7_75t_L] $base]
+        lappend new_insts $delay
+        [$delay findITerm A] connect $net
+        touch $net
+        set net [odb::dbNet_create $block "${base}_net"]
+        [$delay findITerm Y] connect $net
+        note "hold cell $base behind $a/$b"
+      }
     }
     port {
       set net [[$block findBTerm $a] getNet]

@@ -23,6 +23,7 @@ import sys
 STATE_CELL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|ASYNC|fakeregfile)")
 CLOCK_PINS = {"CLK", "clk"}
 BUFFER_CELL = re.compile(r"^(BUF|HB)")
+PORT_DEPTH = 2
 
 # Random patterns in segments. Each leaf takes a bias of its own in each
 # segment but the first, so that wide ANDs and ORs, such as an address
@@ -120,6 +121,8 @@ class Netlist:
                         self.loads.setdefault(bit, []).append((cell_name, pin))
         self.values = {}
         self.alias = {}
+        # Twins whose outputs a mend leaves as they are
+        self.avoided = set()
 
     def label(self, name):
         return f"state {self.alias.get(name, name)}"
@@ -194,7 +197,8 @@ class Netlist:
                 memo[top] = MASK
             else:
                 kind, name, pin = self.driver[top]
-                if kind == "cell" and self.is_state(name) and self.label(name) == f"state {leaf}":
+                if kind == "cell" and self.is_state(name) and self.label(name) == f"state {leaf}" \
+                   and name not in self.avoided:
                     memo[top] = ~vector & MASK if pin == "QN" else vector
                 elif kind == "port" or self.is_state(name) or self.cells[name]["type"].startswith("TIE"):
                     memo[top] = self.value(top)
@@ -231,6 +235,45 @@ class Netlist:
                     return False
                 stack.extend(load for load, _ in self.loads.get(bit, []))
         return True
+
+    def registers(self, bit, limit=4096):
+        """Registers in a net's cone, by instance name, not by label."""
+        found = set()
+        seen = set()
+        stack = [bit]
+        while stack:
+            top = stack.pop()
+            if top in seen or top in ("0", "1", "x", "z"):
+                continue
+            seen.add(top)
+            kind, name, pin = self.driver[top]
+            if kind == "cell" and self.is_state(name):
+                found.add(name)
+            elif kind == "cell":
+                stack.extend(b for _, b in self.inputs(name))
+            if len(seen) > limit:
+                return None
+        return found
+
+    def read_by_others(self, cell_name):
+        """Whether a register's output reaches another register through
+        logic, rather than its own next state and output ports alone."""
+        stack = list(self.outputs(cell_name))
+        seen = set()
+        while stack:
+            bit = stack.pop()
+            if bit in seen:
+                continue
+            seen.add(bit)
+            for load, pin in self.loads.get(bit, []):
+                if self.is_state(load):
+                    if load != cell_name and pin not in CLOCK_PINS:
+                        return True
+                elif re.match(r"^(BUF|HB|INV)", self.cells[load]["type"]):
+                    stack.extend(self.outputs(load))
+                elif not self.reaches_only(load, {cell_name}):
+                    return True
+        return False
 
     def support(self, bit, limit=4096):
         """Leaves of a net's cone, as labels."""
@@ -305,9 +348,12 @@ def find_mends(frozen, patched, changed):
             now_support |= b
         else:
             extra = tuple(sorted(now_support - old_support))
-            if not extra or len(extra) > 3 or old_support - now_support:
+            if len(extra) > 3 or old_support - now_support:
                 continue
             states = sorted(leaf for leaf in old_support if leaf.startswith("state "))
+            inputs[name] = (old, now, states, extra)
+            if not extra:
+                continue
             candidates = [key for key in tried_first if key[2] == extra and key[0] in states]
             for leaf in states:
                 for op in ("and", "or"):
@@ -316,10 +362,22 @@ def find_mends(frozen, patched, changed):
             for key in candidates:
                 if passes(frozen, patched, old, now, key):
                     plans[name] = key
-                    inputs[name] = (old, now, states)
                     if key not in tried_first:
                         tried_first.insert(0, key)
                     break
+
+    # A register whose cone gains no leaf, such as s_axi_wready, which
+    # reads s_axi_awready and holds its own state, can still take a term
+    # found for another register, on its reads of that register alone
+    for name in sorted(inputs):
+        if name in plans:
+            continue
+        old, now, states, extra = inputs[name]
+        for key in tried_first:
+            if key[0] in states and set(key[2]) <= {leaf for leaf in now_support_of(patched, now)} \
+               and passes(frozen, patched, old, now, key):
+                plans[name] = key
+                break
 
     # Where several terms pass for one register, the one that mends the most
     # registers is taken. The clear of the counters passed with the core's
@@ -327,12 +385,20 @@ def find_mends(frozen, patched, changed):
     # through the phase compare, where its AND with the valids differs when
     # they are low, on patterns that the random ones did not hit (run 034).
     keys = sorted(set(plans.values()))
-    coverage = {key: [name for name in plans if key[2] == plans[name][2] and key[0] in inputs[name][2]
+    coverage = {key: [name for name in plans
+                      if (key[2] == plans[name][2] or not inputs[name][3]) and key[0] in inputs[name][2]
                       and passes(frozen, patched, inputs[name][0], inputs[name][1], key)] for key in keys}
     for name in plans:
         best = max((key for key in keys if name in coverage[key]), key=lambda key: (len(coverage[key]), key))
         plans[name] = best
     return plans
+
+
+def now_support_of(patched, now):
+    leaves = set()
+    for pin in now:
+        leaves |= patched.support(now[pin]) or set()
+    return leaves
 
 
 def passes(frozen, patched, old, now, key):
@@ -414,6 +480,27 @@ def main():
         patched.alias[register] = twin
         module["cells"][register] = module["cells"][twin]
 
+    # The twins are equal from reset on, but not from any start state, so a
+    # mend or a copied cone reads the twin that the frozen netlist's logic
+    # reads, as the RTL does (s_axi_awready, where s_axi_wready drives only
+    # its port). Cones that read s_axi_wready instead made 326 points
+    # differ from the RTL (run 034).
+    avoided = set()
+    groups_of_twins = {}
+    for register, twin in twins.items():
+        groups_of_twins.setdefault(twin, {twin}).add(register)
+    for twin, members in sorted(groups_of_twins.items()):
+        read = sorted(name for name in members if frozen.read_by_others(name))
+        if len(read) > 1:
+            sys.exit(f"eco_cones: logic reads more than one of the twins {sorted(members)}")
+        if read:
+            avoided |= members - set(read)
+    frozen.avoided = avoided
+
+    def reads_avoided(bit):
+        found = frozen.registers(bit)
+        return found is None or bool(found & avoided)
+
     # Registers, by the function of each data input
     frozen_state = {n for n in frozen.cells if frozen.is_state(n)}
     patched_state = {n for n in patched.cells if patched.is_state(n)}
@@ -439,6 +526,27 @@ def main():
         return result
 
     frozen_by_value = values_of(frozen)
+
+    # Nets that an input port reaches through at most PORT_DEPTH gates
+    # other than buffers. In shift mode axi_rst_n reaches the AXI reset
+    # through two gates of its synchronizer's bypass, and the copied AOI211
+    # of s_axi_bresp[0] behind it missed hold by 0.4 ps at FF (run 034), so
+    # the new gates read such a net through a hold cell, as they read a port.
+    near_port = {}
+    queue = [(bit, 0) for bit, source in frozen.driver.items() if source[0] == "port"]
+    while queue:
+        bit, depth = queue.pop()
+        if near_port.get(bit, PORT_DEPTH + 1) <= depth:
+            continue
+        near_port[bit] = depth
+        for cell_name, pin in frozen.loads.get(bit, []):
+            if frozen.is_state(cell_name):
+                continue
+            step = 0 if BUFFER_CELL.match(frozen.cells[cell_name]["type"]) else 1
+            if depth + step <= PORT_DEPTH:
+                queue.extend((out, depth + step) for out in frozen.outputs(cell_name))
+    hold_sources = {("inst", db_name(frozen.driver[bit][1]), frozen.driver[bit][2])
+                    for bit, depth in near_port.items() if depth > 0 and frozen.driver[bit][0] == "cell"}
 
     def frozen_source(bit):
         kind, name, pin = frozen.driver[bit]
@@ -495,14 +603,26 @@ def main():
             sys.exit(f"eco_cones: no function for {master}{MEND_SUFFIX}")
         return out_key, function
 
-    def literal_key(label, positive, near):
+    def literal_nets(label, positive):
+        """Nets of a literal, a register's own pin first. An input port's
+        inverse always gets a gate of its own, behind the port's hold cell."""
         target = literal(label, positive)
-        choices = sorted(frozen_by_value.get(target, []),
-                         key=lambda b: (frozen.driver[b][0] != "port", str(frozen.driver[b][1])))
+        choices = [b for b in frozen_by_value.get(target, []) if not reads_avoided(b)]
+        if label.startswith("port "):
+            choices = [b for b in choices if frozen.driver[b][0] == "port"]
+        return sorted(choices, key=lambda b: (frozen.driver[b][0] != "port",
+                                              not (frozen.driver[b][0] == "cell" and frozen.is_state(frozen.driver[b][1])),
+                                              str(frozen.driver[b][1])))
+
+    def at_register(label, positive):
+        choices = literal_nets(label, positive)
+        return bool(choices) and frozen.driver[choices[0]][0] == "cell" and frozen.is_state(frozen.driver[choices[0]][1])
+
+    def literal_key(label, positive, near):
+        choices = literal_nets(label, positive)
         if choices:
             return db_key(choices[0])
-        other = frozen_by_value.get(~target & MASK, [])
-        if not other:
+        if not literal_nets(label, not positive):
             sys.exit(f"eco_cones: no net carries {label}")
         key, _ = add_gate("INVx1", [literal_key(label, not positive, near)], near)
         return key
@@ -519,7 +639,7 @@ def main():
         klass = {}
         for bit in frozen.driver:
             value = frozen.value(bit)
-            if value == state or value == ~state & MASK:
+            if (value == state or value == ~state & MASK) and not reads_avoided(bit):
                 klass[bit] = value == state
         wanted = {True: [], False: []}
         for bit in sorted(klass, key=str):
@@ -535,15 +655,22 @@ def main():
         near = hierarchy(leaf[len("state "):])
         sources = sorted(db_name(name) for name in frozen.cells
                          if frozen.is_state(name) and frozen.label(name) == leaf)
-        inputs = [literal_key(label, positive, near) for label, positive in zip((leaf,) + extra, polarities)]
-        input_values = [literal(label, positive) for label, positive in zip((leaf,) + extra, polarities)]
+        # The gate reads the register's own pin where only that pin carries
+        # the opposite literal, with every literal inverted and AND and OR
+        # swapped. Through the buffers and the inverter after s_axi_awready,
+        # the write term left the counters' clear 49.4 ps short at SS.
+        flip = at_register(leaf, not polarities[0]) and not at_register(leaf, polarities[0])
+        gate_op = {"and": "or", "or": "and"}[op] if flip else op
+        gate_polarities = [positive != flip for positive in polarities]
+        inputs = [literal_key(label, positive, near) for label, positive in zip((leaf,) + extra, gate_polarities)]
+        input_values = [literal(label, positive) for label, positive in zip((leaf,) + extra, gate_polarities)]
         for positive in (True, False):
             if not wanted[positive]:
                 continue
-            master = MEND_GATES[(op, positive)].get(len(inputs))
+            master = MEND_GATES[(gate_op, positive != flip)].get(len(inputs))
             invert = master is None
             if invert:
-                master = MEND_GATES[(op, True)][len(inputs)]
+                master = MEND_GATES[(gate_op, True)][len(inputs)]
             out_key, function = add_gate(master, inputs, near)
             v = dict(zip("ABCD", input_values))
             produced = eval(function, {}, {"v": v}) & MASK
@@ -591,7 +718,8 @@ def main():
         support = patched.support(bit)
         if support is None:
             return None
-        ranked = sorted(candidates, key=lambda b: (hierarchy(frozen.driver[b][1]) != near, str(frozen.driver[b][1])))
+        ranked = sorted((b for b in candidates if not reads_avoided(b)),
+                        key=lambda b: (hierarchy(frozen.driver[b][1]) != near, str(frozen.driver[b][1])))
         for candidate in ranked[:16]:
             if frozen.support(candidate) == support:
                 return candidate
@@ -671,6 +799,10 @@ def main():
         for name, pin, key, sources in rewires:
             source_text = " ".join("{" + source + "}" for source in sources)
             out.write(f"  {{{{{name}}} {pin} {{{key}}} {{{source_text}}}}}\n")
+        out.write("}\n\nset eco_hold_nets {\n")
+        for key in sorted(nets):
+            if tuple(nets[key]) in hold_sources:
+                out.write(f"  {{{key}}}\n")
         out.write("}\n\nset eco_clocks {\n")
         for name, pin, kind, source in clocks:
             out.write(f"  {{{{{name}}} {pin} {kind} {{{source}}}}}\n")
@@ -703,6 +835,10 @@ def main():
         out.write(f"gates added                       {len(cells)}\n")
         for cell_name, master, near, pins in cells:
             out.write(f"  {cell_name} {master} in {near or 'top'}: " + " ".join(f"{p}={k}" for p, k in pins) + "\n")
+        held = sorted(key for key in nets if tuple(nets[key]) in hold_sources)
+        out.write(f"nets read through a hold cell     {len(held)}\n")
+        for key in held:
+            out.write(f"  {key}\n")
         out.write(f"frozen nets reused                {len(reused)}\n")
         for key in sorted(reused):
             out.write(f"  {key}\n")

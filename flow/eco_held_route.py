@@ -3,17 +3,20 @@
 # ==========================================================================
 """Run inside 'openroad -python'. Arguments come from the environment.
 
-ECO_PHASE=prepare  reads ECO_PLACED_ODB, lists in ECO_ROUTED_NETS the nets
-                   of ECO_NETS and ECO_EXTRA_NETS (if that file exists)
-                   and the signal nets with wires beside the cells of
-                   ECO_NEW_CELLS, removes their wires, writes
+ECO_PHASE=prepare  in round 1 (ECO_ROUND), reads ECO_PLACED_ODB and takes
+                   the nets of ECO_NETS and the signal nets with wires
+                   beside the cells of ECO_NEW_CELLS; in a later round,
+                   reads the last round's ECO_ROUTED_ODB and takes the nets
+                   of ECO_FIX_NETS, which the router's checker named. It
+                   lists the round's nets in ECO_ROUND_NETS and adds them
+                   to ECO_ROUTED_NETS, removes their wires, writes
                    ECO_PREPARED_ODB, and writes ECO_SCRATCH_DEF, in which
                    every other routed net is a special net with its routed
                    shapes as special wires, and each marker box of
                    ECO_EXTRA_BOXES (if that file exists) as a routing
                    blockage.
 ECO_PHASE=splice   reads ECO_PREPARED_ODB, copies the wiring of the nets in
-                   ECO_ROUTED_NETS from ECO_ROUTED_DEF, and writes
+                   ECO_ROUND_NETS from ECO_ROUTED_DEF, and writes
                    ECO_ROUTED_ODB.
 """
 
@@ -211,11 +214,20 @@ def near_boxes(entry, widths, boxes, reach):
 
 
 def prepare():
-    names = read_nets(setting("ECO_NETS"))
-    db, block = load(setting("ECO_PLACED_ODB"))
+    round_number = int(os.environ.get("ECO_ROUND", "1"))
+    if round_number == 1:
+        names = read_nets(setting("ECO_NETS"))
+        db, block = load(setting("ECO_PLACED_ODB"))
+    else:
+        # A later round routes again only the nets that the checker named,
+        # on the last round's database. Routing every net again in each
+        # round gave each round new markers elsewhere (53, 20, 9 and 8 in
+        # run 034).
+        names = read_nets(setting("ECO_FIX_NETS"))
+        db, block = load(setting("ECO_ROUTED_ODB"))
     tech = db.getTech()
     pin_boxes = []
-    for name in read_nets(setting("ECO_NEW_CELLS")):
+    for name in read_nets(setting("ECO_NEW_CELLS")) if round_number == 1 else []:
         inst = block.findInst(name)
         if inst is None:
             sys.exit(f"eco_held_route: no new cell {name}")
@@ -250,13 +262,6 @@ def prepare():
                     layer, *corners = line.split()
                     marker_boxes.append((layer, *(int(v) for v in corners)))
         print(f"eco_held_route: {len(marker_boxes)} markers of earlier rounds kept clear as blockages")
-    extra_path = os.environ.get("ECO_EXTRA_NETS", "")
-    if extra_path and os.path.exists(extra_path):
-        with open(extra_path) as handle:
-            extra = {line.strip() for line in handle if line.strip()}
-        print(f"eco_held_route: {len(extra - changed)} held nets of earlier markers on M2 routed again: "
-              f"{' '.join(sorted(extra - changed))}")
-        changed |= extra
     beside = []
     for entry in entries(section(text, "NETS").group(2)):
         name = net_name(entry)
@@ -265,11 +270,19 @@ def prepare():
         if near_boxes(entry, widths, pin_boxes, CLEARANCE):
             beside.append(name)
     changed.update(beside)
+    routed_before = set(read_nets(setting("ECO_ROUTED_NETS"))) if round_number > 1 else set()
     with open(setting("ECO_ROUTED_NETS"), "w") as handle:
+        for name in sorted(changed | routed_before):
+            handle.write(name + "\n")
+    with open(setting("ECO_ROUND_NETS"), "w") as handle:
         for name in sorted(changed):
             handle.write(name + "\n")
-    print(f"eco_held_route: {len(beside)} signal nets with wires beside the new cells' pins routed again: "
-          f"{' '.join(beside)}")
+    if round_number == 1:
+        print(f"eco_held_route: {len(beside)} signal nets with wires beside the new cells' pins routed again: "
+              f"{' '.join(beside)}")
+    else:
+        print(f"eco_held_route: round {round_number} routes again {len(changed)} nets that the checker named, "
+              f"{len(changed - routed_before)} of them held until now: {' '.join(sorted(changed))}")
 
     for name in sorted(changed):
         net = block.findNet(name)
@@ -318,7 +331,7 @@ def prepare():
 
 
 def splice():
-    names = read_nets(setting("ECO_ROUTED_NETS"))
+    names = read_nets(setting("ECO_ROUND_NETS"))
     db, block = load(setting("ECO_PREPARED_ODB"))
     tech = db.getTech()
     with open(setting("ECO_ROUTED_DEF")) as handle:

@@ -12,8 +12,8 @@
 # database that sign-off leaves out (202 in the westmost 80 um in run 034),
 # and over the whole die at once it took over 40 GB. The box and layer of
 # each counted marker above M2 are listed, so that the next round keeps the
-# rerouted nets away from it, and the held nets of one on M2, so that the
-# next round routes them too.
+# rerouted nets away from it, and the nets that the next round routes again:
+# the marker's rerouted nets, and on M2 its held nets too.
 foreach name {ECO_CHECK_PHASE ECO_CHECK_ODB ECO_CHECK_BASE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { error "eco_route_check: $name is not set" }
 }
@@ -60,7 +60,7 @@ if {$phase eq "base"} {
   exit 0
 }
 
-foreach name {ECO_ROUTED_NETS ECO_NEW_CELLS ECO_CHECK_REPORT ECO_EXTRA_NETS ECO_EXTRA_BOXES} {
+foreach name {ECO_ROUTED_NETS ECO_NEW_CELLS ECO_CHECK_REPORT ECO_FIX_NETS ECO_EXTRA_BOXES} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { error "eco_route_check: $name is not set" }
 }
 set handle [open $::env(ECO_ROUTED_NETS)]
@@ -77,7 +77,7 @@ close $handle
 set markers 0
 set single 0
 set marker_boxes {}
-set extra [dict create]
+set fix [dict create]
 set old 0
 set others 0
 foreach marker [check_strips $::env(ECO_CHECK_REPORT)] {
@@ -116,16 +116,18 @@ foreach marker [check_strips $::env(ECO_CHECK_REPORT)] {
   incr markers
   puts "eco_route_check: $place: $sources"
 
-  # On M2, where the cells' pins are reached, a blockage took the access to
-  # pins away (run 034), so there the held nets of the marker are routed
-  # again instead
-  if {[string match "* on Layer M2" $place] || [string match "* on Layer M1" $place]} {
-    foreach name $names {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && ![$net isSpecial] && $name ni $routed} { dict set extra $name 1 }
-    }
-    continue
+  # The next round routes again the marker's rerouted nets, or its held
+  # ones where it names none. On M2, where the cells' pins are reached, a
+  # blockage took the access to pins away (run 034), so there the held nets
+  # of the marker are routed again too; above M2 the marker's box becomes a
+  # blockage, so that the rerouted net keeps away from the held wire.
+  set lower [expr {[string match "* on Layer M2" $place] || [string match "* on Layer M1" $place]}]
+  set ours_named [lmap name $names {expr {$name in $routed ? $name : [continue]}}]
+  foreach name [expr {$lower || $ours_named eq {} ? $names : $ours_named}] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} { dict set fix $name 1 }
   }
+  if {$lower} continue
   if {[regexp {\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $place -> bx0 by0 bx1 by1 layer]} {
     set dbu [$block getDbUnitsPerMicron]
     lappend marker_boxes [concat $layer [lmap v [list $bx0 $by0 $bx1 $by1] {expr {round($v * $dbu)}}]]
@@ -136,13 +138,14 @@ foreach marker [check_strips $::env(ECO_CHECK_REPORT)] {
 puts "eco_route_check: $old markers as on the start database, $others new ones without a rerouted net or new cell,\
   $single with one source"
 
-set handle [open $::env(ECO_EXTRA_NETS) a]
-foreach name [dict keys $extra] { puts $handle $name }
+set handle [open $::env(ECO_FIX_NETS) w]
+foreach name [dict keys $fix] { puts $handle $name }
 close $handle
 set handle [open $::env(ECO_EXTRA_BOXES) a]
 foreach box $marker_boxes { puts $handle [join $box " "] }
 close $handle
-puts "eco_route_check: $markers markers, [llength $marker_boxes] boxes above M2 and [dict size $extra] held nets on M2 listed for the next round"
+if {$markers && [dict size $fix] == 0} { error "eco_route_check: $markers markers name no net to route again" }
+puts "eco_route_check: $markers markers, [llength $marker_boxes] boxes above M2 and [dict size $fix] nets to route again listed for the next round"
 set handle [open $::env(ECO_CHECK_REPORT).count w]
 puts $handle $markers
 close $handle

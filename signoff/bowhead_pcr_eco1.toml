@@ -38,37 +38,36 @@ except = [
   'u_accept_loop/result_word\[0\]$_DFF_P_',
   "u_photon_output/_561_", "u_accept_loop/_4825__9",
   "u_register_file/_1234_", "u_register_file/_1235_", "u_register_file/_1236_", "u_register_file/_1240_",
-  "u_register_file/_2082_", "u_register_file/_2083_", "u_register_file/_2133_",
+  "u_register_file/_2133_",
   "u_register_file/load_slew16963", "u_register_file/wire16966", "u_register_file/fanout16965",
-  "hold17958", "hold17966", "u_register_file/hold17957", "u_register_file/hold17965",
-  "u_register_file/hold18030",
+  "hold17958", "u_register_file/hold17957",
 ]
-reason = "the ECO adds three registers on clock leaves; its cones leave without loads the AO21 ahead of hold_word[0], the tie cell of result_word[0], and the old next-state gates of s_axi_awready, s_axi_wready and s_axi_arready with their repair and hold buffers"
+reason = "the ECO adds three registers on clock leaves; its cones leave without loads the AO21 ahead of hold_word[0], the tie cell of result_word[0], and the old next-state gates of s_axi_awready and s_axi_arready with their repair and hold buffers"
 
 # --------------------------------------------------------------------------
 # Goals, from the patch's synthesized cones
 # --------------------------------------------------------------------------
 
-# Three registers, 24 gates (6 for the handshake terms, 18 in copied
-# cones) and an HB4xp67 behind each of the three input pins that the new
-# gates read
+# Three registers, 23 gates (the three handshake term gates and three
+# inverters of the valids, 17 in copied cones and the flag's logic), and an
+# HB4xp67 behind each of the three input pins and the two nets close behind
+# a port that the new gates read
 [[goal]]
 figure = "cells_added"
-max    = 30
+max    = 31
 
-# The 17 cells that the cones leave without loads, as the edits on the
-# globally routed database removed them
+# The 12 cells that the cones leave without loads
 [[goal]]
 figure = "cells_removed"
-max    = 17
+max    = 12
 
 [[goal]]
 figure = "cells_moved"
 max    = 0
 
-# The 81 nets whose pins change and the 17 nets of removed cells, up to
-# 3.3 held nets freed beside each of the 30 new cells as in the first trial,
-# and 10 more for the checker's rounds
+# The 155 nets of the held routing's first round (79 whose pins change and
+# 76 held nets with wires beside the new cells' pins), one
+# net for each removed cell, and 20 more for the checker's rounds
 [[goal]]
 figure = "nets_rerouted"
-max    = 210
+max    = 187
