@@ -92,13 +92,19 @@ The ECO is a scripted stage on release 1.1's routed database before fill
    longer holds is found by the output pin that it drives, takes its twin's
    state once their inputs are shown equal in release 1.1's netlist, and
    gets its twin's new input, so that both stay in the database and stay
-   equal. A register is changed when one of its data inputs computes
+   equal. The twins are equal only from reset, so every new or moved pin
+   reads the twin that release 1.1's logic reads, as the RTL does
+   (``s_axi_awready``; ``s_axi_wready`` drives only its port and its own
+   next state). A register is changed when one of its data inputs computes
    another function or reads other leaves.
 
    A changed register is mended in place when its new cone is its old one
    with one register's output replaced by an AND or OR of that output and
-   the new leaves. Where several terms pass on the patterns, the one that
-   mends the most registers is taken. A gate of the strongest drive of its
+   the new leaves. A register whose cone gains no leaf can take a term
+   found for another register, on its reads of that register alone
+   (``s_axi_wready`` takes the write term and keeps its own hold term).
+   Where several terms pass on the patterns, the one that mends the most
+   registers is taken. A gate of the strongest drive of its
    kind then builds the new term, and each pin of the old cone on that
    register's output moves to the gate, where every register and output
    after that pin is mended by the same term or gets a copied cone. The mended netlist must then equal the patched one at every
@@ -111,7 +117,8 @@ The ECO is a scripted stage on release 1.1's routed database before fill
    pipeline stage (its name up to the first underscore) nearest that
    stage's middle, and each new gate at the centre of the pins that it
    connects to. A new gate reads an input pin through an HB4xp67 for
-   hold, one for each such pin.
+   hold, one for each such pin, and likewise a net that an input pin
+   reaches through two gates or fewer (the AXI reset's test-mode bypass).
 4. Scan. Each new register is made as its scan twin, as the flow's scan
    replacement does (``SDFHx1`` for ``DFFHQNx1``), and is stitched directly
    after the nearest register of its clock domain, in a chain that holds no
@@ -133,12 +140,13 @@ The ECO is a scripted stage on release 1.1's routed database before fill
    held special wires, so the router's checker then reads the patched
    database in eight strips (``flow/eco_route_check.tcl``). A marker counts
    where release 1.1's database has no marker of that rule at that place,
-   and it names a rerouted net or a new cell and a second source. Each
-   counted marker above M2 becomes a routing blockage of its box, 0.02 um
-   wider on each side, and each one on M2, where the pins are reached,
-   frees its held nets, for a new round from the legalized database, up to
-   four rounds. The step fails on a marker in the scratch session. The
-   markers that the last round leaves are sign-off's routing check to
+   and it names a rerouted net or a new cell and a second source. The next
+   round starts from the last round's database and routes again only the
+   rerouted nets that the counted markers name, with each marker above M2
+   as a routing blockage of its box, 0.02 um wider on each side. A marker
+   on M2, where the pins are reached, frees its held nets too. There are
+   up to six rounds, and the step fails on a marker in the scratch session.
+   The markers that the last round leaves are sign-off's routing check to
    judge, since the bare checker also reports markers that sign-off leaves
    out (665 on release 1.1's database).
 8. Timing (``flow/eco_endpoints.tcl``). The worst paths through each changed
@@ -234,12 +242,21 @@ bench keeps its twelve runs):
   ``axi_rst_n`` low, and which the master drops with the reset, with an
   event whose first read falls one or two edges after that edge, before
   the defaults load: the event must use the old MATCH_PHI and give no
-  photon, and no BVALID or RVALID may follow (reset run).
+  photon, and no BVALID or RVALID may follow (reset run);
+- a CONTROL clear withdrawn in the same way, after events that leave all
+  seven counters above zero: every counter must keep its value after the
+  AXI reset, and no BVALID may follow (registers run, and in test mode with
+  a withdrawn counter read in the reset run), and a withdrawn clear must
+  leave OVERRUN set (registers run);
+- a write withdrawn while WVALID is still low, for which the readies must
+  stay low (registers run).
 
 The bench's protocol checker takes a handshake only on an edge with valid
 and ready high, and fails on a BVALID or RVALID during ``axi_rst_n`` that no
 handshake owes. On the RTL without the handshake mend the reset run fails
-on the withdrawn write's BVALID and on the event's photon word.
+on the withdrawn write's BVALID and on the event's photon word, and the
+registers run on the withdrawn clear's BVALID, on the seven counters read
+as 0 and on OVERRUN cleared.
 
 Forcing the model's flag to 0, inverting it, or copying it from the
 previous word made the directed cases fail, as did the same faults on the
@@ -284,8 +301,12 @@ are:
   falls in that window is accepted with either configuration (the
   withdrawn-access case states its own outcome instead);
 - the flag cases are laid out for N = 3, and two of them fail at N = 5;
-- no case withdraws a CONTROL clear, withdraws a write whose WVALID is
-  still low, or withdraws an access in test mode.
+- the withdrawn clear in test mode was not seen failing on the RTL without
+  the mend, since the reset run stops at its sixth failure, in the
+  withdrawn MATCH_PHI case before it;
+- every clear case runs with the core idle, and the bench's expected
+  counts take a clear at its handshake, so a clear with an event in flight
+  is not modelled.
 
 After a withdrawn write, the slave keeps the address and data that it took
 on the edge before the reset, until the reset takes effect. A master that
