@@ -392,7 +392,7 @@ ECO1_LOGS    := $(ECO1_WORK)/logs/asap7/bowhead_pcr/base
 ECO1_REPORTS := $(ECO1_WORK)/reports/asap7/bowhead_pcr/base
 ECO1_LAYOUT   = $(ORFS_LAYOUT) WORK_HOME=$(ECO1_WORK) BOWHEAD_SDC=$(ECO1_SOURCE)/constraints/func.sdc
 
-.PHONY: eco1 eco1-source eco1-synth eco1-signoff eco1-own-checks eco1-views
+.PHONY: eco1 eco1-source eco1-synth eco1-signoff eco1-own-checks eco1-views eco1-image
 
 eco1: $(ECO1_RESULTS)/6_final.gds
 
@@ -504,6 +504,17 @@ $(ECO1_RESULTS)/6_final.odb: $(ECO1_RESULTS)/5_2_route.odb $(ECO1)/endpoints.ok 
 
 $(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_final.odb
 	$(ECO1_LAYOUT) do-gds
+
+# The register file's corner of the ECO's database: new cells and the wires
+# of the rerouted nets
+ECO1_IMAGE_BOX ?= 0 15 14 50
+
+eco1-image: $(ECO1_RESULTS)/6_final.odb
+	ECO_ODB=$< ECO_IMAGE_BOX="$(ECO1_IMAGE_BOX)" ECO_NEW_CELLS=$(ECO1)/nets_cells.txt \
+	  ECO_ROUTED_NETS=$(ECO1)/routed_nets.txt ECO_BOXES=$(ECO1)/image_boxes.txt \
+	  openroad -no_init -no_splash -exit -python scripts/save_eco_boxes.py
+	klayout -zz -rd boxes_file=$(ECO1)/image_boxes.txt -rd image_file=$(ECO1)/bowhead_pcr_eco1.png \
+	  -r scripts/save_eco_image.py
 
 # The hand-off views of the ECO's database, and their comparison
 eco1-views: eco1

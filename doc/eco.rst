@@ -104,10 +104,14 @@ The ECO is a scripted stage on release 1.1's routed database before fill
    found for another register, on its reads of that register alone
    (``s_axi_wready`` takes the write term and keeps its own hold term).
    Where several terms pass on the patterns, the one that mends the most
-   registers is taken. A gate of the strongest drive of its
-   kind then builds the new term, and each pin of the old cone on that
-   register's output moves to the gate, where every register and output
-   after that pin is mended by the same term or gets a copied cone. The mended netlist must then equal the patched one at every
+   registers is taken. A gate of the strongest drive of its kind then
+   builds the new term, and each pin of the old cone on that register's
+   output moves to the gate, where every register and output after that
+   pin is mended by the same term or gets a copied cone. Where the term
+   needs the register's state and the register drives only its inverse
+   (QN), the gate reads that pin directly, with AND and OR swapped and the
+   other literals inverted, so that the buffers and inverter behind the
+   pin add no delay to the term. The mended netlist must then equal the patched one at every
    register and output, or the step fails. For any other changed or
    new register, each net of its cone is taken from the database where the
    mended netlist has a net of the same values and the same register and
@@ -170,25 +174,24 @@ frozen design (``signoff/bowhead_pcr.common.toml``), reads the patched
 constraints in both modes, and compares the ECO's final database with
 release 1.1's (``[frozen]``). It keeps the ports, pins, pin order, outline,
 placement and clock tree, and lists under ``except`` the three new
-registers and the 17 cells that the cones leave without loads: the AO21
+registers and the 12 cells that the cones leave without loads: the AO21
 ahead of ``hold_word[0]``, the tie cell of ``result_word[0]``, and the old
-next-state gates of ``s_axi_awready``, ``s_axi_wready`` and
-``s_axi_arready`` with the repair and hold buffers on them. The fill,
-which is placed again after the new cells, is not counted by the placement
-item. The following goals were set from the patch's synthesized cones, as
-the edits made them on the globally routed database, before the ECO was
-laid out on the routed one.
+next-state gates of ``s_axi_awready``, ``s_axi_arready`` and ``bresp[0]``
+with the repair and hold buffers on them. The fill, which is placed again
+after the new cells, is not counted by the placement item. The following
+goals were set from the edits and from the held routing's first list of
+nets, before its later rounds and before sign-off.
 
 ==============================  ==============  ===============================================
 Figure                          Bound           Reason
 ==============================  ==============  ===============================================
 Start cells moved               0               no start cell may move
-Cells added                     30 at most      3 registers, 24 gates and 3 hold cells
-Cells removed                   17 at most      the cells that the cones leave without loads
-Nets rerouted                   210 at most     81 nets whose pins change, 17 nets of removed
-                                                cells, up to 3.3 held nets freed beside each
-                                                of the 30 new cells as in run 033, and 10
-                                                for the checker's rounds
+Cells added                     31 at most      3 registers, 23 gates and 5 hold cells
+Cells removed                   12 at most      the cells that the cones leave without loads
+Nets rerouted                   187 at most     the first round's 155 nets (80 whose pins
+                                                change, 75 held nets beside the new pins),
+                                                one net for each removed cell, and 20 for
+                                                the checker's rounds
 ==============================  ==============  ===============================================
 
 The following table gives the edits that the cones call for
@@ -202,18 +205,18 @@ Cells                             Type                      Input
 ``result_word[0]``                SDFHx1, new               inverter on ``match_truncated``'s QN
 AO21 ahead of ``hold_word[0]``    AO21x1, replaces one      inverter on ``result_word[0]``'s QN, and
                                                             the hold register's enable terms
-Write term                        AND3x1 and NAND3x1        ``s_axi_wready``, AWVALID and WVALID;
-                                                            8 pins move to them (90 registers)
-Read term                         AND2x2 and NAND2x1        ``s_axi_arready`` and ARVALID; 43 pins
-                                                            move to them (35 registers)
-Clear term                        INVx1 and NAND3x1         ``phase_sample``, AWVALID and WVALID; 1
-                                                            pin moves to it (224 counter bits and
-                                                            OVERRUN)
-Handshake next states             13 gates, replace 7       copied cones of ``s_axi_awready``,
-                                  gates and 8 buffers       ``s_axi_wready``, ``s_axi_arready`` and
-                                                            ``bresp[0]``
+Write term                        OR3x4, two INVx1          QN of ``s_axi_awready`` and the inverted
+                                                            AWVALID and WVALID; 8 pins move to it
+                                                            (316 registers, the counters' clear and
+                                                            OVERRUN among them)
+Read term                         OR2x6, NOR2x2, INVx1      QN of ``s_axi_arready`` and the inverted
+                                                            ARVALID; 43 pins move to them (35
+                                                            registers)
+Handshake next states             12 gates, replace 5       copied cones of ``s_axi_awready``,
+                                  gates and 5 buffers       ``s_axi_arready`` and ``bresp[0]``
 Hold cells                        HB4xp67                   one behind each of AWVALID, WVALID and
-                                                            ARVALID, for the new gates
+                                                            ARVALID and behind the AXI reset's two
+                                                            nets that the new gates read
 ================================  ========================  ==========================================
 
 1.4 Testbench and mutants
@@ -322,42 +325,29 @@ that rule.
 1.5 Status
 ----------
 
-ECO 1 is not signed off. Run 034 laid out the patch with the handshake
-mend on a rebuild of release 1.1's database (the rebuild itself signs off
-with release 1.1's figures). The ECO's sign-off run ended in SIGNOFF FAIL
-with 22 checks passing, among them the bench, gate simulation, coverage,
-mutants, crossings, the sdc and exception checks with the new multicycle
-path, clocks, LVS, IR and the [frozen] table, whose seven items all pass.
-Every own check passes on the ECO's database. The following table gives
-the misses, which stand in ``signoff/pending``.
+ECO 1 is signed off. Run 035 laid out the patch on run 034's rebuild of
+release 1.1's database (which itself signs off with release 1.1's
+figures), and the ECO configuration's sign-off run ended in SIGNOFF PASS,
+with nothing pending. The following table gives its main figures beside
+release 1.1's (run 032).
 
-==========================  ==================================  ==========================================
-Check                       Run 034                             Cause and state
-==========================  ==================================  ==========================================
-equiv                       225 registers differ from the       the counters' clear was mended with
-                            patched synthesis                   ``phase_sample``; the script now takes
-                                                                the term that mends the most registers
-                                                                (``s_axi_wready``), not yet laid out
-rtl                         326 points differ from the RTL      the counters, and mended or copied cones
-                                                                that read ``s_axi_wready`` where the RTL
-                                                                reads ``s_axi_awready``, equal from reset
-                                                                only; not yet mended
-routing, drc                7 corner spacings on M2 and M3      left after four rounds of held routing
-slack                       hold -0.4 ps at FF in shift mode    ``axi_rst_n`` to ``s_axi_bresp[0]``
-                                                                through the copied AOI211; not yet
-                                                                mended
-electrical                  42 pins up to 376 ps of slew at SS  the read term's NAND2x1 drove 41 pins;
-                                                                the mend gates are now the strongest of
-                                                                their kind, not yet laid out
-goals                       218 nets rerouted, 210 at most      16 held nets freed on M2 by the
-                                                                checker's rounds
-==========================  ==================================  ==========================================
+==============================  ==================  ==================
+Figure                          Release 1.1         ECO 1 (run 035)
+==============================  ==================  ==================
+Setup slack at SS               +17.8 ps            +18.0 ps
+Hold slack at FF                +5.9 ps             +5.9 ps
+Cell area                       8,677.6 um2         8,680.3 um2
+Power                           41.3 mW             41.3 mW
+Cells added, removed, moved     n/a                 31, 12, 0
+Nets rerouted                   n/a                 165
+==============================  ==================  ==================
 
-The changed paths met timing at every corner of the functional mode (hold
-+8.6 ps at FF, setup +47.6 ps at SS) in the ECO's own timing step, which
-stopped on the -0.1 ps of the shift-mode hold path above. The fill, the
-final stage and the GDS were then run past that step by hand, so that
-sign-off could judge the database. Release 1.1 stays buildable from the
-frozen sources with the same make targets, and
-``eco/eco1_truncation_flag.patch`` is ECO 1's patch without the handshake
-mend, as run 033 laid it out with the make targets of commit da486cd.
+Every own check passes on the ECO's database. The hand-off views were
+built from it with the patched constraints (``make eco1-views``, in
+``build/eco1/views``), and their port timing equals the routed database's
+within 5 ps at SS, TT and FF. The release run, ``make signoff`` on a clean
+clone followed by ``signoff run --release``, has not been made for ECO 1.
+Release 1.1 stays buildable from the frozen sources with the same make
+targets, and ``eco/eco1_truncation_flag.patch`` is ECO 1's patch without
+the handshake mend, as run 033 laid it out with the make targets of commit
+da486cd.

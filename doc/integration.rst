@@ -411,10 +411,11 @@ they are, and the following changes are seen at the ports.
   must carry this exception. Without it the paths missed by 568 ps at SS
   behind the pins' 850 ps budget (run 034, on placement parasitics).
 
-ECO 1 is not signed off, and no hand-off views have been built from its
-database, so the views of section 8 and every figure before this section
-are release 1.1's. Run 034's ECO database keeps setup at +18.0 ps at SS and
-a core clock skew of 65.6 ps at SS and 53.1 ps at FF, and misses hold by
-0.4 ps at FF in shift mode, on the path from ``axi_rst_n`` to
-``s_axi_bresp[0]``. Its other misses are inside the block and are listed in
-``doc/eco.rst``, section 1.5.
+ECO 1 is signed off (run 035), and its hand-off views are built from its
+database with the patched constraints (``make eco1-views``, in
+``build/eco1/views``), in the same form as those of section 8. Their port
+timing equals the routed database's within 5 ps at SS, TT and FF. The
+views of section 8 and every figure before this section are release
+1.1's. ECO 1's database keeps setup at +18.0 ps at SS and hold at +5.9 ps
+at FF in both modes, with a core clock skew of 65.1 ps at SS and 52.7 ps
+at FF.

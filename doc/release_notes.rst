@@ -111,9 +111,9 @@ the models must allow for these gaps.
 5 Open items
 ============
 
-No item of release 1.1 is open. ``signoff/pending`` lists only the misses
-of ECO 1's configuration (section 7). The following are not misses of a
-target of the sign-off run, but a user of the block should know them.
+No item of release 1.1 or of ECO 1 is open, and ``signoff/pending`` is
+empty. The following are not misses of a target of the sign-off run, but
+a user of the block should know them.
 
 CI time
   ``make ci`` took 1,147 s (19 minutes) on all 15 cores at commit 97c925d,
@@ -300,18 +300,17 @@ corner, and run 021 their causes.
 7 ECO 1 on release 1.1
 ======================
 
-ECO 1 is not released and not signed off. It makes bit 0 of the photon word
+ECO 1 is signed off but not released. It makes bit 0 of the photon word
 the TRUNCATED flag and takes register-port writes and reads only on an edge
 where their valids and readies are all high, so that a master that drops
 its valids as ``axi_rst_n`` falls gets no transfer and no response. Its
 functional SDC adds a multicycle path from AWVALID and WVALID to the
 ``clk`` domain, which a top level must keep (integration notes, section 9).
-Run 034 laid it out on a rebuild of release 1.1's database, which signs off
-with run 032's figures. The ECO's sign-off run ended in SIGNOFF FAIL with
-22 checks passing and seven failing (equivalence with the patched
-synthesis and with the RTL, routing and the kit deck on 7 corner spacings,
-a hold miss of 0.4 ps at FF in shift mode, 42 pins over the slew limit, and
-218 rerouted nets against 210), as ``doc/eco.rst``, section 1.5, and
-``signoff/pending`` give with their causes. Release 1.1 stays buildable from
-the frozen sources with the same make targets.
-
+Run 035 laid it out on run 034's rebuild of release 1.1's database, which
+signs off with run 032's figures. The ECO configuration's sign-off run
+ended in SIGNOFF PASS with nothing pending, and every own check passed on
+its database. Its hand-off views (``make eco1-views``) compare with the
+routed database within 5 ps at SS, TT and FF. No release run of ECO 1
+(``make signoff`` on a clean clone, then ``signoff run --release``) has
+been made, so release 1.1 remains the released block. It stays buildable
+from the frozen sources with the same make targets.

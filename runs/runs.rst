@@ -48,6 +48,7 @@ Run   Commit        Stage reached                 WNS (ps)     TNS (ns)     Hold
 032   b00a47d       release 1.1, sign-off PASS    +17.8        0            +5.9       0         0      8,678
 033   248365d       ECO 1 trial, sign-off FAIL    +17.9        0            +5.9       0         10     8,679
 034   217741a       ECO 1 with handshake mend     +18.0        0            -0.4       0         7      8,680
+035   1c19a6b       ECO 1 signed off              +18.0        0            +5.9       0         0      8,680
 ====  ============  ============================  ===========  ===========  =========  ========  =====  ============
 
 Run 010's area is the flow's design area at global routing, with banks.
@@ -162,6 +163,11 @@ figures, and lays out ECO 1 with the register-port handshake mend on it
 (commits 46245e2 and 217741a). Its figures are those of the ECO
 configuration's sign-off run, which failed; the hold figure is at FF in
 shift mode, and the DRC count is sign-off's routing rule violations.
+
+Run 035 lays out ECO 1 again on run 034's rebuild of release 1.1, with the
+stage of commit 1c19a6b and the bench cases of commit 1f7d5bb. Its figures
+are those of the ECO configuration's sign-off run, which ended in SIGNOFF
+PASS; the DRC count is sign-off's routing rule violations.
 
 Run 009 is the first to reach GDS. Its slack is sign-off's, from extracted
 parasitics, with hold at FF; its DRC count is the router's markers and the

@@ -47,26 +47,24 @@ register-port writes and reads only on an edge where their valids and
 readies are all high, as a patch on a copy of the frozen sources
 (`eco/eco1.patch`) with a scripted stage on release 1.1's routed database
 (`make eco1`) and its own sign-off configuration
-(`signoff/bowhead_pcr_eco1.toml`). **ECO 1 is not signed off.** Run 034
-laid it out on a rebuild of release 1.1's database, which itself signed off
-with run 032's figures (`signoff run signoff/bowhead_pcr.toml`: SIGNOFF
-PASS, 29 checks). The ECO's sign-off run ended in SIGNOFF FAIL with 22
-checks passing; every own check passed on its database. Its seven misses
-stand in `signoff/pending` with their causes: equivalence with the patched
-synthesis (the counters' clear mended with the wrong register term) and
-with the RTL (cones that read `s_axi_wready` where the RTL reads
-`s_axi_awready`), 7 corner spacings left by the held routing (routing and
-kit deck), hold -0.4 ps at FF in shift mode, 42 pins over the slew limit,
-and 218 rerouted nets against the goal of 210. `doc/eco.rst` gives the
-method, targets and state, and `runs/034-eco1-handshakes.rst` the run. The
-term choice and the mend gates' drive are mended in the scripts but not
-yet laid out. `eco/eco1_truncation_flag.patch` is ECO 1 without the
-handshake mend, as run 033 laid it out; the make targets of commit
-da486cd apply it. Release 1.1 stays buildable from the frozen sources with
-the same make targets.
+(`signoff/bowhead_pcr_eco1.toml`). **ECO 1 is signed off** by run 035
+(the stage of commit 1c19a6b and the patch of commit 1f7d5bb),
+which laid it out on run 034's rebuild of release 1.1's database (itself
+signed off with run 032's figures): `signoff run
+signoff/bowhead_pcr_eco1.toml` ended in SIGNOFF PASS with nothing pending,
+and every own check passed on its database. Its hand-off views
+(`make eco1-views`) compare with the routed database within 5 ps at every
+corner. The release run of ECO 1 (`make signoff` on a clean clone, then
+`signoff run --release`) has not been made. `doc/eco.rst` gives the
+method, targets and state, `runs/035-eco1-relaid.rst` the run, and
+`doc/images/bowhead_pcr_eco1.png` (`make eco1-image`) the new cells
+(white) and the rerouted wires (M2 blue, M3 red, M4 green) beside the
+register file.
+`eco/eco1_truncation_flag.patch` is ECO 1 without the handshake mend, as
+run 033 laid it out; the make targets of commit da486cd apply it. Release
+1.1 stays buildable from the frozen sources with the same make targets.
 
-`signoff/pending` lists ECO 1's misses only; release 1.1's configuration
-has no open item.
+`signoff/pending` is empty.
 
 The following table compares the targets with the measured results of
 run 032.
@@ -197,7 +195,7 @@ one corner a session, and compares the port timing with the routed
 database's; `make views-compare-negative` shows it failing on a view of the
 wrong corner. Run 032 did both on release 1.1's database, run 022 on
 release 1.0's. `make eco1-views` does the same on ECO 1's database, with
-its patched SDC, into `build/eco1/views`; it has not been run. `make rom`
+its patched SDC, into `build/eco1/views`, and run 035 did it. `make rom`
 regenerates
 `rtl/recip_rom.sv` from the reference model.
 
