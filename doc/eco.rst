@@ -268,9 +268,10 @@ be imitated at the port, so no failing run of that case was seen.
 
 The default mutant draw on the patched sources leaves the same three
 control survivors as release 1.1 (109, 110 and 111), and none of its
-mutants lies in the flag's logic or on the qualified handshakes (run 034). Three further draws (``--seed 2``, ``3``
-and ``4``) put one mutant on ``product_truncated`` (caught by the workload
-run) and left 14 survivors in the frozen design's logic. The patched bench
+mutants lies in the flag's logic or on the qualified handshakes (runs 034
+and 035). Three further draws (``--seed 2``, ``3`` and ``4``) put one
+mutant on ``product_truncated`` (caught by the workload run) and left 14
+survivors in the frozen design's logic. The patched bench
 adds directed cases for them (register writes one address bit away from
 each register, byte strobes on every register, per-pair-unit cut and
 window cases, 0 to 16 stored clusters in both cluster halves, and track

@@ -116,10 +116,11 @@ empty. The following are not misses of a target of the sign-off run, but
 a user of the block should know them.
 
 CI time
-  ``make ci`` took 1,147 s (19 minutes) on all 15 cores at commit 97c925d,
-  and 1,074 s on 3 cores beside a detailed routing run at commit 46245e2,
-  against the 20 minutes that the requirements aim at. Most of it is the placer's timing-driven
-  repair, which runs on one thread.
+  ``make ci`` took 1,233 s (21 minutes) on all 15 cores at commit e5a0600,
+  1,147 s at commit 97c925d, and 1,074 s on 3 cores beside a detailed
+  routing run at commit 46245e2, against the 20 minutes that the
+  requirements aim at. Most of it is the placer's timing-driven repair,
+  which runs on one thread.
 
 Surviving mutants
   Three control mutants of the default draw survive the bench (109, 110 and
