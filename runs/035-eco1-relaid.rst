@@ -163,7 +163,12 @@ The release run of ECO 1 (``make signoff`` on a clean clone, then
 copy's. The ECO's source copy was made again after the layout to take the
 bench cases of commit 1f7d5bb, with RTL, constraints and model unchanged
 (compared file by file), and the stage's outputs were then dated after it
-so that make takes them as current. The rules of the router's checker
+so that make takes them as current. Two new guards were seen failing on a
+bad input: with release 1.1's netlist edited so that a register-file gate
+reads ``s_axi_wready``, ``flow/eco_cones.py`` stops with "logic reads more
+than one of the twins", and ``scripts/save_eco_boxes.py`` stops on a net
+list that names a net without wires. The checker's stop on markers that
+name no net to route again was not seen failing. The rules of the router's checker
 that set markers aside (one source, or no rerouted net or new cell) are
 not shown failing on a bad input, and the checker's single-source markers
 on ``net16373`` and ``net23669`` were judged by sign-off's routing check
