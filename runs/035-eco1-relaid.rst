@@ -155,12 +155,31 @@ timing equalled the routed database's within 5 ps at SS, TT and FF, and
 the fast view was refused at the slow corner (654 differences), as it must
 be. ``make eco1-image`` drew ``doc/images/bowhead_pcr_eco1.png``.
 
+Repeat on a clean clone
+=======================
+
+The ECO stage was repeated on a clean clone of commit 04c1ae1 with ``make
+eco1 NUM_CORES=8``, reading the same rebuild of release 1.1 (its sources
+dated before that build, so that make did not rebuild it). The edits, the
+legalized database, the five routing rounds (22, 10, 6, 1 and 0 markers),
+the routed database and ``6_final.odb`` were equal byte for byte to this
+run's; the GDS differs only in its header. ``signoff run
+signoff/bowhead_pcr_eco1.toml -j 8`` in the clone, without ``--record``,
+ended as follows, with the record check comparing its figures with
+``runs/signoff.csv``::
+
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS bowhead_pcr_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The lock is not applicable in the clone, which lies outside the project's
+folder.
+
 Not checked
 ===========
 
 The release run of ECO 1 (``make signoff`` on a clean clone, then
-``signoff run --release``) was not made, and the database is the working
-copy's. The ECO's source copy was made again after the layout to take the
+``signoff run --release``) was not made. The repeat above reused the
+working copy's rebuild of release 1.1 instead of building it again. The ECO's source copy was made again after the layout to take the
 bench cases of commit 1f7d5bb, with RTL, constraints and model unchanged
 (compared file by file), and the stage's outputs were then dated after it
 so that make takes them as current. Two new guards were seen failing on a

@@ -54,8 +54,11 @@ signed off with run 032's figures): `signoff run
 signoff/bowhead_pcr_eco1.toml` ended in SIGNOFF PASS with nothing pending,
 and every own check passed on its database. Its hand-off views
 (`make eco1-views`) compare with the routed database within 5 ps at every
-corner. The release run of ECO 1 (`make signoff` on a clean clone, then
-`signoff run --release`) has not been made. `doc/eco.rst` gives the
+corner. A repeat of the ECO stage on a clean clone of commit 04c1ae1 gave
+the same databases byte for byte and SIGNOFF PASS again, with its figures
+equal to those in `runs/signoff.csv`. The release run of ECO 1 (`make
+signoff` on a clean clone, which rebuilds release 1.1 too, then `signoff
+run --release`) has not been made. `doc/eco.rst` gives the
 method, targets and state, `runs/035-eco1-relaid.rst` the run, and
 `doc/images/bowhead_pcr_eco1.png` (`make eco1-image`) the new cells
 (white) and the rerouted wires (M2 blue, M3 red, M4 green) beside the
