@@ -117,9 +117,9 @@ a user of the block should know them.
 
 CI time
   ``make ci`` took 1,233 s (21 minutes) on all 15 cores at commit e5a0600,
-  1,147 s at commit 97c925d, and 1,074 s on 3 cores beside a detailed
-  routing run at commit 46245e2, against the 20 minutes that the
-  requirements aim at. Most of it is the placer's timing-driven repair,
+  969 s at commit b45aee3, 1,147 s at commit 97c925d, and 1,074 s on 3
+  cores beside a detailed routing run at commit 46245e2, against the 20
+  minutes that the requirements aim at. Most of it is the placer's timing-driven repair,
   which runs on one thread.
 
 Surviving mutants

@@ -137,7 +137,8 @@ a step fails. At commit e5a0600, on a clean clone with an empty HOME and
 all 15 cores, with nothing else running, it took 1,233 s (21 minutes): the
 function checks 134 s and ECO 1's checks 91 s beside the flow through
 global placement, which took 1,165 s, then the early run 68 s. At commit
-97c925d the same took 1,147 s, with 1,080 s in the flow. At commit
+b45aee3 the same took 969 s (16 minutes), with 922 s in the flow, and at
+commit 97c925d 1,147 s, with 1,080 s in the flow. At commit
 46245e2, on a clean clone with an empty HOME and `NUM_CORES=3`, beside a
 detailed routing run on 12 threads,
 it took 1,074 s (18 minutes): the function checks 311 s and ECO 1's checks
